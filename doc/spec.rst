@@ -1,0 +1,213 @@
+.. ==========================================================================
+.. spec.rst   Meshwork-OMP block specification
+.. ==========================================================================
+
+==============================
+Meshwork-OMP specification
+==============================
+
+1 Design
+========
+
+Meshwork-OMP is the angle solver of the radar SoC. One instance, ``omp``,
+takes range-Doppler cells of 16 virtual-channel samples, finds up to four
+angle targets in each cell by orthogonal matching pursuit over a 128-atom
+steering dictionary, and reports the angle index and complex amplitude of
+each target. Four instances are abutted in a row, ``omp_row``, across the
+digital edge of the die. The ports, registers and transfers are specified in
+:doc:`interface`. This document gives the structure, the arithmetic, the
+clocking and the floorplan.
+
+The block is built in IHP SG13G2. The compute clock ``clk`` runs at 120 MHz
+at the slow corner (1.08 V, 125 C), the fabric clock ``hclk`` at 50 MHz, and
+scan shift at 25 MHz on both.
+
+2 Units
+=======
+
+The units, one module each, are listed in the following table.
+
+=====================  ========  ============================================
+Module                 Clock     Function
+=====================  ========  ============================================
+``omp_link``           clk       Three register stages west to east for the
+                                 cell and result buses, three east to west
+                                 for the credits
+``omp_intake``         clk       Framing, staging slot, queue writes, tag
+                                 store, queue pointers, credit pulses
+``omp_sequencer``      clk       Cell load, configuration copy, pass start,
+                                 stop tests, result hand-over
+``omp_residual``       clk       Residual file, update, 12-bit broadcast,
+                                 energy
+``omp_lane``           clk       Bank read, capture, complex MAC, one score
+                                 per atom
+``omp_argmax``         clk       Squared magnitude, running maximum, picked
+                                 atoms skipped
+``omp_refit``          clk       Gram-Schmidt, reciprocal, residual update
+                                 coefficient, amplitude solve
+``omp_result_fifo``    clk       Eight result words
+``omp_ahb``            hclk      AHB-Lite slave, registers, handshake
+``omp_sram_*``         clk       Wrappers of the kit's single-port SRAMs
+``omp_clock_gate``     any       Wrapper of the kit's clock gate
+``omp_sync``           any       Two-stage synchronizer
+=====================  ========  ============================================
+
+3 Memories
+==========
+
+The six memories are single-port kit macros, listed in the following table.
+Every wrapper ties ``A_DLY`` high and the BIST inputs inactive, and holds
+``A_MEN`` low while the memory is idle.
+
+==============  ================================  ===============================
+Instance        Macro                             Content and word
+==============  ================================  ===============================
+``u_queue``     RM_IHPSG13_1P_512x32_c2_bm_bist   Sample n of queue slot s at
+                                                  address 16s+n, I in 31:16
+``u_bank0..3``  RM_IHPSG13_1P_512x16_c2_bm_bist   Channel n of atom 32l+m at
+                                                  address 16m+n in bank l
+``u_basis``     RM_IHPSG13_1P_64x64_c2_bm_bist    Entry n of basis vector k at
+                                                  address 16k+n, I in 35:18,
+                                                  Q in 17:0
+==============  ================================  ===============================
+
+Each SRAM output goes straight into a capture register with no logic
+between. The slow clock-to-output of about 6.5 ns leaves under 1 ns of the
+8.333 ns period for wire and skew.
+
+4 Arithmetic
+============
+
+4.1 Notation
+------------
+
+All values are integers. A complex value x has parts xI and xQ. conj(x)*y
+is (xI*yI + xQ*yQ, xI*yQ - xQ*yI), and x*y is (xI*yI - xQ*yQ, xI*yQ +
+xQ*yI). Operations on a complex value act on each part. ``rne(x, s)`` is x /
+2^s rounded to the nearest integer, ties to even. ``sat(x, w)`` clamps x to
+the range of a w-bit two's complement number. ``lz(x)`` is the bit position
+of the leading one of a positive integer x (so 2^lz(x) <= x < 2^(lz(x)+1)).
+
+The stored formats are given in the following table.
+
+============  ======  ==================  =========================================
+Quantity      Bits    Value               Meaning
+============  ======  ==================  =========================================
+A[n]          8       A                   Atom entry
+R[n]          16      R                   Residual sample
+V[n]          18      V * 2^-6            Basis vector entry, in atom units
+D             40      D * 2^-12           Squared norm of a basis vector
+X             18      X * 2^-(s+17)       Reciprocal of D, with s = lz(D)
+MU            18      MU * 2^-14          Projection coefficient
+Z             18      Z * 2^-2            Coefficient of a basis vector
+AMP           16      AMP                 Output amplitude
+============  ======  ==================  =========================================
+
+4.2 Scores
+----------
+
+For each pass the residual is broadcast rounded to 12 bits. For each part,
+``r12 = sat(rna(R, 4), 12)``, where ``rna`` rounds x / 16 to the nearest
+integer with ties away from zero. Atom j gets
+
+    C_j = sum over n of conj(A_j[n]) * r12[n]      (25 bits per part)
+
+    S_j = C_jI^2 + C_jQ^2                         (48 bits, unsigned)
+
+The pick of the pass is the atom with the largest S_j among those not yet
+picked in this cell. Equal scores go to the lower atom index. If the largest
+score is zero, the cell stops and the pass adds no target.
+
+4.3 Reciprocal
+--------------
+
+The reciprocal of D (D >= 2^16) is X with exponent s = lz(D). The 18-bit
+mantissa is y = floor(D / 2^(s-17)) for s >= 17 and y = D * 2^(17-s) for s
+= 16, so 2^17 <= y < 2^18. With t = bits 16:11 of y, the table gives
+
+    T[t] = round(2^34 / (2^17 + 2^11 * t + 2^10))
+
+rounded to the nearest integer, and one Newton step gives
+
+    X = sat_u18(rne(T[t] * (2^35 - y * T[t]), 34))
+
+where sat_u18 clamps to 0 to 2^18-1. 1/D is then X * 2^-(s+17).
+
+4.4 Refit of pick k
+-------------------
+
+Pick k (k = 1 to 4) with atom a = A_j for the picked j is orthogonalized
+against the earlier basis vectors V_1 to V_(k-1), each with its D_i, X_i and
+s_i.
+
+1. Projection sums, for i < k: ``P_i = sum over n of conj(V_i[n]) * A[n]``,
+   exact.
+2. Coefficients, for i < k: ``MU_ik = sat(rne(P_i * X_i, s_i - 3), 18)``, for
+   each part.
+3. Basis vector, for each n:
+   ``V_k[n] = sat(A[n] * 2^6 - rne(sum over i < k of MU_ik * V_i[n], 14), 18)``,
+   with the sum taken exactly before rounding.
+4. Norm: ``D_k = sum over n of V_kI[n]^2 + V_kQ[n]^2``, exact. If D_k <
+   2^16, the cell stops, pick k adds no target, and steps 5 to 7 are skipped.
+5. Reciprocal: s_k and X_k from D_k as in 4.3.
+6. Coefficient: ``Q_k = sum over n of conj(V_k[n]) * R[n]``, exact, and
+   ``Z_k = sat(rne(Q_k * X_k, s_k + 9), 18)``.
+7. Residual and energy: ``R[n] = sat(R[n] - rne(Z_k * V_k[n], 8), 16)`` for
+   each n, then ``E = sum over n of R_I[n]^2 + R_Q[n]^2`` (36 bits).
+
+4.5 Stop tests
+--------------
+
+The threshold T is the 32-bit ``THRESHOLD`` copied at cell load, and the
+limit L is ``LIMIT`` + 1 copied at the same time. The energy E0 of the cell
+as loaded is computed first, and the cell stops with no target if E0 < 16 T.
+After the refit of pick k the cell stops if k = L or E < 16 T. A cell also
+stops as given in 4.2 and in step 4 of 4.4. Tests are made in this order:
+zero score, norm floor, limit, energy.
+
+4.6 Amplitudes
+--------------
+
+When the cell stops with K >= 1 targets, the amplitudes are solved by
+back-substitution:
+
+    X_K' = Z_K
+
+    X_i' = sat(Z_i - rne(sum over j > i of MU_ij * X_j', 14), 18), for i = K-1
+    down to 1
+
+and target i reports ``AMP = sat(rne(X_i', 2), 16)`` for each part, with the
+atom index of pick i. The result words are then written in target order,
+target number i-1, with ``final`` on the word of target K.
+
+5 Pipeline and cycle budget
+===========================
+
+A dictionary pass broadcasts residual samples 0 to 15 in turn, one a cycle,
+32 times over, through two register stages to every lane. Lane l reads bank l
+at address 16m+n in the cycle in which sample n of atom 32l+m is broadcast,
+captures the word, multiplies and accumulates, and hands one C to the argmax
+every 16 cycles. A pass is 512 cycles of broadcast and never stalls. The
+lanes run on their own counters from one start pulse.
+
+Refit reads the picked atom through its lane's bank port into a working
+register, sums the projections in one sweep of the basis SRAM and subtracts
+them in a second, which costs 32(k-1) reads. D, Q and the new V are formed
+in the second sweep. The residual is then updated one sample a cycle in
+sample order, and the next pass starts as soon as sample 0 is updated. A
+pass is abandoned when the energy test ends the cell. The new vector is
+written into the basis SRAM during the next pass.
+
+The worst-case budget of a four-target cell is shown in the following table.
+
+=======================================  ============  =======  ========
+Step                                     Cycles each   Times    Cycles
+=======================================  ============  =======  ========
+Residual load from the queue             20            1        20
+Dictionary pass                          512           4        2,048
+Pass drain and argmax                    12            4        48
+Refit on the loop, without projections   40            4        160
+Projection sweeps, pick k                32(k-1)+8     k=2..4   216
+Amplitude solve and hand-over            24            1        24
+Total                                                           2,516
+=======================================  ============  =======  ========
