@@ -211,3 +211,196 @@ Projection sweeps, pick k                32(k-1)+8     k=2..4   216
 Amplitude solve and hand-over            24            1        24
 Total                                                           2,516
 =======================================  ============  =======  ========
+
+6 Clocks, resets and crossings
+==============================
+
+6.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+=========  ==========  =============================  ===========================
+Clock      Period      Uncertainty, setup and hold    Sinks
+=========  ==========  =============================  ===========================
+``clk``    8.333 ns    0.25 ns and 0.05 ns            Everything but ``omp_ahb``,
+                                                      SRAM clock pins included
+``hclk``   20 ns       0.6 ns and 0.05 ns             ``omp_ahb``
+shift      40 ns       0.6 ns and 0.05 ns             Both, from one tester source
+=========  ==========  =============================  ===========================
+
+In ``shift`` the tester drives ``clk`` and ``hclk`` at 25 MHz from one
+source, and the constraints time them as one group. The hclk flops form the
+tail of one chain behind a lockup latch.
+
+Every register group has one clock gate (``sg13g2_slgcp_1``, test enable on
+``scan_en``) whose enable combines the unit's activity with the group's own
+load condition. No register sits behind two gates in series. The link's data
+stages are gated by their valid bits, and lanes, argmax, refit, residual
+file, staging buffer and result buffer stop when idle.
+
+The ``clk`` tree has at most 2.7 ns insertion delay and 0.6 ns skew over all
+sinks, SRAM clock pins included, at the slow corner. Each SRAM clock pin is
+balanced with its capture register rather than given part of the skew
+allowance. The ``clk`` pin is on the north edge next to the centre line,
+which bounds the longest branch to about 1.6 mm.
+
+6.2 Resets
+----------
+
+``rst_n`` and ``hresetn`` are asserted asynchronously and released
+synchronously to their own clocks by the SoC's reset controller. The block
+uses each directly as an asynchronous reset, and their recovery and removal
+are timed. No port holds off a transfer in the first cycle after its reset
+rises, because there is no internal reset synchronizer to wait for.
+
+Each reset state is synchronized into the other domain. ``compute_reset``
+lets the slave answer ERROR to transfers that need the compute domain, and
+the fabric reset state forces the synchronized enable low in the compute
+domain.
+
+6.3 Crossings
+-------------
+
+The crossings between ``hclk`` and ``clk`` are listed in the following
+table. Every synchronizer is ``omp_sync``, two flip-flops.
+
+==============================  ================  ===============================
+Signal                          Direction         Scheme
+==============================  ================  ===============================
+``enable``                      hclk to clk       Synchronizer
+``limit``, ``threshold``        hclk to clk       Held, copied at cell load
+                                                  while the synchronized enable
+                                                  is high
+Handshake request               hclk to clk       Synchronizer, four-phase
+Handshake address, data, kind   hclk to clk       Held, captured on the
+                                                  synchronized request edge
+Handshake acknowledge           clk to hclk       Synchronizer
+Handshake read data             clk to hclk       Held, captured on the
+                                                  synchronized acknowledge edge
+``stopped``                     clk to hclk       Synchronizer
+``rst_n`` state                 to hclk           Synchronizer
+``hresetn`` state               to clk            Synchronizer
+``inst_id``                     strap             Static
+==============================  ================  ===============================
+
+The held registers have no reset, so a reset of one side never changes a
+value that the other side is about to capture. A receiver acts only on a
+request edge that it sees after its own reset ends, so no transfer is
+replayed or invented.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+Utilization is the standard-cell area of the scan-inserted netlist plus the
+SRAM area, over the core area. The outline is a rectangle whose east-west
+width is 1.5 times its north-south height, at 53% utilization from the
+first full synthesis. It is fixed at RTL freeze, and its figures are kept in
+``flow/floorplan.tcl`` and in the goals of ``signoff/omp.toml``.
+
+The planning estimate is given in the following table. The measured figures
+are in the run records.
+
+====================================  ===================
+Item                                  Area (um2)
+====================================  ===================
+About 5,100 scan flops at 63.5 um2    324,000
+About 27,900 other cells at 11 um2    307,000
+Six SRAMs                             311,446
+Total                                 942,000
+Core at 53%                           1,778,000
+====================================  ===================
+
+7.2 Placement
+-------------
+
+The macros are placed from the data flow.
+
+- The four dictionary banks stand along the south edge, mirrored so that
+  their pins face north, lanes 0 to 3 from west to east, each lane's logic
+  directly above its bank.
+- The queue SRAM is in the south-west corner, with the intake above it next
+  to the west pins.
+- The basis SRAM is flush against the north and east core edges with its pins
+  facing south and the refit logic below it. Its 784 um width with halos does
+  not fit in the east half of the north edge otherwise.
+- Residual file, broadcast and argmax are in the middle above lanes 1 and 2,
+  with the sequencer beside them and the result buffer towards the east.
+- Every SRAM has a halo of at least 20 um.
+
+The 137 bus and credit bits cross the core at mid-height on Metal3 through
+standard-cell rows only, never over an SRAM. Link stage 1 is at the west
+edge, stage 2 at the centre and stage 3 at the east edge, so each hop is
+about a third of the width. West and east pins of a bus bit have the same y
+offset, layer and width, and ``credit_out[i]`` is opposite ``credit_in[i]``.
+The north pins (AHB, clocks, resets, straps and scan) are in the west half of
+the north edge, clear of the basis SRAM, with ``clk`` at their east end next
+to the centre line and ``omp_ahb`` below them.
+
+8 Power
+=======
+
+The grid has Metal1 rails, horizontal Metal5 straps that also cross the SRAMs
+and join their Metal4 supply pins, and vertical TopMetal1 straps over the
+whole height, which are the block's supply pins. There is no ring, so the west
+and east edges stay free for abutment. TopMetal2 belongs to the SoC. Static IR
+drop is 3% of the supply per rail in total, shared as 2.0% inside the block
+(fed at its TopMetal1 pins) and 1.0% in the row (its TopMetal2 straps
+standing in for the SoC grid).
+
+Idle standard-cell power, with clocks running and the queue empty, must be at
+most 15% of the power under the sustained four-target load, because the
+solver idles most of each frame in a sealed module. Clock gating closes every
+unit that has no cell.
+
+9 Timing budgets
+================
+
+9.1 Neighbour ports
+-------------------
+
+Each neighbour port has 3.0 ns outside the block. Between two abutted
+instances the outside of one is the inside of the other, so each side keeps
+its own part within 3.0 ns. Otherwise the composed path could take 5.08 +
+5.08 ns against 8.08 ns. The constraints therefore set
+
+    8.333 - 0.25 - 3.0 = 5.08 ns
+
+as input and output delay on the ``cell_*``, ``res_*`` and ``credit_*``
+ports. The link registers stand against the pins, so either side needs well
+under 1 ns. The flat timing of ``omp_row`` checks the composed path.
+
+9.2 Bus ports
+-------------
+
+AHB ports have 11 ns outside, leaving 20 - 0.6 - 11 = 8.4 ns inside. The
+slave registers its inputs and drives its outputs from registers.
+
+9.3 SRAM reads
+--------------
+
+At 10 fF load and 0.19 ns clock slew the slow clock-to-output of the bank
+SRAMs is about 6.46 ns, or 6.78 ns with the 5% derate. With 0.25 ns
+uncertainty and about 0.33 ns setup of a scan flop, about 0.95 ns of the
+8.333 ns period is left for wire and clock skew. Every SRAM output therefore
+goes straight into its capture register.
+
+9.4 Pass-through
+----------------
+
+West pin to east pin is exactly three cycles for a beat that passes through
+and for a result word that the instance does not delay.
+
+10 Verification
+===============
+
+The reference model (``model/omp_model.py``) implements section 4 exactly and
+writes the vector sets in ``tests/cases``. The self-checking testbench
+(``tb/omp_tb.sv``) was written from :doc:`interface` and this document. Its
+``workload`` run is the sustained four-target load, which gives the
+throughput figures and the activity for power, and its ``idle`` run gives the
+idle window for the idle-power figure. The review findings and the run that
+covers each are listed in :doc:`design_review`.
