@@ -1,0 +1,361 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py   Test vector generator for the omp testbench
+# ============================================================================
+
+import argparse
+import math
+import random
+import sys
+from collections import Counter
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import omp_model as model  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+SEEDS = {"basic": 1, "edge": 2, "workload": 3, "limit": 4, "randdict": 5}
+
+
+class CoverageError(Exception):
+    pass
+
+
+def require(condition, message):
+    if not condition:
+        raise CoverageError(message)
+
+
+def round_half_away(value):
+    return int(math.copysign(math.floor(abs(value) + 0.5), value))
+
+
+# ============================================================================
+# Dictionaries
+# ============================================================================
+
+def steering_dictionary():
+    # Angles step in sine from -1 to 63/64. The angle at +1 would alias the
+    # one at -1, and atoms j and 128-j are exact conjugates for the tie case.
+    dictionary = []
+    for index in range(model.ATOMS):
+        sine = (index - 64) / 64
+        atom = []
+        for n in range(model.CHANNELS):
+            phase = -math.pi * n * sine
+            atom.append((round_half_away(127 * math.cos(phase)),
+                         round_half_away(127 * math.sin(phase))))
+        dictionary.append(atom)
+    return dictionary
+
+
+def random_dictionary(rng):
+    return [[(rng.randint(-128, 127), rng.randint(-128, 127))
+             for _ in range(model.CHANNELS)] for _ in range(model.ATOMS)]
+
+
+# ============================================================================
+# Cells
+# ============================================================================
+
+def target_cell(dictionary, targets, rng, noise):
+    """Sum of amplitude * atom plus uniform noise, saturated to 16 bits."""
+    samples = []
+    clipped = 0
+    for n in range(model.CHANNELS):
+        total = [0.0, 0.0]
+        for atom, (amp_i, amp_q) in targets:
+            entry_i, entry_q = dictionary[atom][n]
+            total[0] += amp_i * entry_i - amp_q * entry_q
+            total[1] += amp_i * entry_q + amp_q * entry_i
+        sample = []
+        for part in total:
+            value = round_half_away(part) + rng.randint(-noise, noise)
+            sample.append(model.sat(value, 16))
+            clipped += sample[-1] != value
+        samples.append(tuple(sample))
+    return samples, clipped
+
+
+def random_amplitude(rng, low, high):
+    magnitude = rng.uniform(low, high)
+    phase = rng.uniform(-math.pi, math.pi)
+    return (magnitude * math.cos(phase), magnitude * math.sin(phase))
+
+
+def separated_atoms(rng, count, spacing):
+    while True:
+        atoms = sorted(rng.sample(range(model.ATOMS), count))
+        gaps = [b - a for a, b in zip(atoms, atoms[1:])]
+        if all(gap >= spacing for gap in gaps):
+            rng.shuffle(atoms)
+            return atoms
+
+
+def random_tag(rng):
+    return rng.randint(1, model.TAG_MASK - 1)
+
+
+# ============================================================================
+# Sets
+# ============================================================================
+
+def build_basic(rng):
+    dictionary = steering_dictionary()
+    counts = [1, 2, 3, 4] * 6
+    rng.shuffle(counts)
+    cells = []
+    for count in counts:
+        atoms = separated_atoms(rng, count, 6)
+        targets = [(atom, random_amplitude(rng, 8, 60)) for atom in atoms]
+        samples, _ = target_cell(dictionary, targets, rng, 24)
+        cells.append((random_tag(rng), samples))
+    return dictionary, 3, 4096, cells
+
+
+def build_edge(rng):
+    dictionary = steering_dictionary()
+    cells = []
+
+    # exact single target
+    cells.append((0, [(200 * i, 200 * q) for i, q in dictionary[17]]))
+
+    # all-zero cell
+    cells.append((model.TAG_MASK, [(0, 0)] * model.CHANNELS))
+
+    # conjugate pairs, real amplitude, so the first pass ties exactly
+    for offset, amplitude in ((20, 90), (32, 40)):
+        low = dictionary[64 - offset]
+        high = dictionary[64 + offset]
+        samples = [(amplitude * (a[0] + b[0]), amplitude * (a[1] + b[1]))
+                   for a, b in zip(low, high)]
+        cells.append((random_tag(rng), samples))
+
+    # full scale of both signs
+    cells.append((random_tag(rng), [(32767, -32768)] * model.CHANNELS))
+    for _ in range(2):
+        samples = [(rng.choice((32767, -32768)), rng.choice((32767, -32768)))
+                   for _ in range(model.CHANNELS)]
+        cells.append((random_tag(rng), samples))
+
+    # target sums beyond 16 bits
+    for _ in range(2):
+        atoms = separated_atoms(rng, 4, 10)
+        targets = [(atom, random_amplitude(rng, 150, 250)) for atom in atoms]
+        samples, clipped = target_cell(dictionary, targets, rng, 0)
+        require(clipped > 0, "edge: target sum stays inside 16 bits")
+        cells.append((random_tag(rng), samples))
+
+    # ordinary cells with random tags
+    for count in (1, 3):
+        atoms = separated_atoms(rng, count, 8)
+        targets = [(atom, random_amplitude(rng, 10, 60)) for atom in atoms]
+        samples, _ = target_cell(dictionary, targets, rng, 8)
+        cells.append((random_tag(rng), samples))
+    return dictionary, 3, 0, cells
+
+
+def build_workload(rng):
+    dictionary = steering_dictionary()
+    cells = []
+    for _ in range(40):
+        atoms = separated_atoms(rng, 4, 16)
+        targets = [(atom, random_amplitude(rng, 15, 60)) for atom in atoms]
+        samples, _ = target_cell(dictionary, targets, rng, 16)
+        cells.append((random_tag(rng), samples))
+    return dictionary, 3, 0, cells
+
+
+def build_limit(rng):
+    dictionary = steering_dictionary()
+    counts = [0, 0, 1, 1, 1, 2, 2, 2, 3, 3, 3, 3, 4, 4, 4, 4]
+    rng.shuffle(counts)
+    cells = []
+    for count in counts:
+        atoms = separated_atoms(rng, count, 8)
+        targets = [(atom, random_amplitude(rng, 8, 60)) for atom in atoms]
+        samples, _ = target_cell(dictionary, targets, rng, 24)
+        cells.append((random_tag(rng), samples))
+    return dictionary, 1, 4096, cells
+
+
+def build_randdict(rng):
+    dictionary = random_dictionary(rng)
+    cells = []
+    for index in range(16):
+        bound = 32767 if index % 2 else 2047
+        samples = [(rng.randint(-bound - 1, bound), rng.randint(-bound - 1, bound))
+                   for _ in range(model.CHANNELS)]
+        cells.append((random_tag(rng), samples))
+    return dictionary, 3, 0, cells
+
+
+BUILDERS = {
+    "basic": build_basic,
+    "edge": build_edge,
+    "workload": build_workload,
+    "limit": build_limit,
+    "randdict": build_randdict,
+}
+
+
+# ============================================================================
+# Coverage goals
+# ============================================================================
+
+def traces_of(dictionary, limit_register, threshold, cells):
+    return [model.run_cell(dictionary, samples, limit_register, threshold)
+            for _, samples in cells]
+
+
+def check_common(name, traces):
+    for index, trace in enumerate(traces):
+        require(len(set(trace.picks)) == len(trace.picks),
+                f"{name} cell {index}: an atom was picked twice")
+        require(trace.stop in model.STOP_REASONS, f"{name} cell {index}: no stop reason")
+
+
+def check_basic(traces, cells, dictionary):
+    stops = Counter(trace.stop for trace in traces)
+    require(stops["energy"] > 0, "basic: no cell stops early on energy")
+    require(stops["limit"] > 0, "basic: no cell reaches the limit")
+
+
+def check_edge(traces, cells, dictionary):
+    exact = traces[0]
+    require(exact.picks[:1] == [17], "edge: exact target is not found as atom 17")
+    require(exact.stop in ("zero_score", "norm_floor"),
+            f"edge: exact target stops on {exact.stop}")
+
+    zero = traces[1]
+    require(zero.stop == "zero_score" and not zero.picks,
+            "edge: all-zero cell does not stop on a zero score")
+
+    for index, pair in ((2, [44, 84]), (3, [32, 96])):
+        require(traces[index].top_atoms[0] == pair, f"edge cell {index}: first pass is no tie")
+        require(traces[index].picks == pair, f"edge cell {index}: picks {traces[index].picks}")
+
+    total = Counter()
+    for trace in traces:
+        total.update(trace.saturations)
+    require(total["broadcast"] > 0, "edge: no 12-bit broadcast saturation")
+    require(total["residual"] > 0, "edge: no 16-bit residual saturation")
+
+    tags = [tag for tag, _ in cells]
+    require(0 in tags and model.TAG_MASK in tags, "edge: tag 0 or 0x1FFFFF missing")
+
+
+def check_workload(traces, cells, dictionary):
+    for index, trace in enumerate(traces):
+        require(trace.passes == 4 and len(trace.picks) == 4,
+                f"workload cell {index}: {len(trace.picks)} targets in {trace.passes} passes")
+
+
+def check_limit(traces, cells, dictionary):
+    stops = Counter(trace.stop for trace in traces)
+    for reason in ("energy0", "energy", "limit"):
+        require(stops[reason] > 0, f"limit: no cell stops on {reason}")
+    require(all(len(trace.picks) <= 2 for trace in traces), "limit: more than two targets")
+
+
+def check_randdict(traces, cells, dictionary):
+    parts = [value for atom in dictionary for entry in atom for value in entry]
+    require(-128 in parts and 127 in parts, "randdict: dictionary misses -128 or 127")
+
+
+CHECKS = {
+    "basic": check_basic,
+    "edge": check_edge,
+    "workload": check_workload,
+    "limit": check_limit,
+    "randdict": check_randdict,
+}
+
+
+# ============================================================================
+# Writing
+# ============================================================================
+
+def build_set(name):
+    rng = random.Random(SEEDS[name])
+    dictionary, limit_register, threshold, cells = BUILDERS[name](rng)
+    traces = traces_of(dictionary, limit_register, threshold, cells)
+    check_common(name, traces)
+    CHECKS[name](traces, cells, dictionary)
+
+    words = []
+    for (tag, _), trace in zip(cells, traces):
+        words.extend(model.words_from_trace(tag, trace))
+    beats = [beat for tag, samples in cells for beat in model.encode_cell(tag, samples)]
+    files = {
+        "dict": (model.encode_dictionary(dictionary), 4),
+        "cfg": ([limit_register, threshold, len(cells), len(words)], 8),
+        "cells": (beats, 16),
+        "results": (words, 16),
+    }
+    return files, traces
+
+
+def render(values, digits):
+    return "".join(f"{value:0{digits}x}\n" for value in values)
+
+
+def summary(name, files, traces):
+    stops = Counter(trace.stop for trace in traces)
+    saturations = Counter()
+    for trace in traces:
+        saturations.update(trace.saturations)
+    cells = files["cfg"][0][2]
+    words = files["cfg"][0][3]
+    stop_text = " ".join(f"{reason}={stops[reason]}" for reason in model.STOP_REASONS)
+    saturation_text = " ".join(f"{key}={value}" for key, value in saturations.items() if value)
+    return (f"{name:9s} cells {cells:3d} words {words:3d}  {stop_text}"
+            f"  saturations: {saturation_text or 'none'}")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="gen_cases.py")
+    parser.add_argument("--out", type=Path, default=CASES, help="output folder")
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the files in the output folder, write nothing")
+    parser.add_argument("sets", nargs="*", default=list(BUILDERS), help="sets to build")
+    args = parser.parse_args(argv)
+
+    unknown = [name for name in args.sets if name not in BUILDERS]
+    if unknown:
+        parser.error(f"unknown set {', '.join(unknown)}")
+
+    # Every set is built and checked before any file is written, so a goal
+    # that fails leaves the old vectors in place.
+    built = {}
+    try:
+        for name in args.sets:
+            built[name] = build_set(name)
+    except CoverageError as error:
+        print(f"gen_cases: refused: {error}", file=sys.stderr)
+        return 1
+
+    stale = []
+    for name, (files, traces) in built.items():
+        print(summary(name, files, traces))
+        for kind, (values, digits) in files.items():
+            path = args.out / f"{name}.{kind}.hex"
+            text = render(values, digits)
+            if args.check:
+                if not path.is_file() or path.read_text() != text:
+                    stale.append(str(path))
+            else:
+                args.out.mkdir(parents=True, exist_ok=True)
+                path.write_text(text)
+
+    if stale:
+        for path in stale:
+            print(f"gen_cases: differs from the generator: {path}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
