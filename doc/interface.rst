@@ -205,8 +205,11 @@ Range              Sizes            Content
 A dictionary entry holds atom I in bits 15:8 and atom Q in bits 7:0, each an
 8-bit two's complement number. The halfword at byte address 2h holds channel
 h mod 16 of atom h / 16. A 32-bit transfer at a word-aligned address reaches
-two entries, with the lower address in bits 15:0. A byte transfer or an
-unaligned address in the dictionary or register range gets ERROR.
+two entries, with the lower address in bits 15:0. A halfword read returns
+the entry in both halves of ``ahb_hrdata``. A byte transfer, a transfer wider
+than 32 bits, or an unaligned address in the dictionary range gets ERROR. In
+the register range every transfer other than an aligned 32-bit one gets
+ERROR, and writes to read-only registers are ignored with OKAY.
 
 5.2 Registers
 -------------
@@ -234,7 +237,10 @@ holds the compute domain in reset, as seen through the synchronizer.
 
 ``LIMIT``, ``THRESHOLD`` and every dictionary access are accepted only while
 ``stopped`` is high. Otherwise the transfer gets ERROR and changes nothing.
-``CTRL`` can be written at any time. ``DROPS`` saturates at 0xFFFF. ``CELLS``
+``CTRL`` can be written at any time. For seven ``hclk`` cycles after a
+``CTRL`` write, and whenever ``enable`` is high, the slave takes ``stopped``
+as low, so a value of ``stopped`` older than the write never lets a guarded
+access in. ``DROPS`` saturates at 0xFFFF. ``CELLS``
 counts cells whose final result word has entered the result buffer, and
 wraps. ``DROPS``, ``CELLS`` and the queue count are cleared by ``rst_n``.
 
@@ -246,7 +252,9 @@ and ``CELLS``, are carried out in the compute domain by a four-phase request
 and acknowledge handshake. The slave holds ``ahb_hreadyout`` low until the
 handshake ends, typically 6 to 10 ``hclk`` cycles. While ``compute_reset``
 is high such a transfer gets ERROR, also when the compute domain enters reset
-during the handshake. A dictionary write that gets ERROR may or may not have
+during the handshake. A ``STATUS`` read is the exception: while
+``compute_reset`` is high it gets OKAY with no wait states, bit 1 set and
+bits 13:8 zero. A dictionary write that gets ERROR may or may not have
 reached the bank, and software must repeat it.
 
 6 Solver
