@@ -181,6 +181,49 @@ def build_limit(rng):
     return dictionary, 1, 4096, cells
 
 
+# Slots of the constructed atoms in the randdict dictionary
+NEAR_PAIRS = ((32, 33, 1), (74, 75, 2))
+MU_ATOMS = (104, 105, 106)
+MU_STEP = 10
+
+
+def full_scale_atom(rng):
+    return [(rng.choice((-128, 127)), rng.choice((-128, 127))) for _ in range(model.CHANNELS)]
+
+
+def shifted_atom(atom, offsets):
+    parts = [value for entry in atom for value in entry]
+    for part, offset in offsets.items():
+        parts[part] = max(-128, min(127, parts[part] + offset))
+    return [(parts[2 * n], parts[2 * n + 1]) for n in range(model.CHANNELS)]
+
+
+def scaled_cell(atom, amplitude):
+    samples = []
+    for entry_i, entry_q in atom:
+        value_i = amplitude[0] * entry_i - amplitude[1] * entry_q
+        value_q = amplitude[0] * entry_q + amplitude[1] * entry_i
+        samples.append((model.sat(round_half_away(value_i), 16),
+                        model.sat(round_half_away(value_q), 16)))
+    return samples
+
+
+def leftover_amplitude(rng):
+    # Each part is an integer plus 1/8, so the refit of the first atom leaves
+    # about an eighth of it in the residual and its near copies win the
+    # next pass.
+    return (rng.randint(-200, 200) + 0.125, rng.randint(-200, 200) + 0.125)
+
+
+def search_cell(rng, dictionary, first, goal, what):
+    for _ in range(200):
+        samples = scaled_cell(dictionary[first], leftover_amplitude(rng))
+        trace = model.run_cell(dictionary, samples, 3, 0)
+        if goal(trace):
+            return random_tag(rng), samples
+    raise CoverageError(f"randdict: no cell found for {what}")
+
+
 def build_randdict(rng):
     dictionary = random_dictionary(rng)
     cells = []
@@ -189,6 +232,35 @@ def build_randdict(rng):
         samples = [(rng.randint(-bound - 1, bound), rng.randint(-bound - 1, bound))
                    for _ in range(model.CHANNELS)]
         cells.append((random_tag(rng), samples))
+
+    # near copies one LSB apart in one or two parts
+    for first, second, count in NEAR_PAIRS:
+        atom = full_scale_atom(rng)
+        flat = [value for entry in atom for value in entry]
+        parts = rng.sample(range(2 * model.CHANNELS), count)
+        offsets = {part: 1 if flat[part] < 0 else -1 for part in parts}
+        dictionary[first] = atom
+        dictionary[second] = shifted_atom(atom, offsets)
+
+    for first, second, _ in NEAR_PAIRS:
+        def stops_on_copy(trace, pair=(first, second)):
+            return (trace.stop == "norm_floor" and trace.picks == [pair[0]]
+                    and trace.top_atoms[1][0] == pair[1])
+        cells.append(search_cell(rng, dictionary, first, stops_on_copy,
+                                 f"the norm floor on atoms {first} and {second}"))
+
+    # third atom far along the difference of the first two
+    base = full_scale_atom(rng)
+    step = [(rng.randint(-2, 2), rng.randint(-2, 2)) for _ in range(model.CHANNELS)]
+    dictionary[MU_ATOMS[0]] = base
+    near = {part: value for part, value in enumerate(v for entry in step for v in entry)}
+    far = {part: MU_STEP * value + rng.randint(-1, 1) for part, value in near.items()}
+    dictionary[MU_ATOMS[1]] = shifted_atom(base, near)
+    dictionary[MU_ATOMS[2]] = shifted_atom(base, far)
+
+    def saturates_mu(trace):
+        return trace.picks[:3] == list(MU_ATOMS) and trace.saturations["mu"] > 0
+    cells.append(search_cell(rng, dictionary, MU_ATOMS[0], saturates_mu, "MU saturation"))
     return dictionary, 3, 0, cells
 
 
@@ -263,6 +335,14 @@ def check_limit(traces, cells, dictionary):
 def check_randdict(traces, cells, dictionary):
     parts = [value for atom in dictionary for entry in atom for value in entry]
     require(-128 in parts and 127 in parts, "randdict: dictionary misses -128 or 127")
+
+    for first, second, _ in NEAR_PAIRS:
+        found = [trace for trace in traces
+                 if trace.stop == "norm_floor" and trace.picks == [first]
+                 and trace.top_atoms[1][0] == second]
+        require(found, f"randdict: no cell stops on the norm floor at atoms {first} and {second}")
+    require(any(trace.picks[:3] == list(MU_ATOMS) and trace.saturations["mu"] for trace in traces),
+            "randdict: no MU saturation on the constructed atoms")
 
 
 CHECKS = {
