@@ -139,6 +139,12 @@ bit k of the chain, when a good cell in its slot has been written into the
 queue, or when a frame that claimed the slot is dropped as malformed. A frame
 dropped because the slot was busy returns no credit.
 
+Note that a malformed transfer can make more than one frame. Ten beats with
+``cell_in_last`` on the tenth, or nine beats with a gap inside, are two
+malformed frames, and each that claims the free slot returns a credit. The
+dispatcher must therefore never send a malformed cell, and the counts of
+``DROPS`` and of returned credits are exact only for well-formed traffic.
+
 Bit k of ``credit_out`` is the OR of bit k of ``credit_in`` delayed by three
 cycles and the instance's own pulse delayed by the same three cycles, where k
 equals ``inst_id``. Every other bit of ``credit_in`` appears on ``credit_out``
