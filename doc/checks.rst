@@ -1,0 +1,175 @@
+.. ==========================================================================
+.. checks.rst   The project's own layout, timing and netlist checks
+.. ==========================================================================
+
+==================
+Project checks
+==================
+
+1 Purpose
+=========
+
+The sign-off command judges timing, layout, power grid and the testbench.
+The scripts in ``scripts/`` measure the targets of :doc:`spec` that it does
+not measure: the floorplan and pin plan, the compute clock tree with its
+SRAM clock pins, the abutment of east and west pins, the block models
+against routed timing of the row, flat timing across the row, scan shift,
+the reset state of the control outputs, idle power and the pass-through
+latency. Each script takes its inputs as explicit files, so the Makefile
+wires it to any stage of the flow, and ``--help`` prints its usage.
+
+2 Checks
+========
+
+The checks are listed in the following table. Limits are the defaults of
+each script and follow :doc:`spec` sections 6, 7, 8, 9 and 10. Every script
+prints a line ``CHECK NAME PASS`` or ``CHECK NAME FAIL`` last, and exits 0
+only on a pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 22 30
+
+   * - Name
+     - Measures
+     - Limit
+     - Command
+   * - ``floorplan``
+     - Utilization (cells and SRAMs over the core), outline aspect, SRAM
+       keep-outs, bank order and orientation, queue and basis positions, pin
+       edges and layers, bus band clear of SRAMs, scan chain ends, routing
+       and supply layers
+     - 53 +- 1.5 % before the clock tree, aspect 1.5 +- 1 %, 20 um keep-out,
+       nothing on TopMetal2, bus pins on Metal3, 8 chains
+     - ``floorplan.py --def DEF --lef LEF... [--scan] [--routed]``
+   * - ``clock_tree``
+     - Arrival of ``clk`` at every register clock pin, gated or not, and at
+       every SRAM ``A_CLK`` pin, with propagated clocks and SPEF at the slow
+       corner
+     - Insertion 2.7 ns, skew 0.6 ns
+     - ``clock_tree.py --def DEF --lef LEF... --liberty LIB... --sdc SDC
+       --spef SPEF``
+   * - ``abutment``
+     - Each east pin against its west counterpart (y offset, layer, width,
+       height, edge), and the abstract's ports against each Liberty model
+     - Exact match
+     - ``abutment.py --lef LEF --liberty SLOW TYP FAST``
+   * - ``liberty_vs_routed``
+     - Worst slack through every port of the row's instances, with the
+       blocks as Liberty models and as routed netlists with their SPEF
+     - 100 ps at each corner
+     - ``liberty_vs_routed.py ROW BLOCK --block-lib C=LIB ... --sdc SDC
+       --hier``
+   * - ``flat_timing``
+     - Setup and hold of the flat row, and the worst path through each
+       abutted pin
+     - No negative slack at slow and fast
+     - ``flat_timing.py ROW BLOCK --sdc SDC --hier``
+   * - ``scan_shift``
+     - A random pattern shifted through every chain of the final netlist with
+       ``scan_en`` and ``test_mode`` high
+     - Each chain out after exactly its length, no X
+     - ``scan_shift.py --netlist V --top omp --liberty LIB... --sim CMD``
+   * - ``reset_check``
+     - Control outputs after both resets, from an unknown state with clocks
+       running, in a four-state simulator
+     - No X or Z
+     - ``reset_check.py --netlist V --top omp --liberty LIB... --sim CMD``
+   * - ``idle_power``
+     - Standard-cell power of the idle window against the load window,
+       macros left out
+     - 15 %
+     - ``idle_power.py --def DEF --lef LEF... --liberty LIB... --sdc SDC
+       --spef SPEF --load VCD --idle VCD --scope PATH``
+   * - ``pass_latency``
+     - ``FIGURE passthru_cycles`` in a bench log
+     - Exactly 3 cycles
+     - ``pass_latency.py LOG``
+
+In the row commands, ROW stands for ``--top-netlist V --top omp_row`` and
+BLOCK for ``--block-netlist V --block omp`` with ``--kit-lib``,
+``--block-spef`` and ``--row-spef``, each given as ``CORNER=FILE`` for every
+corner.
+
+3 Operation
+===========
+
+The floorplan check reads the DEF and LEFs in Python, or writes a DEF from a
+database first (``--odb``). It takes a few seconds, so it suits CI on the
+placed layout of the flow through global placement, as do the abutment
+check on that layout and the latency check on a bench log. The core is the bounding box of the
+rows. Filler and decap cells are left out of the cell area. After the clock
+tree (``--after-cts``) only the lower utilization bound is held, because
+tree buffers add area. The keep-out is measured from each SRAM to the
+nearest row, since global placement leaves cells off the rows. Once the
+cells are legalized, ``--legalized`` holds every cell to it as well.
+
+The timing checks write a short Tcl driver into their work folder and run
+the timer given by ``--timer`` on ``scripts/*.tcl``, which use OpenROAD's
+commands. The clock check reads the arrival of the rising edge at each sink,
+so its skew is the spread of latencies over all ``clk`` sinks.
+
+The bench writes no activity file, but it prints the bounds of its load
+and idle windows (``FIGURE steady_start_ns`` and ``steady_end_ns``,
+``idle_start_ns`` and ``idle_end_ns``). ``scripts/activity_window.py``
+reads them from the log of a first run and writes a wrapper module into
+``build/`` that dumps the block over one window and ends the run there. The
+run is then repeated with the same seed and the wrapper as a second top
+module, which gives the VCD that ``idle_power.py`` reads.
+
+The simulation checks generate behavioural models of every cell that the
+netlist uses from the Liberty ``function``, ``ff``, ``latch`` and clock-gate
+attributes into the work folder. Outputs without a function, such as SRAM
+read data, are driven unknown. ``--sim`` takes ``verilator``, ``iverilog``
+or a command with ``{filelist}`` and ``{top}`` in it, so the Makefile passes
+the project's simulator. The scan check traces each chain from
+``scan_in[i]`` through buffers, inverters and lockup latches to
+``scan_out[i]``. A chain file (``--chains-file``) may give each chain's
+length as ``CHAIN LENGTH`` lines or its flops as ``CHAIN INSTANCE`` lines,
+as the flow writes them, and the traced lengths must then agree with it.
+The reset check refuses Verilator, because a two-state simulator cannot
+show an unknown.
+
+4 Failures
+==========
+
+A check fails on a missing file, tool, report section or unread line, on a
+crash and on a time-out, as well as on a missed limit. The timing checks
+fail when the timer leaves any driver without parasitics. The power check
+fails when the activity covers less than 90% of the pins (usually a wrong
+``--scope``) or when the macros found differ from ``--macro-count``.
+
+5 Row timing
+============
+
+The row checks time the row's ports from its clock ports. Port delays that
+the SDC takes from ``at_mean_arrival`` or ``mean_clock_arrival`` are
+rewritten into a copy in the work folder that counts from the clock port,
+because the flat run times the clock tree inside each block itself. An SDC
+with an explicit ``-reference_pin`` is refused.
+
+The flat runs read each instance's SPEF with ``read_spef -path``. The nets
+that leave an instance by a port must be joined to the row's nets, which
+needs a timer that links the hierarchy (``link_design -hier``, option
+``--hier``). OpenSTA and OpenROAD leave such drivers partly annotated, and
+the checks then fail. The model runs read no block netlist and use
+``--model-timer`` (OpenSTA by default). Ports with no timed path in either
+run fail unless ``--untimed`` names them. For ``omp_row`` in functional mode
+the scan ports, ``test_mode`` and ``inst_id`` are expected among them.
+``--instances`` limits the port list to the named instances, such as one
+abutted pair, which keeps the run short on the full row.
+
+6 Tests
+=======
+
+``tests/checks/run.sh`` runs every script on small inputs that the project
+writes under ``tests/cases/checks/``, one good input and one or more bad
+inputs for each check, and prints ``N passed, N failed`` last. The layouts,
+netlists and parasitics are generated into ``build/checks/tests``. The flat
+row tests need the hierarchical timer in ``ROW_TIMER``, and fail without
+it. When ``SIM`` holds the project's simulator command, the scan and reset
+benches also run in it. Group names as arguments run part of the set, for
+example ``tests/checks/run.sh floorplan abutment pass_latency`` in CI.
+
+A test of a bad input passes only when the check fails with the messages
+that name the input's faults.

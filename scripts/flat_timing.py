@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# flat_timing.py   Setup and hold of the row across the hierarchy
+# ==========================================================================
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from checklib import CheckError, Verdict, run_main, work_dir
+from rowtiming import abutted_pins, add_row_arguments, row_inputs, run_row
+
+CHECKS = {"max": "setup", "min": "hold"}
+
+
+def arguments():
+    parser = argparse.ArgumentParser(
+        prog="flat_timing.py",
+        description="Time the row flat, each instance as its routed netlist "
+                    "with its own parasitics, and report the worst path "
+                    "through every abutted port.")
+    add_row_arguments(parser)
+    parser.add_argument("--corner", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--work", default="build/checks/flat_timing",
+                        metavar="DIR")
+    return parser.parse_args()
+
+
+def main():
+    args = arguments()
+    verdict = Verdict("flat_timing")
+    work = work_dir(args.work)
+    corners, kit, block_spef, row_spef, instances, top, sdc = row_inputs(
+        args, args.corner)
+    if sdc != args.sdc:
+        verdict.note(f"port delays count from the clock port ({sdc})")
+    abutted = abutted_pins(args, top)
+    if args.instances:
+        abutted = {pin for pin in abutted
+                   if pin.split("/", 1)[0] in args.instances}
+    if not abutted:
+        raise CheckError("no net joins two instances, so nothing is abutted")
+
+    for corner in corners:
+        ports, worst = run_row(args, work, "flat", corner, kit, block_spef,
+                               row_spef, instances, sdc, pins=abutted)
+
+        # Whole row
+        for delay, check in CHECKS.items():
+            found = worst.get(delay)
+            if found is None:
+                verdict.fail(f"{corner}: no {check} path in the row")
+                continue
+            slack, start, end = found
+            verdict.figure(f"row_{check}_slack_{corner}_ns", slack)
+            verdict.expect(slack >= 0.0,
+                           f"{corner} {check} slack {slack:.3f} ns",
+                           f"{corner} {check} slack {slack:.3f} ns from "
+                           f"{start} to {end}")
+
+        # Abutted ports
+        missing = sorted(pin for pin in abutted
+                         if (pin, "max") not in ports)
+        if missing:
+            verdict.fail(f"{corner}: abutted pins not reported: "
+                         f"{', '.join(missing[:8])}")
+        negative = []
+        untimed = []
+        for pin in sorted(abutted):
+            for delay, check in CHECKS.items():
+                found = ports.get((pin, delay))
+                if (pin, delay) not in ports:
+                    continue
+                if found is None:
+                    untimed.append(f"{pin} {check}")
+                    continue
+                slack, start, end = found
+                print(f"     {corner:5s} {check:5s} {slack:8.3f} ns  {pin}  "
+                      f"{start} -> {end}")
+                if slack < 0.0:
+                    negative.append(f"{pin} {check} {slack:.3f} ns")
+        for item in negative[:20]:
+            verdict.fail(f"{corner}: {item}")
+        if untimed:
+            verdict.fail(f"{corner}: no timed path through "
+                         f"{', '.join(untimed[:8])}")
+        if not negative and not untimed and not missing:
+            verdict.ok(f"{corner}: {len(abutted)} abutted pins met")
+    return verdict.finish()
+
+
+if __name__ == "__main__":
+    run_main("flat_timing", main)

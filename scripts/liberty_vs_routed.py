@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# liberty_vs_routed.py   Block Liberty against flat routed row timing
+# ==========================================================================
+
+import argparse
+import fnmatch
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from checklib import CheckError, Verdict, corner_map, run_main, work_dir
+from rowtiming import add_row_arguments, port_name, row_inputs, run_row
+
+
+def arguments():
+    parser = argparse.ArgumentParser(
+        prog="liberty_vs_routed.py",
+        description="Compare the worst slack through every port of the row's "
+                    "instances, with the blocks as Liberty models and as "
+                    "routed netlists with their parasitics, at each corner.")
+    add_row_arguments(parser)
+    parser.add_argument("--block-lib", action="append", required=True,
+                        metavar="CORNER=LIB", help="block model per corner")
+    parser.add_argument("--model-timer", default="sta", metavar="CMD",
+                        help="timer of the run with the Liberty models")
+    parser.add_argument("--model-lef", nargs="*", default=[], metavar="LEF",
+                        help="LEFs for the model timer, block abstract "
+                             "included")
+    parser.add_argument("--tolerance", type=float, default=0.1, metavar="NS")
+    parser.add_argument("--untimed", nargs="*", default=[],
+                        metavar="PATTERN",
+                        help="ports that may have no timed path")
+    parser.add_argument("--work", default="build/checks/liberty_vs_routed",
+                        metavar="DIR")
+    return parser.parse_args()
+
+
+def main():
+    args = arguments()
+    verdict = Verdict("liberty_vs_routed")
+    work = work_dir(args.work)
+    block_lib = corner_map(args.block_lib, "--block-lib")
+    corners = sorted(block_lib)
+    corners, kit, block_spef, row_spef, instances, _, sdc = row_inputs(
+        args, corners)
+    if sdc != args.sdc:
+        verdict.note(f"port delays count from the clock port ({sdc})")
+    for corner in corners:
+        model, _ = run_row(args, work, "model", corner, kit, block_spef,
+                           row_spef, instances, sdc, block_lib[corner][0],
+                           timer=args.model_timer, lefs=args.model_lef)
+        flat, _ = run_row(args, work, "flat", corner, kit, block_spef,
+                          row_spef, instances, sdc)
+        worst = 0.0
+        compared = 0
+        untimed = []
+        problems = []
+        for key in sorted(set(model) | set(flat)):
+            pin, delay = key
+            port = port_name(pin)
+            if any(fnmatch.fnmatch(port, clock) or
+                   fnmatch.fnmatch(port, clock + "[*")
+                   for clock in args.clock_port):
+                continue
+            in_model = model.get(key)
+            in_flat = flat.get(key)
+            if in_model is None and in_flat is None:
+                if not any(fnmatch.fnmatch(port, pattern)
+                           for pattern in args.untimed):
+                    untimed.append(f"{pin} {delay}")
+                continue
+            if in_model is None or in_flat is None:
+                side = "flat netlist" if in_model is None else "model"
+                problems.append(f"{pin} ({delay}) is timed in the {side} "
+                                f"only")
+                continue
+            error = in_model[0] - in_flat[0]
+            compared += 1
+            worst = max(worst, abs(error))
+            if abs(error) > args.tolerance:
+                problems.append(f"{pin} ({delay}) slack {in_model[0]:.3f} "
+                                f"with the model, {in_flat[0]:.3f} flat, "
+                                f"{error * 1000:+.0f} ps")
+        verdict.figure(f"liberty_error_{corner}_ps", worst * 1000, 0)
+        for problem in problems[:30]:
+            verdict.fail(f"{corner}: {problem}")
+        if len(problems) > 30:
+            verdict.fail(f"{corner}: {len(problems) - 30} more ports differ")
+        if untimed:
+            verdict.fail(f"{corner}: no timed path through "
+                         f"{', '.join(untimed[:8])}"
+                         f"{' and more' if len(untimed) > 8 else ''}")
+        if compared == 0:
+            raise CheckError(f"no port could be compared at {corner}")
+        if not problems:
+            verdict.ok(f"{corner}: {compared} port arcs within "
+                       f"{args.tolerance * 1000:.0f} ps "
+                       f"(worst {worst * 1000:.0f} ps)")
+    return verdict.finish()
+
+
+if __name__ == "__main__":
+    run_main("liberty_vs_routed", main)

@@ -1,0 +1,170 @@
+# ==========================================================================
+# rowtiming.py   Row inputs and timer runs of the row checks
+# ==========================================================================
+
+import os
+import re
+
+from checklib import (CheckError, absolute, corner_map, expression_bits,
+                      marker_lines, need_file, parasitic_annotation,
+                      read_text, read_verilog, run_tcl)
+
+SIGNOFF_SDC_SOURCE = re.compile(r"^\s*source\s+\S*signoff/sdc\.tcl\s*$", re.M)
+AT_MEAN = re.compile(r"\[\s*at_mean_arrival\s+([^\]\s]+)\s*\]")
+MEAN_NUMBER = re.compile(r"\[\s*mean_clock_arrival\s+[^\]]*\]")
+
+
+def add_row_arguments(parser):
+    parser.add_argument("--top-netlist", required=True, metavar="V")
+    parser.add_argument("--top", required=True, help="row module")
+    parser.add_argument("--block-netlist", nargs="+", required=True,
+                        metavar="V")
+    parser.add_argument("--block", required=True, help="block module")
+    parser.add_argument("--kit-lib", action="append", required=True,
+                        metavar="CORNER=LIB",
+                        help="cell and macro Liberty, repeated per file")
+    parser.add_argument("--block-spef", action="append", required=True,
+                        metavar="CORNER=SPEF")
+    parser.add_argument("--row-spef", action="append", required=True,
+                        metavar="CORNER=SPEF")
+    parser.add_argument("--sdc", required=True, help="row constraints")
+    parser.add_argument("--instances", nargs="+", metavar="NAME",
+                        help="instances whose ports are reported; default "
+                             "every instance of the block")
+    parser.add_argument("--clock-port", nargs="*", default=["clk", "hclk"],
+                        help="block ports left out of the port list")
+    parser.add_argument("--lef", nargs="*", default=[], metavar="LEF",
+                        help="read first in the flat run, for a timer that "
+                             "needs them")
+    parser.add_argument("--timer", default="sta", metavar="CMD",
+                        help="timer of the flat run")
+    parser.add_argument("--hier", action="store_true",
+                        help="link with -hier, so that each instance's SPEF "
+                             "joins the row's nets at its ports")
+    parser.add_argument("--timeout", type=int, default=3600, metavar="S")
+
+
+def row_inputs(args, corners_wanted=None):
+    kit = corner_map(args.kit_lib, "--kit-lib")
+    block_spef = corner_map(args.block_spef, "--block-spef")
+    row_spef = corner_map(args.row_spef, "--row-spef")
+    corners = corners_wanted or sorted(kit)
+    for corner in corners:
+        for option, table in (("--kit-lib", kit), ("--block-spef", block_spef),
+                              ("--row-spef", row_spef)):
+            if corner not in table:
+                raise CheckError(f"corner {corner} has no {option}")
+        for path in kit[corner] + block_spef[corner] + row_spef[corner]:
+            need_file(path)
+    sdc = plain_port_sdc(args.sdc, args.work)
+    modules = read_verilog([args.top_netlist])
+    if args.top not in modules:
+        raise CheckError(f"module {args.top} is not in {args.top_netlist}")
+    for path in args.block_netlist:
+        need_file(path, "netlist")
+    instances = [name for cell, name, _ in modules[args.top].instances
+                 if cell == args.block]
+    if len(instances) < 2:
+        raise CheckError(f"{args.top} holds {len(instances)} instances of "
+                         f"{args.block}, the row needs two or more")
+    if args.instances:
+        unknown = sorted(set(args.instances) - set(instances))
+        if unknown:
+            raise CheckError(f"not instances of {args.block}: "
+                             f"{', '.join(unknown)}")
+    return corners, kit, block_spef, row_spef, instances, modules[args.top], \
+        sdc
+
+
+def plain_port_sdc(path, work):
+    text = read_text(path, "SDC")
+    if "-reference_pin" in text:
+        raise CheckError(f"{path} sets -reference_pin, which the flat row "
+                         f"cannot honour")
+    plain = SIGNOFF_SDC_SOURCE.sub("", text)
+    plain = AT_MEAN.sub(lambda found: f"[list -clock {found.group(1)}]",
+                        plain)
+    plain = MEAN_NUMBER.sub("0.0", plain)
+    if plain == text:
+        return path
+    if re.search(r"at_mean_arrival|mean_clock_arrival", plain):
+        raise CheckError(f"cannot rewrite the mean-arrival port delays of "
+                         f"{path}")
+    rewritten = os.path.join(work, "plain_ports.sdc")
+    with open(rewritten, "w") as handle:
+        handle.write(plain)
+    return rewritten
+
+
+def abutted_pins(args, top):
+    blocks = read_verilog(args.block_netlist)
+    if args.block not in blocks:
+        raise CheckError(f"module {args.block} is not in the block netlist")
+    block = blocks[args.block]
+    users = {}
+    for cell, name, connections in top.instances:
+        if cell != args.block:
+            continue
+        for pin, words in connections.items():
+            bits = expression_bits(top, words)
+            pin_bits = block.bits(pin) if pin in block.ports else [pin]
+            if len(bits) != len(pin_bits):
+                raise CheckError(f"{name}/{pin} connects {len(bits)} bits to "
+                                 f"a {len(pin_bits)}-bit port")
+            for net, pin_bit in zip(bits, pin_bits):
+                if not net.startswith("1'b"):
+                    users.setdefault(net, []).append(f"{name}/{pin_bit}")
+    row_ports = set()
+    for port in top.ports:
+        row_ports.update(top.bits(port))
+    pins = set()
+    for net, found in users.items():
+        if len(found) > 1 and net not in row_ports:
+            pins.update(found)
+    return pins
+
+
+def run_row(args, work, mode, corner, kit, block_spef, row_spef, instances,
+            sdc, block_lib=None, pins=(), timer=None, lefs=None):
+    variables = {"mode": mode, "libs": absolute(kit[corner]),
+                 "lefs": absolute(args.lef if lefs is None else lefs),
+                 "hier": int(args.hier and mode == "flat"),
+                 "block_lib": absolute(block_lib or ""),
+                 "block_netlists": absolute(args.block_netlist),
+                 "top_netlist": absolute(args.top_netlist), "top": args.top,
+                 "instances": instances,
+                 "query_instances": args.instances or instances,
+                 "block_spef": absolute(block_spef[corner][0]),
+                 "row_spef": absolute(row_spef[corner][0]),
+                 "sdc": absolute(sdc), "only_pins": sorted(pins)}
+    output = run_tcl(timer or args.timer, work, f"{mode}_{corner}",
+                     variables, "row_timing.tcl", args.timeout)
+    try:
+        parasitic_annotation(output, f"{mode} run at {corner}")
+    except CheckError as error:
+        raise CheckError(f"{error}; every net needs its parasitics, so nets "
+                         f"that cross a port need a timer that joins them "
+                         f"(--hier)")
+    ports = {}
+    for row in marker_lines(output, "PORT"):
+        if len(row) == 3 and row[2] == "none":
+            ports[(row[0], row[1])] = None
+        elif len(row) == 5:
+            ports[(row[0], row[1])] = (float(row[2]), row[3], row[4])
+        else:
+            raise CheckError(f"cannot read the port line {' '.join(row)}")
+    worst = {}
+    for row in marker_lines(output, "WORST"):
+        worst[row[0]] = None if row[1] == "none" else \
+            (float(row[1]), row[2], row[3])
+    if not ports:
+        raise CheckError(f"the {mode} run at {corner} reported no port")
+    return ports, worst
+
+
+def port_name(pin):
+    return pin.split("/", 1)[1]
+
+
+def bus_base(pin):
+    return re.sub(r"\[\d+\]$", "", port_name(pin))

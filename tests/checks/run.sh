@@ -1,0 +1,515 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# run.sh   Check scripts against good and bad inputs
+# ==========================================================================
+
+set -u
+cd "$(dirname "$0")/../.."
+
+groups=("$@")
+if [ ${#groups[@]} -eq 0 ]; then
+    groups=(floorplan abutment pass_latency clock_tree liberty_vs_routed
+            flat_timing scan_shift reset_check idle_power)
+fi
+
+work=build/checks/tests
+cases=tests/cases/checks
+scripts=scripts
+mkdir -p "$work"
+
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+cells=$kit/sg13g2_stdcell
+sram=$kit/sg13g2_sram
+slow=$cells/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+typical=$cells/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+fast=$cells/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+basis_slow=$sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+lefs=($cells/lef/sg13g2_tech.lef $cells/lef/sg13g2_stdcell.lef
+      $sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
+      $sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+      $sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef)
+
+passed=0
+failed=0
+
+# --------------------------------------------------------------------------
+# Test steps
+# --------------------------------------------------------------------------
+
+record() {
+    if [ "$1" = pass ]; then
+        passed=$((passed + 1))
+        echo "PASS $2"
+    else
+        failed=$((failed + 1))
+        if [ -f "$work/$2.log" ]; then
+            echo "FAIL $2 ($3, log $work/$2.log)"
+        else
+            echo "FAIL $2 ($3)"
+        fi
+    fi
+}
+
+# A step that builds a test input must succeed.
+step() {
+    local name=$1
+    shift
+    if "$@" > "$work/$name.log" 2>&1; then
+        record pass "$name"
+    else
+        record fail "$name" "setup failed"
+    fi
+}
+
+expect_pass() {
+    local name=$1
+    shift
+    if "$@" > "$work/$name.log" 2>&1; then
+        record pass "$name"
+    else
+        record fail "$name" "expected a pass"
+    fi
+}
+
+# Every pattern must appear in the output of a command that fails.
+expect_fail() {
+    local name=$1
+    local patterns=$2
+    shift 2
+    if "$@" > "$work/$name.log" 2>&1; then
+        record fail "$name" "expected a failure"
+        return
+    fi
+    local pattern
+    IFS='|' read -ra wanted <<< "$patterns"
+    for pattern in "${wanted[@]}"; do
+        if ! grep -qE -- "$pattern" "$work/$name.log"; then
+            record fail "$name" "no line matches '$pattern'"
+            return
+        fi
+    done
+    record pass "$name"
+}
+
+wants() {
+    local group
+    for group in "${groups[@]}"; do
+        [ "$group" = "$1" ] && return 0
+    done
+    return 1
+}
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+
+if wants floorplan; then
+    floorplan() { python3 $scripts/floorplan.py --lef "${lefs[@]}" "$@"; }
+    for variant in good good_scan_routed utilization aspect halo bank_order \
+                   bank_orient queue_place queue_orient basis_place pin_side \
+                   bus_layer bus_band pin_topmetal supply_topmetal scan_open \
+                   route_topmetal; do
+        python3 $cases/floorplan_def.py $variant $work/floorplan_$variant.def
+    done
+    grep -v DIEAREA $work/floorplan_good.def > $work/floorplan_no_diearea.def
+
+    expect_pass floorplan_good floorplan --def $work/floorplan_good.def
+    expect_pass floorplan_scan_routed floorplan --def $work/floorplan_good_scan_routed.def \
+        --scan --routed
+    expect_fail floorplan_utilization "utilization 45.00% outside" \
+        floorplan --def $work/floorplan_utilization.def
+    expect_fail floorplan_halo_cell "u_bank1.u_mem has a cell 9.00 um away" \
+        floorplan --def $work/floorplan_halo.def --legalized
+    expect_pass floorplan_legalized floorplan --def $work/floorplan_good.def \
+        --legalized
+    expect_fail floorplan_aspect "has aspect 1.4602" floorplan --def $work/floorplan_aspect.def
+    expect_fail floorplan_halo "u_bank1.u_mem has a row 10.08 um away|has a halo of 10.0 um" \
+        floorplan --def $work/floorplan_halo.def
+    expect_fail floorplan_bank_order "banks from west to east are \[0, 2, 1, 3\]" \
+        floorplan --def $work/floorplan_bank_order.def
+    expect_fail floorplan_bank_orient "bank 0 pins face south" \
+        floorplan --def $work/floorplan_bank_orient.def
+    expect_fail floorplan_queue_place "100.00 um from the south core edge" \
+        floorplan --def $work/floorplan_queue_place.def
+    expect_fail floorplan_queue_orient "queue pins face south" \
+        floorplan --def $work/floorplan_queue_orient.def
+    expect_fail floorplan_basis_place "30.00 um from the east core edge" \
+        floorplan --def $work/floorplan_basis_place.def
+    expect_fail floorplan_pin_side "credit_out\[2\]@east" \
+        floorplan --def $work/floorplan_pin_side.def
+    expect_fail floorplan_bus_layer "cell_in_data\[5\]@Metal2" \
+        floorplan --def $work/floorplan_bus_layer.def
+    expect_fail floorplan_bus_band "passes over u_bank0" \
+        floorplan --def $work/floorplan_bus_band.def
+    expect_fail floorplan_pin_topmetal "ahb_hsel@TopMetal2" \
+        floorplan --def $work/floorplan_pin_topmetal.def
+    expect_fail floorplan_supply_topmetal "supply shapes above TopMetal1: VDD@TopMetal2, VSS@TopMetal2" \
+        floorplan --def $work/floorplan_supply_topmetal.def
+    expect_fail floorplan_scan_open "scan_out\[7\] \(unconnected\)" \
+        floorplan --def $work/floorplan_scan_open.def --scan
+    expect_fail floorplan_route_topmetal "routed above TopMetal1" \
+        floorplan --def $work/floorplan_route_topmetal.def --scan --routed
+    expect_fail floorplan_unrouted "no routed signal net" \
+        floorplan --def $work/floorplan_good.def --routed
+    expect_fail floorplan_no_diearea "has no UNITS or DIEAREA" \
+        floorplan --def $work/floorplan_no_diearea.def
+    expect_fail floorplan_missing "DEF not found" floorplan --def $work/absent.def
+    step floorplan_build_odb env DB_LEFS="${lefs[*]}" DB_DEF=$work/floorplan_bank_order.def \
+        DB_OUTPUT=$work/floorplan_bank_order.odb \
+        openroad -no_init -exit -threads 4 tests/checks/def_odb.tcl
+    expect_fail floorplan_odb "banks from west to east are \[0, 2, 1, 3\]" \
+        floorplan --odb $work/floorplan_bank_order.odb --work $work/floorplan_odb
+fi
+
+# --------------------------------------------------------------------------
+# Abutment
+# --------------------------------------------------------------------------
+
+if wants abutment; then
+    abutment() { python3 $scripts/abutment.py "$@"; }
+    expect_pass abutment_good abutment --lef $cases/abut_good.lef \
+        --liberty $cases/abut_good.lib $cases/abut_good.lib $cases/abut_good.lib
+    expect_fail abutment_bad_lef "cell_out_valid .* against cell_in_valid|cell_out_data\[0\] \('Metal2'|res_out_data\[0\] .* 0.8\)|credit_in\[0\] does not touch the east edge|credit_out\[1\] has no east counterpart" \
+        abutment --lef $cases/abut_bad.lef
+    expect_fail abutment_bad_lib "cell_out_valid is \('output', 1\) in the LEF and \('input', 1\)|cell_out_data is \('output', 2\) in the LEF and \('output', 1\)|clk is in the LEF only" \
+        abutment --lef $cases/abut_good.lef --liberty $cases/abut_bad.lib
+    expect_fail abutment_wrong_cell "has no cell other_block" \
+        abutment --lef $cases/abut_good.lef --liberty $cases/abut_good.lib \
+        --cell other_block
+    python3 $cases/floorplan_def.py good $work/abutment_good.def
+    python3 $cases/floorplan_def.py pin_side $work/abutment_pin_side.def
+    expect_pass abutment_def_good abutment --def $work/abutment_good.def
+    expect_fail abutment_def_pin_side "credit_out\[2\] does not touch the west edge" \
+        abutment --def $work/abutment_pin_side.def
+fi
+
+# --------------------------------------------------------------------------
+# Pass-through latency
+# --------------------------------------------------------------------------
+
+if wants pass_latency; then
+    latency() { python3 $scripts/pass_latency.py "$@"; }
+    expect_pass latency_good latency $cases/bench_good.txt
+    expect_fail latency_slow "takes 4 cycles, not 3" latency $cases/bench_slow.txt
+    expect_fail latency_missing "has no FIGURE passthru_cycles line" \
+        latency $cases/bench_missing.txt
+    expect_fail latency_garbled "cannot read the figure" \
+        latency $cases/bench_garbled.txt
+    expect_fail latency_no_log "bench log not found" latency $work/absent.txt
+fi
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+if wants clock_tree; then
+    printf 'create_clock -name clk -period 8.333 [get_ports clk]\n' \
+        > $work/clock.sdc
+    for variant in good skew long; do
+        step clock_build_$variant sh -c "
+            python3 $cases/make_tiny.py clock $variant $work/clock_$variant.v &&
+            python3 $cases/make_tiny.py spef --netlist $work/clock_$variant.v \
+                --top clock_block --liberty $slow $basis_slow \
+                --output $work/clock_$variant.spef"
+    done
+    step clock_build_def env DEF_LEFS="${lefs[*]}" DEF_LIBS="$slow $basis_slow" \
+        DEF_NETLIST=$work/clock_good.v DEF_TOP=clock_block \
+        DEF_OUTPUT=$work/clock_good.def \
+        openroad -no_init -exit -threads 4 tests/checks/netlist_def.tcl
+    clock_tree() {
+        local variant=$1
+        shift
+        python3 $scripts/clock_tree.py --netlist $work/clock_$variant.v \
+            --top clock_block --liberty $slow $basis_slow --sdc $work/clock.sdc \
+            --spef $work/clock_$variant.spef --macro-sinks 1 --timer sta \
+            --work $work/clock_$variant "$@"
+    }
+    expect_pass clock_good clock_tree good
+    expect_fail clock_skew "skew 1\.[0-9]+ ns \(.* to u_mem/A_CLK\) exceeds 0.6 ns" \
+        clock_tree skew
+    expect_fail clock_long "insertion delay 4\.[0-9]+ ns at .* exceeds 2.7 ns" \
+        clock_tree long
+    expect_fail clock_wrong_spef "1 partially annotated \(clk\)" \
+        python3 $scripts/clock_tree.py --netlist $work/clock_good.v \
+        --top clock_block --liberty $slow $basis_slow --sdc $work/clock.sdc \
+        --spef $work/clock_long.spef --macro-sinks 1 --timer sta \
+        --work $work/clock_wrong_spef
+    expect_fail clock_macro_count "1 macro clock pins found, expected 2" \
+        clock_tree good --macro-sinks 2
+    expect_pass clock_def python3 $scripts/clock_tree.py --def $work/clock_good.def \
+        --lef "${lefs[@]}" --liberty $slow $basis_slow --sdc $work/clock.sdc \
+        --spef $work/clock_good.spef --macro-sinks 1 --work $work/clock_def
+    expect_fail clock_no_spef "SPEF not found" python3 $scripts/clock_tree.py \
+        --netlist $work/clock_good.v --top clock_block --liberty $slow \
+        --sdc $work/clock.sdc --spef $work/absent.spef --timer sta \
+        --work $work/clock_no_spef
+fi
+
+# --------------------------------------------------------------------------
+# Row timing
+# --------------------------------------------------------------------------
+
+row_built=no
+
+build_row() {
+    [ $row_built = yes ] && return 0
+    sed -e "s#{LIBERTY}#$slow#g" -e "s#{SOURCE}#$cases/tiny_link.sv#" \
+        -e "s#{OUTPUT}#$work/tiny_link.v#" $cases/tiny_synth.ys \
+        > $work/tiny_synth.ys &&
+    TMPDIR=/tmp yosys -q -s $work/tiny_synth.ys &&
+    python3 $cases/make_tiny.py row tiny_link $work/tiny_row.v &&
+    python3 $cases/make_tiny.py spef --netlist $work/tiny_link.v \
+        --top tiny_link --liberty $slow --output $work/tiny_link.spef &&
+    python3 $cases/make_tiny.py spef --netlist $work/tiny_link.v \
+        --top tiny_link --liberty $slow --cap-ff 40 --res-ohm 400 \
+        --output $work/tiny_link_heavy.spef &&
+    python3 $cases/make_tiny.py spef --netlist $work/tiny_link.v \
+        $work/tiny_row.v --top tiny_row --liberty $slow \
+        --output $work/tiny_row.spef &&
+    python3 $cases/make_tiny.py spef --netlist $work/tiny_link.v \
+        $work/tiny_row.v --top tiny_row --liberty $slow --cap-ff 2000 \
+        --res-ohm 20000 --output $work/tiny_row_long.spef &&
+    row_built=yes
+}
+
+block_model() {
+    MODEL_LIBS=$1 MODEL_NETLIST=$work/tiny_link.v \
+        MODEL_SDC=$cases/tiny_link.sdc MODEL_SPEF=$2 MODEL_NAME=$3 \
+        MODEL_OUTPUT=$work/$3.lib \
+        sta -no_init -exit -threads 4 tests/checks/block_model.tcl
+}
+
+# The flat runs need a timer that joins each instance's SPEF to the row's
+# nets at the ports (link_design -hier), given as ROW_TIMER.
+row_timer=${ROW_TIMER:-}
+hier_lefs="--lef $cells/lef/sg13g2_tech.lef $cells/lef/sg13g2_stdcell.lef"
+
+row_args() {
+    local row_spef=${1:-$work/tiny_row.spef}
+    echo --top-netlist $work/tiny_row.v --top tiny_row \
+        --block-netlist $work/tiny_link.v --block tiny_link
+    local corner
+    for corner in slow typ fast; do
+        echo --block-spef $corner=$work/tiny_link.spef \
+            --row-spef $corner=$row_spef
+    done
+    echo --kit-lib slow=$slow --kit-lib typ=$typical --kit-lib fast=$fast
+}
+
+if wants liberty_vs_routed || wants flat_timing; then
+    rm -f "$work/row_timer.log"
+    if [ -z "$row_timer" ]; then
+        record fail row_timer "ROW_TIMER is not set"
+    fi
+    step row_build build_row
+    step row_model_slow block_model $slow $work/tiny_link.spef tiny_link_slow
+    step row_model_typ block_model $typical $work/tiny_link.spef tiny_link_typ
+    step row_model_fast block_model $fast $work/tiny_link.spef tiny_link_fast
+    step row_model_heavy block_model $slow $work/tiny_link_heavy.spef \
+        tiny_link_heavy
+fi
+
+if wants liberty_vs_routed; then
+    models="--block-lib slow=$work/tiny_link_slow.lib
+            --block-lib typ=$work/tiny_link_typ.lib
+            --block-lib fast=$work/tiny_link_fast.lib"
+    compare_models() {
+        python3 $scripts/liberty_vs_routed.py $(row_args) --timer "$row_timer" \
+            --hier $hier_lefs "$@"
+    }
+    expect_pass models_good compare_models $models --sdc $cases/tiny_row.sdc \
+        --work $work/models_good
+    expect_fail models_partial "left 0 loaded drivers unannotated and [0-9]+ partially annotated" \
+        python3 $scripts/liberty_vs_routed.py $(row_args) $models \
+        --timer sta --sdc $cases/tiny_row.sdc --work $work/models_partial
+    expect_fail models_unknown_instance "not instances of tiny_link: u_b9" \
+        compare_models $models --instances u_b0 u_b9 --sdc $cases/tiny_row.sdc \
+        --work $work/models_unknown_instance
+    expect_fail models_heavy "slow: u_b1/cell_in_data\[0\] \(max\) slack .* ps" \
+        compare_models --block-lib slow=$work/tiny_link_heavy.lib \
+        --sdc $cases/tiny_row.sdc --work $work/models_heavy
+    expect_pass models_mean compare_models $models \
+        --sdc $cases/tiny_row_mean.sdc --work $work/models_mean
+    expect_fail models_reference "sets -reference_pin" \
+        compare_models $models --sdc $cases/tiny_row_reference.sdc \
+        --work $work/models_reference
+    expect_fail models_no_corner "corner other has no --kit-lib" \
+        compare_models --block-lib other=$work/tiny_link_slow.lib \
+        --sdc $cases/tiny_row.sdc --work $work/models_no_corner
+fi
+
+if wants flat_timing; then
+    flat() {
+        local row_spef=$1
+        shift
+        python3 $scripts/flat_timing.py $(row_args $row_spef) \
+            --timer "$row_timer" --hier $hier_lefs "$@"
+    }
+    expect_pass flat_good flat $work/tiny_row.spef --sdc $cases/tiny_row.sdc \
+        --work $work/flat_good
+    expect_pass flat_one_pair flat $work/tiny_row.spef --instances u_b1 \
+        --sdc $cases/tiny_row.sdc --work $work/flat_one_pair
+    expect_fail flat_late "slow setup slack -0\.[0-9]+ ns from" \
+        flat $work/tiny_row.spef --sdc $cases/tiny_row_late.sdc \
+        --work $work/flat_late
+    expect_fail flat_long_wires "slow: u_b1/cell_in_valid setup -[0-9.]+ ns" \
+        flat $work/tiny_row_long.spef --sdc $cases/tiny_row.sdc \
+        --work $work/flat_long_wires
+    expect_fail flat_partial "left 0 loaded drivers unannotated and [0-9]+ partially annotated" \
+        python3 $scripts/flat_timing.py $(row_args) --timer sta \
+        --sdc $cases/tiny_row.sdc --work $work/flat_partial
+    expect_pass flat_mean flat $work/tiny_row.spef \
+        --sdc $cases/tiny_row_mean.sdc --work $work/flat_mean
+    expect_fail flat_reference "sets -reference_pin" \
+        flat $work/tiny_row.spef --sdc $cases/tiny_row_reference.sdc \
+        --work $work/flat_reference
+    expect_fail flat_no_row "holds 0 instances of tiny_link" \
+        python3 $scripts/flat_timing.py $(row_args) --top-netlist \
+        $work/tiny_link.v --top tiny_link --sdc $cases/tiny_row.sdc \
+        --work $work/flat_no_row
+fi
+
+# --------------------------------------------------------------------------
+# Scan shift and reset
+# --------------------------------------------------------------------------
+
+if wants scan_shift || wants reset_check; then
+    for variant in good broken xsource noreset; do
+        python3 $cases/make_tiny.py scan $variant $work/scan_$variant.v
+    done
+fi
+
+if wants scan_shift; then
+    scan_shift() {
+        local name=$1
+        shift
+        python3 $scripts/scan_shift.py --top scan_block --liberty $slow \
+            --chains 2 --work $work/$name "$@"
+    }
+    expect_pass shift_good scan_shift shift_good --netlist $work/scan_good.v
+    expect_pass shift_good_four_state scan_shift shift_good_four_state \
+        --netlist $work/scan_good.v --sim iverilog
+    expect_pass shift_flop_list scan_shift shift_flop_list \
+        --netlist $work/scan_good.v --chains-file $cases/chains_flops.txt
+    expect_fail shift_broken "chain from scan_in\[0\] after 3 flops reaches nothing" \
+        scan_shift shift_broken --netlist $work/scan_broken.v
+    expect_fail shift_long "chain 0 traces to 5 flops, the chain file lists 6|chain 0 \(6 flops\) passed [0-9]+ of 64 bits" \
+        scan_shift shift_long --netlist $work/scan_good.v \
+        --chains-file $cases/chains_long.txt
+    expect_fail shift_xsource "X chain 1 cycle" \
+        scan_shift shift_xsource --netlist $work/scan_xsource.v --sim iverilog \
+        --chains-file $cases/chains_good.txt
+    expect_fail shift_garbled "cannot read 'chain 1 has five flops'" \
+        scan_shift shift_garbled --netlist $work/scan_good.v \
+        --chains-file $cases/chains_garbled.txt
+    expect_fail shift_width "scan_in has 2 bits, expected 8" \
+        python3 $scripts/scan_shift.py --top scan_block --liberty $slow \
+        --netlist $work/scan_good.v --work $work/shift_width
+fi
+
+# The project's simulator, given by the Makefile as SIM, runs the same
+# benches when it is set.
+project_sim=${SIM:-}
+if [ -z "$project_sim" ] && { wants scan_shift || wants reset_check; }; then
+    echo "note: SIM is not set, so the project simulator runs are left out"
+fi
+
+if wants scan_shift && [ -n "$project_sim" ]; then
+    expect_pass shift_project_sim scan_shift shift_project_sim \
+        --netlist $work/scan_good.v --sim "$project_sim"
+    expect_fail shift_project_sim_x "chain 1 \(5 flops\) passed 0 of 64 bits" \
+        scan_shift shift_project_sim_x --netlist $work/scan_xsource.v \
+        --sim "$project_sim" --chains-file $cases/chains_good.txt
+fi
+
+if wants reset_check; then
+    reset_check() {
+        local name=$1
+        shift
+        python3 $scripts/reset_check.py --top scan_block --liberty $slow \
+            --hold scan_en=0 test_mode=0 --work $work/$name "$@"
+    }
+    expect_pass reset_good reset_check reset_good --netlist $work/scan_good.v
+    expect_fail reset_noreset "ahb_hreadyout is X or Z in [0-9]+ of [0-9]+ samples" \
+        reset_check reset_noreset --netlist $work/scan_noreset.v
+    expect_fail reset_two_state "Verilator is two-state" \
+        reset_check reset_two_state --netlist $work/scan_good.v --sim verilator
+    if [ -n "$project_sim" ]; then
+        expect_pass reset_project_sim reset_check reset_project_sim \
+            --netlist $work/scan_good.v --sim "$project_sim"
+        expect_fail reset_project_sim_x "ahb_hreadyout is X or Z" \
+            reset_check reset_project_sim_x --netlist $work/scan_noreset.v \
+            --sim "$project_sim"
+    fi
+    expect_fail reset_port "ahb_hready is not a port of scan_block" \
+        python3 $scripts/reset_check.py --top scan_block --liberty $slow \
+        --netlist $work/scan_good.v --work $work/reset_port
+fi
+
+# --------------------------------------------------------------------------
+# Idle power
+# --------------------------------------------------------------------------
+
+# The bench prints its windows, and a second run of each dumps its window.
+build_activity() {
+    python3 $cases/make_tiny.py models --netlist $work/tiny_link.v \
+        --top tiny_link --liberty $slow --output $work/tiny_cells.v &&
+    iverilog -g2012 -s tiny_power_tb -o $work/tiny_power.vvp \
+        $work/tiny_cells.v $work/tiny_link.v $cases/tiny_power_tb.sv &&
+    vvp -n $work/tiny_power.vvp +load > $work/tiny_load.log &&
+    vvp -n $work/tiny_power.vvp > $work/tiny_idle.log &&
+    local window &&
+    for window in load idle; do
+        python3 $scripts/activity_window.py $work/tiny_$window.log \
+            --window $window --scope tiny_power_tb.dut \
+            --vcd $work/tiny_$window.vcd \
+            --output $work/tiny_${window}_window.sv &&
+        iverilog -g2012 -s tiny_power_tb -s activity_window \
+            -o $work/tiny_${window}_window.vvp $work/tiny_cells.v \
+            $work/tiny_link.v $cases/tiny_power_tb.sv \
+            $work/tiny_${window}_window.sv || return 1
+    done &&
+    vvp -n $work/tiny_load_window.vvp +load &&
+    vvp -n $work/tiny_idle_window.vvp
+}
+
+if wants idle_power; then
+    step power_build_row build_row
+    step power_build_activity build_activity
+    idle_power() {
+        local name=$1
+        shift
+        python3 $scripts/idle_power.py --netlist $work/tiny_link.v \
+            --top tiny_link --liberty $slow --sdc $cases/tiny_link.sdc \
+            --spef $work/tiny_link.spef --timer sta --work $work/$name "$@"
+    }
+    expect_pass power_good idle_power power_good --load $work/tiny_load.vcd \
+        --idle $work/tiny_idle.vcd --scope tiny_power_tb/dut \
+        --macro-count 0 --max-ratio 40
+    expect_fail power_busy_idle "idle power is 100.00% of load, above 40.0%" \
+        idle_power power_busy_idle --load $work/tiny_load.vcd \
+        --idle $work/tiny_load.vcd --scope tiny_power_tb/dut \
+        --macro-count 0 --max-ratio 40
+    expect_fail power_scope "load activity covers 0.0% of pins" \
+        idle_power power_scope --load $work/tiny_load.vcd \
+        --idle $work/tiny_idle.vcd --scope tb/absent --macro-count 0
+    expect_fail power_macros "0 instances match RM_\*, expected 6" \
+        idle_power power_macros --load $work/tiny_load.vcd \
+        --idle $work/tiny_idle.vcd --scope tiny_power_tb/dut --max-ratio 40
+    printf 'FIGURE idle_start_ns 900\nFIGURE idle_end_ns 400\n' \
+        > $work/tiny_backwards.log
+    expect_fail power_window_backwards "ends at 400.0 ns, not after its start" \
+        python3 $scripts/activity_window.py $work/tiny_backwards.log \
+        --window idle --scope tiny_power_tb.dut --vcd $work/unused.vcd \
+        --output $work/unused.sv
+    expect_fail power_window_missing "has no FIGURE steady_start_ns line" \
+        python3 $scripts/activity_window.py $work/tiny_backwards.log \
+        --window load --scope tiny_power_tb.dut --vcd $work/unused.vcd \
+        --output $work/unused.sv
+    expect_fail power_no_activity "idle activity not found" \
+        idle_power power_no_activity --load $work/tiny_load.vcd \
+        --idle $work/absent.vcd --scope tiny_power_tb/dut --macro-count 0
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
