@@ -4,6 +4,8 @@
 # ============================================================================
 
 import argparse
+import cmath
+import inspect
 import math
 import random
 import sys
@@ -16,7 +18,7 @@ import omp_model as model  # noqa: E402
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
-SEEDS = {"basic": 1, "edge": 2, "workload": 3, "limit": 4, "randdict": 5}
+SEEDS = {"basic": 1, "edge": 2, "workload": 3, "limit": 4, "randdict": 5, "sparse": 6}
 
 
 class CoverageError(Exception):
@@ -96,6 +98,73 @@ def separated_atoms(rng, count, spacing):
 
 def random_tag(rng):
     return rng.randint(1, model.TAG_MASK - 1)
+
+
+# ============================================================================
+# Refit perturbations
+# ============================================================================
+
+# Each perturbation is a copy of model.run_cell with one line changed, so
+# that it carries one low-order fault of the refit. They serve only the goals
+# of the sparse set, which must show every one of them in its result words.
+
+def flipped_lsb_projection(vector, residual, part):
+    """Projection whose accumulator reads bit 0 inverted in the given part."""
+    total = None
+    for entry, sample in zip(vector, residual):
+        term = list(model.conj_mul(entry, sample))
+        if total is not None:
+            total[part] ^= 1
+            term = [term[0] + total[0], term[1] + total[1]]
+        total = term
+    total[part] ^= 1
+    return tuple(total)
+
+
+def norm_without_odd_lsb(vector, part):
+    """Norm with bit 0 of every square of the given part forced to zero."""
+    return sum(i * i + q * q - ((i, q)[part] & 1) for i, q in vector)
+
+
+def rne_blind_to_bit12(value, shift):
+    """rne whose sticky test skips bit 12 of the remainder."""
+    quotient, remainder = divmod(value, 1 << shift)
+    if remainder >> 13 & 1 and (remainder & 0xFFF or quotient & 1):
+        quotient += 1
+    return quotient
+
+
+PROJECTION_LINE = "projection_i, projection_q = conj_dot(vector, residual)"
+NORM_LINE = "norm = sum(i * i + q * q for i, q in vector)"
+
+PERTURBATIONS = {
+    "projection_i_lsb": (PROJECTION_LINE,
+                         "projection_i, projection_q = flipped_lsb_projection(vector, residual, 0)"),
+    "projection_q_lsb": (PROJECTION_LINE,
+                         "projection_i, projection_q = flipped_lsb_projection(vector, residual, 1)"),
+    "norm_i_lsb": (NORM_LINE, "norm = norm_without_odd_lsb(vector, 0)"),
+    "norm_q_lsb": (NORM_LINE, "norm = norm_without_odd_lsb(vector, 1)"),
+    "build_i_tie": ("(atom[n][0] << 6) - rne(sum_i, 14)",
+                    "(atom[n][0] << 6) - rne_blind_to_bit12(sum_i, 14)"),
+    "build_q_tie": ("(atom[n][1] << 6) - rne(sum_q, 14)",
+                    "(atom[n][1] << 6) - rne_blind_to_bit12(sum_q, 14)"),
+}
+
+_perturbed_solvers = {}
+
+
+def perturbed_run_cell(name):
+    if name not in _perturbed_solvers:
+        old, new = PERTURBATIONS[name]
+        source = inspect.getsource(model.run_cell)
+        require(source.count(old) == 1, f"perturbation {name}: model.run_cell has no line '{old}'")
+        namespace = dict(vars(model))
+        namespace.update(flipped_lsb_projection=flipped_lsb_projection,
+                         norm_without_odd_lsb=norm_without_odd_lsb,
+                         rne_blind_to_bit12=rne_blind_to_bit12)
+        exec(compile(source.replace(old, new), f"<{name}>", "exec"), namespace)
+        _perturbed_solvers[name] = namespace["run_cell"]
+    return _perturbed_solvers[name]
 
 
 # ============================================================================
@@ -264,12 +333,187 @@ def build_randdict(rng):
     return dictionary, 3, 0, cells
 
 
+# Slots of the small-norm families in the sparse dictionary, base atom first
+SPARSE_FAMILIES = ((12, 13, 14, 15), (40, 41, 42, 43), (68, 69, 70, 71), (96, 97, 98, 99))
+SCALED_PAIR = (120, 121)
+SCALED_AMPLITUDES = (-12000, cmath.rect(14000, 2.0))
+FAMILY_CHANNELS = range(0, 12)
+OFFSET_CHANNELS = range(12, 16)
+SPARSE_CELLS = 24
+SPARSE_TRIALS = 4000
+NORM_WINDOW = (1 << 16, 1 << 18)
+
+# Least number of cells whose words each perturbation must change
+SPARSE_SENSITIVE = {"projection_i_lsb": 3, "projection_q_lsb": 1, "norm_i_lsb": 1,
+                    "norm_q_lsb": 3, "build_i_tie": 1, "build_q_tie": 3}
+
+
+def small_atom(rng, low, high, channels):
+    while True:
+        atom = [(rng.randint(-2, 2), rng.randint(-2, 2)) if n in channels else (0, 0)
+                for n in range(model.CHANNELS)]
+        if low <= sum(i * i + q * q for i, q in atom) <= high:
+            return atom
+
+
+def build_sums(first, second):
+    """Sums that the build of the second atom's basis vector rounds by 2^14."""
+    vector = [(i << 6, q << 6) for i, q in first]
+    scale, exponent = model.reciprocal(sum(i * i + q * q for i, q in vector))
+    product_i, product_q = model.conj_dot(vector, second)
+    mu = (model.sat(model.rne(product_i * scale, exponent - 3), 18),
+          model.sat(model.rne(product_q * scale, exponent - 3), 18))
+    return [model.mul(mu, entry) for entry in vector]
+
+
+def rounds_past_tie(total):
+    # remainder of exactly 3/4 below an even quotient
+    return total % (1 << 15) == 0x3000
+
+
+def small_family(rng):
+    # Copies differ from the base by an offset of norm 16 to 48, so a basis
+    # vector built from a copy after the base has a norm not far above 2^16.
+    # A family is kept only if its builds round past a tie in both parts.
+    while True:
+        base = small_atom(rng, 20, 60, FAMILY_CHANNELS)
+        family = [base]
+        for _ in range(3):
+            offset = small_atom(rng, 16, 48, FAMILY_CHANNELS)
+            family.append([(max(-128, min(127, a + b)), max(-128, min(127, c + d)))
+                           for (a, c), (b, d) in zip(base, offset)])
+        ties = [0, 0]
+        for first in family:
+            for second in family:
+                if second is not first:
+                    for total in build_sums(first, second):
+                        ties[0] += rounds_past_tie(total[0])
+                        ties[1] += rounds_past_tie(total[1])
+        if all(ties):
+            return family
+
+
+def family_cell(rng, dictionary, slots):
+    # The first atom gets a moderate amplitude and each later one a larger
+    # amplitude, so the residual after the earlier picks lies mostly along
+    # the small basis vector of the next.
+    order = rng.sample(slots, rng.randint(2, 4))
+    limit = rng.choice((1500, 4000, 8000))
+    totals = [0j] * model.CHANNELS
+    for rank, slot in enumerate(order):
+        amplitude = cmath.rect(rng.uniform(0.1, 1.0) * limit * (0.3 if rank == 0 else 1.0),
+                               rng.uniform(-math.pi, math.pi))
+        for n, (entry_i, entry_q) in enumerate(dictionary[slot]):
+            totals[n] += amplitude * complex(entry_i, entry_q)
+    return [(model.sat(round_half_away(value.real), 16), model.sat(round_half_away(value.imag), 16))
+            for value in totals]
+
+
+def projection_moves_z(samples, trace, part):
+    """True when the projection fault changes some Z of the trace."""
+    residual = [tuple(sample) for sample in samples]
+    for vector, (scale, exponent), coefficient in zip(trace.basis, trace.reciprocals,
+                                                      trace.coefficients):
+        projection = flipped_lsb_projection(vector, residual, part)
+        if model.sat(model.rne(projection[part] * scale, exponent + 9), 18) != coefficient[part]:
+            return True
+        updated = []
+        for sample, entry in zip(residual, vector):
+            product = model.mul(coefficient, entry)
+            updated.append((model.sat(sample[0] - model.rne(product[0], 8), 16),
+                            model.sat(sample[1] - model.rne(product[1], 8), 16)))
+        residual = updated
+    return False
+
+
+def cancelling_cell(base, offset, amplitude):
+    # Samples of a * base + amplitude * (3 * base + offset), with a set so
+    # that the copy scores zero in the first pass. The base is then picked
+    # first, and the back-substitution meets a, about -3 times amplitude,
+    # through MU near 3 * 2^14.
+    def dot(x, y):
+        return sum(complex(*u).conjugate() * complex(*v) for u, v in zip(x, y))
+    first = (-amplitude * (3 * dot(base, offset) + dot(offset, offset))
+             / (3 * dot(base, base) + dot(offset, base)))
+    samples = []
+    for u, v in zip(base, offset):
+        value = first * complex(*u) + amplitude * complex(*v)
+        samples.append((model.sat(round_half_away(value.real), 16),
+                        model.sat(round_half_away(value.imag), 16)))
+    return samples
+
+
+def perturbations_seen(dictionary, samples, trace, names):
+    words = model.words_from_trace(0, trace)
+    seen = []
+    for name in names:
+        if name.startswith("projection"):
+            if not projection_moves_z(samples, trace, name == "projection_q_lsb"):
+                continue
+        other = perturbed_run_cell(name)(dictionary, samples, 3, 0)
+        if model.words_from_trace(0, other) != words:
+            seen.append(name)
+    return seen
+
+
+def in_norm_window(trace):
+    # a later basis vector with odd Q entries and s = lz(D) of 16 or 17
+    return any(NORM_WINDOW[0] <= norm < NORM_WINDOW[1] and any(q & 1 for _, q in vector)
+               for norm, vector in zip(trace.norms[1:], trace.basis[1:]))
+
+
+def build_sparse(rng):
+    dictionary = [[(0, 0)] * model.CHANNELS for _ in range(model.ATOMS)]
+    for slots in SPARSE_FAMILIES:
+        for slot, atom in zip(slots, small_family(rng)):
+            dictionary[slot] = atom
+
+    # A copy three times the base plus an offset on channels that the
+    # families leave empty, for the back-substitution. Pairs are drawn until
+    # both cells pick the pair first and saturate.
+    for _ in range(100):
+        base = small_atom(rng, 20, 40, range(model.CHANNELS))
+        offset = small_atom(rng, 16, 32, OFFSET_CHANNELS)
+        dictionary[SCALED_PAIR[0]] = base
+        dictionary[SCALED_PAIR[1]] = [(3 * a + b, 3 * c + d)
+                                      for (a, c), (b, d) in zip(base, offset)]
+        cells = [(random_tag(rng), cancelling_cell(base, offset, amplitude))
+                 for amplitude in SCALED_AMPLITUDES]
+        traces = [model.run_cell(dictionary, samples, 3, 0) for _, samples in cells]
+        if all(trace.picks[:2] == list(SCALED_PAIR) and trace.saturations["solve"]
+               for trace in traces):
+            break
+    else:
+        raise CoverageError("sparse: no scaled pair leads the back-substitution to saturate")
+
+    # Draw cells and keep those that add a perturbation still short of its
+    # count, until every count is reached.
+    missing = Counter(SPARSE_SENSITIVE)
+    window = False
+    for _ in range(SPARSE_TRIALS):
+        if not +missing and window:
+            break
+        samples = family_cell(rng, dictionary, rng.choice(SPARSE_FAMILIES))
+        trace = model.run_cell(dictionary, samples, 3, 0)
+        if len(set(trace.picks)) != len(trace.picks):
+            continue
+        seen = perturbations_seen(dictionary, samples, trace, list(+missing))
+        if seen or (not window and in_norm_window(trace)):
+            require(len(cells) < SPARSE_CELLS, f"sparse: goals unmet after {SPARSE_CELLS} cells")
+            cells.append((random_tag(rng), samples))
+            missing.subtract(seen)
+            window = window or in_norm_window(trace)
+    require(not +missing and window, f"sparse: no cell found for {sorted(+missing)}")
+    return dictionary, 3, 0, cells
+
+
 BUILDERS = {
     "basic": build_basic,
     "edge": build_edge,
     "workload": build_workload,
     "limit": build_limit,
     "randdict": build_randdict,
+    "sparse": build_sparse,
 }
 
 
@@ -345,12 +589,34 @@ def check_randdict(traces, cells, dictionary):
             "randdict: no MU saturation on the constructed atoms")
 
 
+def check_sparse(traces, cells, dictionary):
+    require(len(cells) <= SPARSE_CELLS, f"sparse: {len(cells)} cells")
+    zero = sum(all(entry == (0, 0) for entry in atom) for atom in dictionary)
+    require(zero > model.ATOMS // 2, f"sparse: only {zero} zero atoms")
+    require(any(in_norm_window(trace) for trace in traces),
+            "sparse: no later basis vector with odd Q entries and a norm in [2^16, 2^18)")
+    total = Counter()
+    for trace in traces:
+        total.update(trace.saturations)
+    require(total["solve"] > 0 and total["amplitude"] > 0,
+            "sparse: no back-substitution or amplitude saturation")
+    scaled = [trace for trace in traces if trace.picks[:2] == list(SCALED_PAIR)]
+    require(len(scaled) == len(SCALED_AMPLITUDES), "sparse: scaled pair not picked base first")
+    for name, count in SPARSE_SENSITIVE.items():
+        solver = perturbed_run_cell(name)
+        changed = sum(model.words_from_trace(0, solver(dictionary, samples, 3, 0))
+                      != model.words_from_trace(0, trace)
+                      for (_, samples), trace in zip(cells, traces))
+        require(changed >= count, f"sparse: {name} changes {changed} cells, fewer than {count}")
+
+
 CHECKS = {
     "basic": check_basic,
     "edge": check_edge,
     "workload": check_workload,
     "limit": check_limit,
     "randdict": check_randdict,
+    "sparse": check_sparse,
 }
 
 

@@ -18,7 +18,7 @@ import gen_cases  # noqa: E402
 import omp_model as model  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
-SETS = ("basic", "edge", "workload", "limit", "randdict")
+SETS = ("basic", "edge", "workload", "limit", "randdict", "sparse")
 STEERING = gen_cases.steering_dictionary()
 ZERO_ATOM = [(0, 0)] * model.CHANNELS
 
@@ -313,3 +313,49 @@ def test_generator_refuses_missed_goal(tmp_path, monkeypatch):
     monkeypatch.setitem(gen_cases.BUILDERS, "workload", short_workload)
     assert gen_cases.main(["--out", str(tmp_path), "basic", "workload"]) == 1
     assert list(tmp_path.iterdir()) == []
+
+
+# ============================================================================
+# Refit perturbations of the sparse goals
+# ============================================================================
+
+def test_blind_rounding_differs_only_above_a_tie():
+    for value in range(-(1 << 17), 1 << 17, 7):
+        differs = gen_cases.rne_blind_to_bit12(value, 14) != model.rne(value, 14)
+        assert differs == (value % (1 << 15) == 0x3000)
+    assert gen_cases.rne_blind_to_bit12(0x3000, 14) == 0
+    assert model.rne(0x3000, 14) == 1
+
+
+def test_norm_without_odd_lsb():
+    vector = [(3, 5), (-3, 4), (2, -7)] + [(0, 0)] * 13
+    exact = sum(i * i + q * q for i, q in vector)
+    assert gen_cases.norm_without_odd_lsb(vector, 0) == exact - 2
+    assert gen_cases.norm_without_odd_lsb(vector, 1) == exact - 2
+
+
+def test_flipped_projection_keeps_even_terms():
+    rng = random.Random(9)
+    residual = [(rng.randint(-999, 999), rng.randint(-999, 999)) for _ in range(16)]
+    even = [(64 * rng.randint(-2, 2), 64 * rng.randint(-2, 2)) for _ in range(16)]
+    assert gen_cases.flipped_lsb_projection(even, residual, 0) == model.conj_dot(even, residual)
+    odd = [(2 * rng.randint(-99, 99) + 1, 2 * rng.randint(-99, 99) + 1) for _ in range(16)]
+    flipped = gen_cases.flipped_lsb_projection(odd, residual, 0)
+    exact = model.conj_dot(odd, residual)
+    assert flipped[0] != exact[0] and abs(flipped[0] - exact[0]) <= 17
+    assert flipped[1] == exact[1]
+
+
+def test_sparse_goals_refuse_insensitive_cells():
+    case = model.load_case(CASES / "sparse")
+    cells = case.cells[:2]
+    traces = gen_cases.traces_of(case.dictionary, 3, 0, cells)
+    with pytest.raises(gen_cases.CoverageError):
+        gen_cases.check_sparse(traces, cells, case.dictionary)
+
+
+def test_perturbation_needs_its_model_line(monkeypatch):
+    monkeypatch.setitem(gen_cases.PERTURBATIONS, "norm_q_lsb", ("norm = no such line", "norm = 0"))
+    monkeypatch.setattr(gen_cases, "_perturbed_solvers", {})
+    with pytest.raises(gen_cases.CoverageError):
+        gen_cases.perturbed_run_cell("norm_q_lsb")
