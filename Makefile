@@ -1,0 +1,180 @@
+# ==========================================================================
+# Makefile   Build of the omp block from RTL to GDS
+# ==========================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -o pipefail -c
+.DEFAULT_GOAL := all
+
+BUILD  := build/omp
+LOGS   := $(BUILD)/logs
+LANES  ?= 4
+RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/omp.json'))['files']))")
+SDC    := constraints/omp_func.sdc constraints/omp_shift.sdc constraints/omp_electrical.sdc
+
+include tools/tools.mk
+
+COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk $(sort $(wildcard $(FLOW_HOOKS)/*.tcl))
+
+export BUILD_DIR  := $(BUILD)
+export NETLIST    := $(BUILD)/synth.v
+export FLOW_HOOKS
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan scan grid gpl place cts grt route finish gds picture \
+        lanes2 ci-flow early eco clean FORCE
+
+all: $(BUILD)/final.gds $(BUILD)/layout.png $(BUILD)/final_shift.summary
+
+$(BUILD)/gpl.v $(BUILD)/gpl.def: $(BUILD)/gpl.odb
+
+# --------------------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------------------
+
+# A stamp holds the sums of a stage's inputs and is rewritten only when they
+# change. Stages hang on stamps, never on source dates, so a checkout laid
+# anew rebuilds nothing that is already up to date.
+define stamp
+	@mkdir -p $(@D) $(LOGS)
+	@(sha256sum $(1); echo "$(2)") > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+$(BUILD)/synth.sum: FORCE
+	$(call stamp,$(RTL) tools/synth.tcl $(SDC) tools/tools.mk,LANES=$(LANES))
+
+$(BUILD)/floorplan.sum: $(BUILD)/synth.sum FORCE
+	$(call stamp,$< flow/floorplan.tcl $(COMMON))
+
+$(BUILD)/scan.sum: $(BUILD)/floorplan.sum FORCE
+	$(call stamp,$< flow/scan_replace.tcl $(COMMON))
+
+$(BUILD)/grid.sum: $(BUILD)/scan.sum FORCE
+	$(call stamp,$< flow/pdn.tcl $(COMMON))
+
+$(BUILD)/gpl.sum: $(BUILD)/grid.sum FORCE
+	$(call stamp,$< flow/gpl.tcl flow/scan_stitch.tcl $(COMMON))
+
+$(BUILD)/place.sum: $(BUILD)/gpl.sum FORCE
+	$(call stamp,$< flow/place.tcl $(COMMON))
+
+$(BUILD)/cts.sum: $(BUILD)/place.sum FORCE
+	$(call stamp,$< flow/cts.tcl flow/clock_report.tcl $(COMMON))
+
+$(BUILD)/cts_shift.sum: $(BUILD)/cts.sum FORCE
+	$(call stamp,$< flow/hold_shift.tcl $(COMMON))
+
+$(BUILD)/grt.sum: $(BUILD)/cts_shift.sum FORCE
+	$(call stamp,$< flow/grt.tcl flow/clock_report.tcl $(COMMON))
+
+$(BUILD)/route.sum: $(BUILD)/grt.sum FORCE
+	$(call stamp,$< flow/drt.tcl $(COMMON))
+
+$(BUILD)/final.sum: $(BUILD)/route.sum FORCE
+	$(call stamp,$< flow/finish.tcl flow/clock_report.tcl $(COMMON))
+
+$(BUILD)/shift.sum: $(BUILD)/final.sum FORCE
+	$(call stamp,$< flow/shift_report.tcl $(COMMON))
+
+$(BUILD)/gds.sum: $(BUILD)/final.sum FORCE
+	$(call stamp,$< flow/merge_gds.py)
+
+$(BUILD)/picture.sum: $(BUILD)/final.sum FORCE
+	$(call stamp,$< flow/picture.tcl)
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+$(BUILD)/synth.v: $(BUILD)/synth.sum
+	$(SYNTHESIS) $(BUILD) $(LANES) $(RTL) 2>&1 | tee $(LOGS)/synth.log
+
+# The two-lane trial is counted beside the main netlist and never laid out.
+lanes2:
+	@mkdir -p $(BUILD)/lanes2
+	$(SYNTHESIS) $(BUILD)/lanes2 2 $(RTL) 2>&1 | tee $(BUILD)/lanes2/synth.log
+
+# --------------------------------------------------------------------------
+# Layout stages, one database each
+# --------------------------------------------------------------------------
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum $(BUILD)/synth.v
+	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
+
+$(BUILD)/scan.odb: $(BUILD)/scan.sum $(BUILD)/floorplan.odb
+	$(LAYOUT) flow/scan_replace.tcl 2>&1 | tee $(LOGS)/scan.log
+
+$(BUILD)/grid.odb: $(BUILD)/grid.sum $(BUILD)/scan.odb
+	$(LAYOUT) flow/pdn.tcl 2>&1 | tee $(LOGS)/grid.log
+
+$(BUILD)/gpl.odb: $(BUILD)/gpl.sum $(BUILD)/grid.odb
+	$(LAYOUT) flow/gpl.tcl 2>&1 | tee $(LOGS)/gpl.log
+
+$(BUILD)/place.odb: $(BUILD)/place.sum $(BUILD)/gpl.odb
+	$(LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
+
+$(BUILD)/cts.odb: $(BUILD)/cts.sum $(BUILD)/place.odb
+	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+
+$(BUILD)/cts_shift.odb: $(BUILD)/cts_shift.sum $(BUILD)/cts.odb
+	$(LAYOUT) flow/hold_shift.tcl 2>&1 | tee $(LOGS)/cts_shift.log
+
+$(BUILD)/grt.odb: $(BUILD)/grt.sum $(BUILD)/cts_shift.odb
+	$(LAYOUT) flow/grt.tcl 2>&1 | tee $(LOGS)/grt.log
+
+$(BUILD)/route.odb: $(BUILD)/route.sum $(BUILD)/grt.odb
+	$(LAYOUT) flow/drt.tcl 2>&1 | tee $(LOGS)/route.log
+
+$(BUILD)/final.odb: $(BUILD)/final.sum $(BUILD)/route.odb
+	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
+
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final.spef: $(BUILD)/final.odb
+
+$(BUILD)/final_shift.summary: $(BUILD)/shift.sum $(BUILD)/final.odb
+	$(LAYOUT) flow/shift_report.tcl 2>&1 | tee $(LOGS)/shift_report.log
+
+# An ECO runs on the routed database with its own change script.
+eco: $(BUILD)/route.odb
+	@test -n "$(ECO_SCRIPT)" || (echo "give ECO_SCRIPT=path of the change script"; exit 1)
+	ECO_SCRIPT=$(ECO_SCRIPT) $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+
+$(BUILD)/final.gds: $(BUILD)/gds.sum $(BUILD)/final.def
+	$(GDS_MERGE) -rd def_file=$(BUILD)/final.def -rd out_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd lef_files="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach size,512x32 512x16 64x64,$(SRAM_DIR)/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)" \
+	    -rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach size,512x32 512x16 64x64,$(SRAM_DIR)/gds/RM_IHPSG13_1P_$(size)_c2_bm_bist.gds)" \
+	    -r flow/merge_gds.py 2>&1 | tee $(LOGS)/gds.log
+
+$(BUILD)/layout.png: $(BUILD)/picture.sum $(BUILD)/final.def
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+
+synth:     $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+scan:      $(BUILD)/scan.odb
+grid:      $(BUILD)/grid.odb
+gpl:       $(BUILD)/gpl.odb
+place:     $(BUILD)/place.odb
+cts:       $(BUILD)/cts.odb
+grt:       $(BUILD)/grt.odb
+route:     $(BUILD)/route.odb
+finish:    $(BUILD)/final.odb
+gds:       $(BUILD)/final.gds
+picture:   $(BUILD)/layout.png
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+
+# Synthesis, scan, floorplan, grid and global placement, then the checks
+# that hold the placed design to its constraints, macros and supplies.
+ci-flow: $(BUILD)/gpl.odb
+	$(LAYOUT) flow/ci_check.tcl 2>&1 | tee $(LOGS)/ci_check.log
+
+early: $(BUILD)/gpl.odb
+	$(SIGNOFF) signoff/omp.toml --early $(BUILD)/gpl.def
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,132 @@
+# ==========================================================================
+# common.tcl   Views, corners and stage procedures of omp
+# ==========================================================================
+
+source flow/settings.tcl
+
+set build_dir $::env(BUILD_DIR)
+set_thread_count $thread_count
+
+# --------------------------------------------------------------------------
+# Views
+# --------------------------------------------------------------------------
+
+define_corners slow fast
+foreach {corner cells_pvt sram_pvt} {
+    slow slow_1p08V_125C slow_1p08V_125C
+    fast fast_1p32V_m40C fast_1p32V_m55C
+} {
+    read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$cells_pvt.lib
+    foreach size $sram_sizes {
+        read_liberty -corner $corner $sram_dir/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram_pvt.lib
+    }
+}
+
+# Kept out of every repair: clock gates and latches are placed by hand,
+# the second flop size and the hold cell are the kit's own exclusions, and
+# decap cells break rule M1.b.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dllrq_1 sg13g2_dllr_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_decap_*}
+
+# --------------------------------------------------------------------------
+# Stage procedures
+# --------------------------------------------------------------------------
+
+proc read_physical {} {
+    read_lef $::platform_dir/lef/sg13g2_tech.lef
+    read_lef $::platform_dir/lef/sg13g2_stdcell.lef
+    foreach size $::sram_sizes {
+        read_lef $::sram_dir/lef/RM_IHPSG13_1P_${size}_c2_bm_bist.lef
+    }
+}
+
+proc open_stage {name} {
+    read_db $::build_dir/$name.odb
+}
+
+proc read_constraints {mode} {
+    read_sdc constraints/omp_$mode.sdc
+    source $::platform_dir/setRC.tcl
+}
+
+proc run_hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+        source $::env(FLOW_HOOKS)/$name.tcl
+    }
+}
+
+proc report_stage {name} {
+    set report $::build_dir/$name.rpt
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    report_design_area >> $report
+    foreach corner {slow fast} {
+        set setup [worst_slack -max -corner $corner]
+        set hold [worst_slack -min -corner $corner]
+        puts "stage $name corner $corner setup [format %.3f $setup] hold [format %.3f $hold]"
+    }
+    set wns [worst_slack -max]
+    set tns [total_negative_slack -max]
+    set hold [worst_slack -min]
+    puts "stage $name wns [format %.3f $wns] tns [format %.3f $tns] hold [format %.3f $hold]"
+    set summary [open $::build_dir/$name.summary w]
+    puts $summary "wns [format %.3f $wns]\ntns [format %.3f $tns]\nhold [format %.3f $hold]"
+    lassign [area_figures] cells macros core
+    puts $summary "cell_area [format %.0f $cells]\nmacro_area [format %.0f $macros]"
+    puts $summary "utilization [format %.4f [expr {($cells + $macros) / $core}]]"
+    close $summary
+}
+
+# Standard-cell area without fill, SRAM area and core area, in um2.
+proc area_figures {} {
+    set block [ord::get_db_block]
+    set scale [expr {double([$block getDefUnits]) ** 2}]
+    set cells 0.0
+    set macros 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller]} continue
+        set area [expr {[$master getWidth] * double([$master getHeight]) / $scale}]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + $area}]
+        } else {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    set core [$block getCoreArea]
+    list $cells $macros [expr {[$core dx] * double([$core dy]) / $scale}]
+}
+
+# Overflow of the last global route, counted from its congestion report.
+proc report_routing_overflow {summary_file congestion_file} {
+    # The router writes the report only where congestion is left.
+    set overflow 0
+    if {[file exists $congestion_file]} {
+        set channel [open $congestion_file]
+        set text [read $channel]
+        close $channel
+        set overflow [regexp -all -line {^violation type:} $text]
+    }
+    set summary [open $summary_file a]
+    puts $summary "overflow $overflow"
+    close $summary
+    puts "global route overflow: $overflow congested cells"
+}
+
+# Violations left by the detailed router, counted from its report.
+proc report_drc_count {summary_file drc_file} {
+    if {![file exists $drc_file]} {
+        error "no detailed routing report $drc_file"
+    }
+    set channel [open $drc_file]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    set summary [open $summary_file a]
+    puts $summary "drc $count"
+    close $summary
+    puts "detailed route violations: $count"
+}
+
+proc save_stage {name} {
+    write_db $::build_dir/$name.odb
+}

@@ -1,0 +1,71 @@
+# ==========================================================================
+# drt.tcl   Detailed routing of omp
+# ==========================================================================
+
+source flow/common.tcl
+
+# Detailed routing starts only from a global route without overflow.
+set summary [open $build_dir/grt.summary]
+set grt_figures [read $summary]
+close $summary
+if {![regexp {overflow (\d+)} $grt_figures -> overflow] || $overflow != 0} {
+    error "global route overflow is not zero: detailed routing is not started"
+}
+
+open_stage grt
+set ::clock_tree_built 1
+read_constraints func
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjust
+
+# Fill cells only: the decap cells break rule M1.b, and placed before the
+# router they are routed around.
+filler_placement $fill_cells
+check_placement -verbose
+
+global_route -congestion_iterations 50 -allow_congestion
+detailed_route \
+    -output_drc $build_dir/drt_violations.rpt \
+    -bottom_routing_layer Metal2 \
+    -top_routing_layer Metal5 \
+    -droute_end_iter 64 \
+    -verbose 1
+
+repair_antennas
+check_antennas -report_file $build_dir/drt_antennas.rpt
+
+# --------------------------------------------------------------------------
+# Repair on extracted wires
+# --------------------------------------------------------------------------
+
+# The extracted clock tree comes out faster than the placement estimate,
+# which moves hold at the SRAM address and data pins by up to 0.2 ns. The
+# misses are repaired on extracted parasitics and the new buffers routed
+# incrementally. Timing sees extracted wires only through a SPEF file.
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build_dir/route_first.spef
+read_spef $build_dir/route_first.spef
+report_stage route_first
+global_route -start_incremental
+remove_fillers
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+filler_placement $fill_cells
+check_placement -verbose
+global_route -end_incremental -allow_congestion
+detailed_route \
+    -output_drc $build_dir/drt_violations.rpt \
+    -bottom_routing_layer Metal2 \
+    -top_routing_layer Metal5 \
+    -droute_end_iter 64 \
+    -verbose 1
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build_dir/route.spef
+read_spef $build_dir/route.spef
+report_stage route
+
+run_hook drt
+report_drc_count $build_dir/route.summary $build_dir/drt_violations.rpt
+save_stage route

@@ -1,0 +1,35 @@
+# ==========================================================================
+# grt.tcl   Global routing and repair of omp
+# ==========================================================================
+
+source flow/common.tcl
+open_stage cts_shift
+set ::clock_tree_built 1
+read_constraints func
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjust
+
+file delete -force $build_dir/grt_congestion.rpt
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/grt_congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Route again over the repaired placement, so overflow is judged on what
+# the router will see.
+global_route -start_incremental
+detailed_placement
+file delete -force $build_dir/grt_congestion.rpt
+global_route -end_incremental -congestion_iterations 100 -congestion_report_file $build_dir/grt_congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+
+run_hook grt
+report_stage grt
+source flow/clock_report.tcl
+report_routing_overflow $build_dir/grt.summary $build_dir/grt_congestion.rpt
+save_stage grt

@@ -1,0 +1,71 @@
+# ==========================================================================
+# settings.tcl   Layout settings of omp by stage
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Kit
+# --------------------------------------------------------------------------
+
+set platform_dir     $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_sizes       {512x32 512x16 64x64}
+set site_name        CoreSite
+set site_width       0.48
+set row_height       3.78
+set thread_count     8
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+
+# Outline fixed from the first scan-inserted netlist at 53 % utilization
+# and an aspect ratio of 1.5 (run 001).
+set core_width       1899.36
+set core_height      1266.30
+set edge_margin      {3.78 3.78 0.96 0.96}
+set macro_halo       20.0
+set pin_halo         30.0
+set escape_band      40.0
+set escape_density   0.4
+set bus_layer        Metal3
+set bus_pitch        1.68
+set north_layer      Metal2
+set north_pitch      3.84
+
+# --------------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------------
+
+set rail_width       0.44
+set strap_layer      Metal5
+set strap_width      2.0
+set strap_pitch      12.6
+
+# Columns of 2.2 um: the rail-to-column via stacks block Metal2 to Metal4
+# under each column, and wider columns cost the lanes vertical tracks.
+set column_layer     TopMetal1
+set column_width     2.2
+set column_pitch     75.6
+
+# --------------------------------------------------------------------------
+# Placement and clock tree
+# --------------------------------------------------------------------------
+
+set place_density    0.58
+set cluster_size     8
+set cluster_diameter 60
+set max_skew         0.3
+set hold_margin      0.1
+set setup_margin     0.0
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+set signal_layers    Metal2-Metal5
+set clock_layers     Metal3-Metal5
+
+# A quarter of each layer is held back in global routing. The kit's usual
+# 0.3 buys router time, which this block does not need (run 003).
+set layer_adjust     0.25
+set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

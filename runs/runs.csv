@@ -1,0 +1,9 @@
+run,date,commit,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,cell area (um2),utilization
+001-first-synthesis,2026-12-19,f085724+,synthesis,+0.20 (estimate),,,,,850032,
+001-first-synthesis lanes2,2026-12-19,f085724+,synthesis,+0.13 (estimate),,,,,782194,
+002-ci-checks,2026-12-19,f085724+,global placement,-18.364,-13485.692,-0.667,,,966255,0.531
+003-bank-congestion no fences,2026-12-19,f085724+,global route,+1.025,0,+0.100,0,,1063474,0.572
+003-bank-congestion lane fences,2026-12-19,f085724+,global route,+0.590,0,+0.100,76,,,
+003-bank-congestion fixed,2026-12-19,410fd1f+,detailed route,+0.757,0,+0.100,0,0,,
+004-routed-hold,2026-12-19,410fd1f+,finish,+0.630,0,+0.100,0,0,1050862,0.566
+005-derates-and-shift,2026-12-19,069fb43+,finish,+0.596,0,+0.099,0,0,1068090,0.574
