@@ -298,21 +298,39 @@ replayed or invented.
 Utilization is the standard-cell area of the scan-inserted netlist plus the
 SRAM area, over the core area. The outline is a rectangle whose east-west
 width is 1.5 times its north-south height, at 53% utilization from the
-first full synthesis. It is fixed at RTL freeze, and its figures are kept in
-``flow/floorplan.tcl`` and in the goals of ``signoff/omp.toml``.
+first full synthesis. It was fixed at RTL freeze, and its figures are kept
+in ``flow/settings.tcl`` and as goals in ``signoff/omp.toml``.
 
-The planning estimate is given in the following table. The measured figures
-are in the run records.
+The plan's estimate and the first full synthesis are compared in the
+following table.
 
-====================================  ===================
-Item                                  Area (um2)
-====================================  ===================
-About 5,100 scan flops at 63.5 um2    324,000
-About 27,900 other cells at 11 um2    307,000
-Six SRAMs                             311,446
-Total                                 942,000
-Core at 53%                           1,778,000
-====================================  ===================
+====================================  ===================  ===================
+Item                                  Plan                 First synthesis
+====================================  ===================  ===================
+Flops                                 About 5,100          7,989
+Cells                                 About 33,000         55,231
+Standard cells after scan (um2)       631,000              966,255
+Six SRAMs (um2)                       311,446              311,446
+Total (um2)                           942,000              1,277,701
+Core at 53% (um2)                     1,778,000            2,405,160
+====================================  ===================  ===================
+
+The core is 1,899.36 um (3,957 sites of 0.48 um) by 1,266.30 um (335 rows
+of 3.78 um), and the die is 1,901.28 by 1,273.86 um. The flops exceed the
+plan mainly in the staging slot (512 bits), the tag store (672), the result
+buffer (512), the link (411), the residual file (512) and the refit's
+working register and coefficients.
+
+7.1.1 Lane count
+~~~~~~~~~~~~~~~~
+
+The trial synthesis at two lanes gave 50,546 cells and 7,442 flops, 8.5%
+fewer than four lanes, because the refit, the queue path and the link
+dominate the count. Two lanes would take about 4,544 cycles for a
+four-target cell against the goal of 2,600 and the throughput goal of
+46,000 cells per second. The lane count is therefore 4. Neither setting
+comes near the estimate of 33,000 cells, and moving to two lanes would
+halve the throughput for an area saving that the outline barely notices.
 
 7.2 Placement
 -------------
