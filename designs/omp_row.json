@@ -1,0 +1,62 @@
+{
+  "top": "omp_row",
+  "files": [
+    "rtl/omp_clock_gate.sv",
+    "rtl/omp_sync.sv",
+    "rtl/omp_sram_512x32.sv",
+    "rtl/omp_sram_512x16.sv",
+    "rtl/omp_sram_64x64.sv",
+    "rtl/omp_link.sv",
+    "rtl/omp_intake.sv",
+    "rtl/omp_result_fifo.sv",
+    "rtl/omp_ahb.sv",
+    "rtl/omp_residual.sv",
+    "rtl/omp_lane.sv",
+    "rtl/omp_argmax.sv",
+    "rtl/omp_refit.sv",
+    "rtl/omp_sequencer.sv",
+    "rtl/omp.sv",
+    "rtl/omp_row.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "hresetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "omp_row_tb",
+    "files": ["tb/omp_row_tb.sv"],
+    "inc": [],
+    "data": [
+      "tests/cases/basic.dict.hex",
+      "tests/cases/basic.cfg.hex",
+      "tests/cases/basic.cells.hex",
+      "tests/cases/basic.results.hex",
+      "tests/cases/workload.dict.hex",
+      "tests/cases/workload.cfg.hex",
+      "tests/cases/workload.cells.hex",
+      "tests/cases/workload.results.hex"
+    ],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/omp_model.py",
+  "macros": [
+    "omp",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x16_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/row/row.mk", "sdc": ["constraints/omp_row_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": [
+    "Matching pursuit channel estimator: energy-efficient design",
+    "Multi-access receiver: area and power estimates"
+  ]}
+}
