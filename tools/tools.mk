@@ -51,3 +51,17 @@ eqcheck: $(BUILD)/gpl.odb
 	cp -r $(BUILD)/synth_stages $(EQUIV_DIR)/in/stages
 	sed -e "s|@LIBS@|$(EQUIV_LIBS)|" tools/eqcheck.yaml.in > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIVALENCE) job.yaml 2>&1 | tee $(EQUIV_DIR)/eqcheck.log
+
+# --------------------------------------------------------------------------
+# Commands of the project's own checks
+# --------------------------------------------------------------------------
+
+include tools/checks_tools.mk
+
+# --------------------------------------------------------------------------
+# Row synthesis
+# --------------------------------------------------------------------------
+
+# The block is read as its slow model, so the row netlist holds four omp
+# cells and the row's tie cells.
+ROW_SYNTHESIS = bash tools/synth_row.sh
