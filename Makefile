@@ -13,6 +13,8 @@ RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('design
 SDC    := constraints/omp_func.sdc constraints/omp_shift.sdc constraints/omp_electrical.sdc
 
 include tools/tools.mk
+include flow/row/row.mk
+include scripts/checks.mk
 
 COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk $(sort $(wildcard $(FLOW_HOOKS)/*.tcl))
 
@@ -21,8 +23,8 @@ export NETLIST    := $(BUILD)/synth.v
 export FLOW_HOOKS
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan grid gpl place cts grt route finish gds picture \
-        lanes2 ci-flow early eco clean FORCE
+.PHONY: all synth floorplan scan grid gpl place cts grt route eco finish gds picture \
+        views handoff signoff lanes2 ci-flow early clean FORCE
 
 all: $(BUILD)/final.gds $(BUILD)/layout.png $(BUILD)/final_shift.summary
 
@@ -71,8 +73,14 @@ $(BUILD)/grt.sum: $(BUILD)/cts_shift.sum FORCE
 $(BUILD)/route.sum: $(BUILD)/grt.sum FORCE
 	$(call stamp,$< flow/drt.tcl $(COMMON))
 
-$(BUILD)/final.sum: $(BUILD)/route.sum FORCE
+$(BUILD)/eco.sum: $(BUILD)/route.sum FORCE
+	$(call stamp,$< flow/eco.tcl $(COMMON))
+
+$(BUILD)/final.sum: $(BUILD)/eco.sum FORCE
 	$(call stamp,$< flow/finish.tcl flow/clock_report.tcl $(COMMON))
+
+$(BUILD)/views.sum: $(BUILD)/final.sum FORCE
+	$(call stamp,$< flow/views.tcl flow/abstract.tcl scripts/pin_order.py constraints/omp_func.sdc constraints/omp_electrical.sdc flow/settings.tcl tools/tools.mk)
 
 $(BUILD)/shift.sum: $(BUILD)/final.sum FORCE
 	$(call stamp,$< flow/shift_report.tcl $(COMMON))
@@ -126,18 +134,21 @@ $(BUILD)/grt.odb: $(BUILD)/grt.sum $(BUILD)/cts_shift.odb
 $(BUILD)/route.odb: $(BUILD)/route.sum $(BUILD)/grt.odb
 	$(LAYOUT) flow/drt.tcl 2>&1 | tee $(LOGS)/route.log
 
-$(BUILD)/final.odb: $(BUILD)/final.sum $(BUILD)/route.odb
+# The last repairs run on the routed database in every build, and change
+# nothing when nothing is left to repair.
+$(BUILD)/eco_func.odb: $(BUILD)/eco.sum $(BUILD)/route.odb
+	ECO_MODE=func $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_func.log
+
+$(BUILD)/eco.odb: $(BUILD)/eco.sum $(BUILD)/eco_func.odb
+	ECO_MODE=shift $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_shift.log
+
+$(BUILD)/final.odb: $(BUILD)/final.sum $(BUILD)/eco.odb
 	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final.spef: $(BUILD)/final.odb
 
 $(BUILD)/final_shift.summary: $(BUILD)/shift.sum $(BUILD)/final.odb
 	$(LAYOUT) flow/shift_report.tcl 2>&1 | tee $(LOGS)/shift_report.log
-
-# An ECO runs on the routed database with its own change script.
-eco: $(BUILD)/route.odb
-	@test -n "$(ECO_SCRIPT)" || (echo "give ECO_SCRIPT=path of the change script"; exit 1)
-	ECO_SCRIPT=$(ECO_SCRIPT) $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 
 $(BUILD)/final.gds: $(BUILD)/gds.sum $(BUILD)/final.def
 	$(GDS_MERGE) -rd def_file=$(BUILD)/final.def -rd out_file=$@ \
@@ -158,9 +169,66 @@ place:     $(BUILD)/place.odb
 cts:       $(BUILD)/cts.odb
 grt:       $(BUILD)/grt.odb
 route:     $(BUILD)/route.odb
+eco:       $(BUILD)/eco.odb
 finish:    $(BUILD)/final.odb
 gds:       $(BUILD)/final.gds
 picture:   $(BUILD)/layout.png
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+VIEW_CORNERS := slow typ fast
+VIEW_FILES   := $(BUILD)/omp.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/omp_$(corner).lib) $(BUILD)/omp.pins
+
+# The tool's first comment line is taken off the views, so the committed
+# copies name no tool.
+#
+# The models are written from the functional constraints without the port
+# driving cell, which names the slow library and would count into every
+# input arc.
+$(BUILD)/views.sdc: $(BUILD)/views.sum
+	grep -v '^set_driving_cell' constraints/omp_electrical.sdc > $(BUILD)/views_electrical.sdc
+	sed -e 's|constraints/omp_electrical.sdc|$(BUILD)/views_electrical.sdc|' constraints/omp_func.sdc > $@
+	grep -q 'source $(BUILD)/views_electrical.sdc' $@
+	! grep -q 'set_driving_cell' $@ $(BUILD)/views_electrical.sdc
+
+$(BUILD)/omp_%.lib $(BUILD)/final_%.spef: $(BUILD)/views.sum $(BUILD)/final.odb $(BUILD)/views.sdc
+	VIEW_CORNER=$* VIEW_SDC=$(BUILD)/views.sdc $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+	sed -i '1{/generated-by:/d}' $(BUILD)/omp_$*.lib
+
+$(BUILD)/omp.lef: $(BUILD)/views.sum $(BUILD)/final.odb
+	$(LAYOUT) flow/abstract.tcl 2>&1 | tee $(LOGS)/abstract.log
+	sed -i '1{/generated-by:/d}' $@
+
+$(BUILD)/omp.pins: $(BUILD)/omp.lef scripts/pin_order.py
+	python3 scripts/pin_order.py $(BUILD)/omp.lef $@
+
+views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final_$(corner).spef) \
+       $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final.gds
+	@for view in $(VIEW_FILES); do \
+	    test $$(stat -c %s $$view) -lt 2097152 || { echo "$$view is 2 MB or larger"; exit 1; }; \
+	done
+
+# The committed copies in views/ are renewed only here, so sign-off can
+# compare them with the views of the last build.
+handoff: views
+	mkdir -p views
+	cp $(VIEW_FILES) views/
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+
+# Every level is built from the checkout first. The block and the row are
+# judged one after the other, then the project's own checks, and every part
+# runs even when an earlier one fails.
+signoff: all views row-final
+	status=0; \
+	$(SIGNOFF) signoff/omp.toml || status=1; \
+	$(SIGNOFF) signoff/omp_row.toml || status=1; \
+	$(MAKE) check-block check-row || status=1; \
+	exit $$status
 
 # --------------------------------------------------------------------------
 # Checks

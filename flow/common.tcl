@@ -31,11 +31,30 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # Stage procedures
 # --------------------------------------------------------------------------
 
+# The SRAM views tie each pin's gate area to one layer, so the router
+# judged Metal2 into A_ADDR free of it while the open antenna checker held
+# it to the ratio (245 against 200). A run-time copy without the layer
+# clause makes the router judge every layer, as that checker does.
+proc sram_lef {size} {
+    set name RM_IHPSG13_1P_${size}_c2_bm_bist.lef
+    set channel [open $::sram_dir/lef/$name]
+    set text [read $channel]
+    close $channel
+    regsub -all -line {^(\s*ANTENNAGATEAREA\s+[0-9.]+)\s+LAYER\s+\S+\s*;} $text {\1 ;} text
+    file mkdir $::build_dir/lef
+    set copy $::build_dir/lef/$name
+    set channel [open $copy.new w]
+    puts -nonewline $channel $text
+    close $channel
+    file rename -force $copy.new $copy
+    return $copy
+}
+
 proc read_physical {} {
     read_lef $::platform_dir/lef/sg13g2_tech.lef
     read_lef $::platform_dir/lef/sg13g2_stdcell.lef
     foreach size $::sram_sizes {
-        read_lef $::sram_dir/lef/RM_IHPSG13_1P_${size}_c2_bm_bist.lef
+        read_lef [sram_lef $size]
     }
 }
 
@@ -125,6 +144,25 @@ proc report_drc_count {summary_file drc_file} {
     puts $summary "drc $count"
     close $summary
     puts "detailed route violations: $count"
+}
+
+# Antennas left on detailed routes are repaired and the touched nets routed
+# again, a few rounds at most. The stage stops if any is left.
+proc route_antennas {drc_name report_name} {
+    set report $::build_dir/$report_name
+    for {set round 1} {[set count [check_antennas -report_file $report]] > 0} {incr round} {
+        if {$round > $::antenna_rounds} {
+            error "$count antenna violations left after $::antenna_rounds rounds, see $report"
+        }
+        puts "antenna round $round: $count violations"
+        repair_antennas $::diode_cell -ratio_margin $::antenna_margin
+        detailed_route \
+            -output_drc $::build_dir/$drc_name \
+            -bottom_routing_layer Metal2 \
+            -top_routing_layer Metal5 \
+            -droute_end_iter 64
+    }
+    puts "antenna violations: 0"
 }
 
 proc save_stage {name} {

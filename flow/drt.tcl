@@ -19,21 +19,20 @@ read_constraints func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjust
 
+global_route -congestion_iterations 50 -allow_congestion
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+
 # Fill cells only: the decap cells break rule M1.b, and placed before the
 # router they are routed around.
 filler_placement $fill_cells
 check_placement -verbose
 
-global_route -congestion_iterations 50 -allow_congestion
 detailed_route \
     -output_drc $build_dir/drt_violations.rpt \
     -bottom_routing_layer Metal2 \
     -top_routing_layer Metal5 \
     -droute_end_iter 64 \
     -verbose 1
-
-repair_antennas
-check_antennas -report_file $build_dir/drt_antennas.rpt
 
 # --------------------------------------------------------------------------
 # Repair on extracted wires
@@ -61,6 +60,8 @@ detailed_route \
     -top_routing_layer Metal5 \
     -droute_end_iter 64 \
     -verbose 1
+route_antennas drt_violations.rpt drt_antennas.rpt
+
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/route.spef
 read_spef $build_dir/route.spef

@@ -3,7 +3,7 @@
 # ==========================================================================
 
 source flow/common.tcl
-open_stage route
+open_stage eco
 set ::clock_tree_built 1
 read_constraints func
 
@@ -16,7 +16,10 @@ check_placement -verbose
 file delete -force $build_dir/final_drc.rpt $build_dir/final_drc.summary
 drt::check_drc -output_file $build_dir/final_drc.rpt
 report_drc_count $build_dir/final_drc.summary $build_dir/final_drc.rpt
-check_antennas -report_file $build_dir/final_antennas.rpt
+set antennas [check_antennas -report_file $build_dir/final_antennas.rpt]
+if {$antennas != 0} {
+    error "$antennas antenna violations in the final layout, see final_antennas.rpt"
+}
 
 # --------------------------------------------------------------------------
 # Extracted timing

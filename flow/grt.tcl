@@ -28,6 +28,15 @@ file delete -force $build_dir/grt_congestion.rpt
 global_route -end_incremental -congestion_iterations 100 -congestion_report_file $build_dir/grt_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 
+# --------------------------------------------------------------------------
+# Antennas
+# --------------------------------------------------------------------------
+
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+detailed_placement
+check_placement -verbose
+check_antennas -report_file $build_dir/grt_antennas.rpt
+
 run_hook grt
 report_stage grt
 source flow/clock_report.tcl

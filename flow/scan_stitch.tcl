@@ -64,6 +64,29 @@ proc is_first_stage {inst} {
     return 0
 }
 
+# A chain ends on a flop that a reset clears, so scan_out is known after
+# reset. Flops without a reset hold RESET_B on a tie cell.
+proc has_reset {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} { return 1 }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} { return 0 }
+        if {![string match sg13g2_buf_* $master]} { return 1 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+proc is_chain_end {inst} {
+    expr {[has_reset $inst] && ![is_first_stage $inst]}
+}
+
 # --------------------------------------------------------------------------
 # Order by placement
 # --------------------------------------------------------------------------
@@ -96,10 +119,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [lrange $order $start [expr {$start + $length - 1}]]
     incr start $length
 
+    # The nearest fit from the end trades places with the last flop. The
+    # hclk part of chain 0 is never searched, so the clock changes once.
     set last [expr {[llength $members] - 1}]
-    for {set index $last} {$index >= 0 && [is_first_stage [lindex $members $index]]} {incr index -1} {}
-    if {$index < 0} {
-        error "scan chain $chain holds only synchronizer stages"
+    set first [expr {$chain == 0 ? [llength $fabric] : 0}]
+    for {set index $last} {$index >= $first && ![is_chain_end [lindex $members $index]]} {incr index -1} {}
+    if {$index < $first} {
+        error "scan chain $chain has no clk flop with a reset to end on"
     }
     if {$index != $last} {
         set swap [lindex $members $index]

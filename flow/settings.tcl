@@ -58,6 +58,11 @@ set max_skew         0.3
 set hold_margin      0.1
 set setup_margin     0.0
 
+# The ECO repairs setup to 0.6 ns. Sign-off extracts the slow corner with
+# 12 % more capacitance and read the bank 0 read path 0.29 ns worse than the
+# router did, with 0.53 ns left here (run 006).
+set eco_setup_margin 0.6
+
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------
@@ -69,3 +74,9 @@ set clock_layers     Metal3-Metal5
 # 0.3 buys router time, which this block does not need (run 003).
 set layer_adjust     0.25
 set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Antennas are repaired 30 % below the ratios on global routes, because the
+# detailed routes come out longer near the SRAM pins.
+set diode_cell       sg13g2_antennanp
+set antenna_margin   30
+set antenna_rounds   3
