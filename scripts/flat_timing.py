@@ -4,12 +4,14 @@
 # ==========================================================================
 
 import argparse
+import fnmatch
 import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from checklib import CheckError, Verdict, run_main, work_dir
-from rowtiming import abutted_pins, add_row_arguments, row_inputs, run_row
+from rowtiming import (abutted_pins, add_row_arguments, port_name,
+                       row_inputs, run_row)
 
 CHECKS = {"max": "setup", "min": "hold"}
 
@@ -35,7 +37,10 @@ def main():
         args, args.corner)
     if sdc != args.sdc:
         verdict.note(f"port delays count from the clock port ({sdc})")
-    abutted = abutted_pins(args, top)
+    abutted = {pin for pin in abutted_pins(args, top)
+               if not any(fnmatch.fnmatch(port_name(pin), port) or
+                          fnmatch.fnmatch(port_name(pin), port + "[*")
+                          for port in args.clock_port)}
     if args.instances:
         abutted = {pin for pin in abutted
                    if pin.split("/", 1)[0] in args.instances}

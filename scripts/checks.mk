@@ -1,0 +1,243 @@
+# ==========================================================================
+# checks.mk   Targets of the project's own checks
+# ==========================================================================
+
+.PHONY: check-block check-row ci
+
+# --------------------------------------------------------------------------
+# Kit views
+# --------------------------------------------------------------------------
+
+SRAM_SIZES := 512x32 512x16 64x64
+KIT_LEFS   := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+              $(foreach size,$(SRAM_SIZES),$(SRAM_DIR)/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
+
+# Cell and SRAM Liberty of one corner, from the two names of its condition.
+kit_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
+           $(foreach size,$(SRAM_SIZES),$(SRAM_DIR)/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(2).lib)
+
+SLOW_LIBS := $(call kit_libs,slow_1p08V_125C,slow_1p08V_125C)
+TYP_LIBS  := $(call kit_libs,typ_1p20V_25C,typ_1p20V_25C)
+FAST_LIBS := $(call kit_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+CORNERS   := slow typ fast
+
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(foreach size,$(SRAM_SIZES),$(SRAM_DIR)/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
+
+# A layout with one SPEF a corner uses it, and otherwise the single one.
+corner_spef = $(firstword $(wildcard $(1)/final_$(2).spef) $(1)/final.spef)
+
+# --------------------------------------------------------------------------
+# Check runner
+# --------------------------------------------------------------------------
+
+# Runs one check into FOLDER/NAME.log, prints its verdict and keeps a tally
+# in FOLDER/results. Arguments are the folder, the name and the command.
+define run_check
+	@mkdir -p $(1)
+	@start=$$(date +%s); \
+	if ( $(3) ) > $(1)/$(2).log 2>&1; then \
+	    echo "PASS $(2) ($$(( $$(date +%s) - start )) s)"; echo "pass $(2)" >> $(1)/results; \
+	else \
+	    echo "FAIL $(2) ($$(( $$(date +%s) - start )) s, log $(1)/$(2).log)"; \
+	    tail -n 8 $(1)/$(2).log | sed 's/^/    /'; \
+	    echo "fail $(2)" >> $(1)/results; \
+	fi
+endef
+
+define tally
+	@passed=$$(grep -c '^pass' $(1)/results); failed=$$(grep -c '^fail' $(1)/results); \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+endef
+
+# ==========================================================================
+# Block
+# ==========================================================================
+
+CHECK_DIR  := build/checks/omp
+BENCH_DIR  := $(CHECK_DIR)/bench
+FINAL_DEF  := $(BUILD)/final.def
+FINAL_V    := $(BUILD)/final.v
+FINAL_SDC  := $(BUILD)/final.sdc
+BLOCK_LIB_TYP ?= build/omp/omp_typ.lib
+
+# --------------------------------------------------------------------------
+# Layout and clock tree
+# --------------------------------------------------------------------------
+
+FLOORPLAN_CHECK = python3 scripts/floorplan.py --def $(FINAL_DEF) --lef $(KIT_LEFS) \
+    --routed --legalized --after-cts --scan --work $(CHECK_DIR)/floorplan
+
+CLOCK_TREE_CHECK = python3 scripts/clock_tree.py --def $(FINAL_DEF) --lef $(KIT_LEFS) \
+    --liberty $(SLOW_LIBS) --sdc $(FINAL_SDC) --spef $(call corner_spef,$(BUILD),slow) \
+    --timer "$(CHECK_TIMER)" --work $(CHECK_DIR)/clock_tree
+
+# The abstract and its three models are checked once they are built, and
+# the routed layout's own pins until then.
+ifneq ($(wildcard $(BLOCK_LEF)),)
+ABUTMENT_CHECK = python3 scripts/abutment.py --lef $(BLOCK_LEF) \
+    --liberty $(BLOCK_LIB_SLOW) $(BLOCK_LIB_TYP) $(BLOCK_LIB_FAST)
+else
+ABUTMENT_CHECK = echo "no $(BLOCK_LEF) yet, so the pins of $(FINAL_DEF) are checked" && \
+    python3 scripts/abutment.py --def $(FINAL_DEF)
+endif
+
+# --------------------------------------------------------------------------
+# Netlist simulations
+# --------------------------------------------------------------------------
+
+SCAN_SHIFT_CHECK = python3 scripts/scan_shift.py --netlist $(FINAL_V) --top omp \
+    --liberty $(SLOW_LIBS) --chains-file $(BUILD)/scan_chains.txt --sim "$(SIM)" \
+    --work $(CHECK_DIR)/scan_shift
+
+RESET_CHECK = python3 scripts/reset_check.py --netlist $(FINAL_V) --top omp \
+    --liberty $(SLOW_LIBS) --sim "$(SIM)" --work $(CHECK_DIR)/reset_check
+
+# --------------------------------------------------------------------------
+# Bench on the final netlist
+# --------------------------------------------------------------------------
+
+BENCH_LIST = mkdir -p $(BENCH_DIR) && \
+    printf '%s\n' $(KIT_MODELS) $(FINAL_V) tb/omp_tb.sv > $(BENCH_DIR)/files.f
+
+bench_test = { $(call bench_sim,$(BENCH_DIR)/files.f,omp_tb,+test=$(1)) \
+    > $(BENCH_DIR)/$(1).log 2>&1 || { tail -n 20 $(BENCH_DIR)/$(1).log; false; }; }
+
+# The first run of a test prints its window, and the second, with the same
+# seed, dumps the block over that window and stops there.
+define bench_window
+python3 scripts/activity_window.py $(BENCH_DIR)/$(1).log --window $(2) \
+    --scope omp_tb.dut --vcd $(BENCH_DIR)/$(2).vcd \
+    --output $(BENCH_DIR)/$(2)_window.sv && \
+{ $(call bench_sim,$(BENCH_DIR)/files.f,omp_tb activity_window,$(BENCH_DIR)/$(2)_window.sv +test=$(1)) \
+    > $(BENCH_DIR)/$(1)_window.log 2>&1 || { tail -n 20 $(BENCH_DIR)/$(1)_window.log; false; }; }
+endef
+
+# The load activity runs to several GB, so both dumps are removed after
+# the power run, whatever its verdict.
+IDLE_POWER_CHECK = $(BENCH_LIST) && \
+    $(call bench_test,workload) && $(call bench_test,idle) && \
+    $(call bench_window,workload,load) && $(call bench_window,idle,idle) && \
+    python3 scripts/idle_power.py --def $(FINAL_DEF) --lef $(KIT_LEFS) \
+        --liberty $(SLOW_LIBS) --sdc $(FINAL_SDC) --spef $(call corner_spef,$(BUILD),slow) \
+        --load $(BENCH_DIR)/load.vcd --idle $(BENCH_DIR)/idle.vcd --scope omp_tb/dut \
+        --timer "$(CHECK_TIMER)" --work $(CHECK_DIR)/idle_power; \
+    status=$$?; rm -f $(BENCH_DIR)/load.vcd $(BENCH_DIR)/idle.vcd; exit $$status
+
+PASS_LATENCY_CHECK = $(BENCH_LIST) && $(call bench_test,passthru) && \
+    python3 scripts/pass_latency.py $(BENCH_DIR)/passthru.log
+
+# --------------------------------------------------------------------------
+# Block target
+# --------------------------------------------------------------------------
+
+check-block:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/results
+	$(call run_check,$(CHECK_DIR),floorplan,$(FLOORPLAN_CHECK))
+	$(call run_check,$(CHECK_DIR),clock_tree,$(CLOCK_TREE_CHECK))
+	$(call run_check,$(CHECK_DIR),abutment,$(ABUTMENT_CHECK))
+	$(call run_check,$(CHECK_DIR),scan_shift,$(SCAN_SHIFT_CHECK))
+	$(call run_check,$(CHECK_DIR),reset_check,$(RESET_CHECK))
+	$(call run_check,$(CHECK_DIR),idle_power,$(IDLE_POWER_CHECK))
+	$(call run_check,$(CHECK_DIR),pass_latency,$(PASS_LATENCY_CHECK))
+	$(call tally,$(CHECK_DIR))
+
+# ==========================================================================
+# Row
+# ==========================================================================
+
+ROW_CHECK_DIR := build/checks/row
+ROW_FUNC_SDC  := constraints/omp_row_func.sdc
+
+block_lib_slow   = $(BLOCK_LIB_SLOW)
+block_lib_typ    = $(BLOCK_LIB_TYP)
+block_lib_fast   = $(BLOCK_LIB_FAST)
+corner_libs_slow = $(SLOW_LIBS)
+corner_libs_typ  = $(TYP_LIBS)
+corner_libs_fast = $(FAST_LIBS)
+
+# Each instance is the block's routed netlist with its own SPEF, joined to
+# the row's nets at the ports.
+ROW_TIMING_ARGS = --top-netlist $(ROW)/final.v --top omp_row \
+    --block-netlist $(FINAL_V) --block omp --sdc $(ROW_FUNC_SDC) \
+    $(foreach corner,$(CORNERS),$(addprefix --kit-lib $(corner)=,$(corner_libs_$(corner))) \
+        --block-spef $(corner)=$(call corner_spef,$(BUILD),$(corner)) \
+        --row-spef $(corner)=$(call corner_spef,$(ROW),$(corner))) \
+    --lef $(KIT_LEFS) --timer "$(ROW_TIMER)" --hier
+
+# scan_en and test_mode reach every instance through the row's port
+# buffers, so they look abutted, but functional mode holds them at 0.
+FLAT_TIMING_CHECK = python3 scripts/flat_timing.py $(ROW_TIMING_ARGS) \
+    --clock-port clk hclk scan_en test_mode --work $(ROW_CHECK_DIR)/flat_timing
+
+# Scan ports, test_mode and inst_id have no timed path in functional mode,
+# and ahb_htrans[0] is never read.
+LIBERTY_VS_ROUTED_CHECK = python3 scripts/liberty_vs_routed.py $(ROW_TIMING_ARGS) \
+    $(foreach corner,$(CORNERS),--block-lib $(corner)=$(block_lib_$(corner))) \
+    --model-timer "$(MODEL_TIMER)" \
+    --untimed 'scan_*' test_mode 'inst_id*' 'ahb_htrans[[]0]' \
+    --work $(ROW_CHECK_DIR)/liberty_vs_routed
+
+ROW_ABUTMENT_CHECK = python3 scripts/abutment.py --def $(ROW)/final.def
+
+check-row:
+	@mkdir -p $(ROW_CHECK_DIR)
+	@rm -f $(ROW_CHECK_DIR)/results
+	$(call run_check,$(ROW_CHECK_DIR),flat_timing,$(FLAT_TIMING_CHECK))
+	$(call run_check,$(ROW_CHECK_DIR),liberty_vs_routed,$(LIBERTY_VS_ROUTED_CHECK))
+	$(call run_check,$(ROW_CHECK_DIR),abutment,$(ROW_ABUTMENT_CHECK))
+	$(call tally,$(ROW_CHECK_DIR))
+
+# ==========================================================================
+# Continuous integration
+# ==========================================================================
+
+CI_DIR := build/ci
+
+# A signoff run passes here only with exit 0 and one of the verdicts named.
+signoff_verdict = grep -Eq '^SIGNOFF ($(1)) ' $(2)
+
+CI_SIGNOFF = $(SIGNOFF) signoff/omp.toml --only lock,design,bench,coverage,mutants \
+    -j 4 --out build/signoff/ci > $(CI_DIR)/signoff.out 2>&1; status=$$?; \
+    cat $(CI_DIR)/signoff.out; test $$status -eq 0 && \
+    $(call signoff_verdict,PARTIAL|OPEN,$(CI_DIR)/signoff.out)
+
+CI_CHECK_TESTS = ROW_TIMER='$(ROW_TIMER)' SIM='$(SIM)' tests/checks/run.sh
+
+CI_FLOORPLAN = python3 scripts/floorplan.py --def $(BUILD)/gpl.def --lef $(KIT_LEFS) \
+    --scan --work $(CI_DIR)/floorplan
+
+CI_EARLY_BLOCK = $(SIGNOFF) signoff/omp.toml --early $(BUILD)/gpl.def -j 4 \
+    --out build/signoff/ci.omp.early > $(CI_DIR)/early_block.out 2>&1; status=$$?; \
+    cat $(CI_DIR)/early_block.out; test $$status -eq 0 && \
+    $(call signoff_verdict,PARTIAL,$(CI_DIR)/early_block.out)
+
+# The row is held at its synthesized netlist, with the block a black box,
+# because CI builds no views of the block.
+CI_ROW_NETLIST := $(CI_DIR)/row/synth.v
+
+CI_EARLY_ROW = mkdir -p $(CI_DIR)/row && \
+    $(call row_blackbox_synthesis,$(CI_ROW_NETLIST),$(ROW_FUNC_SDC)) && \
+    $(SIGNOFF) signoff/omp_row.toml --early $(CI_ROW_NETLIST) -j 4 \
+        --out build/signoff/ci.omp_row.early > $(CI_DIR)/early_row.out 2>&1; status=$$?; \
+    cat $(CI_DIR)/early_row.out; test $$status -eq 0 && \
+    $(call signoff_verdict,PARTIAL,$(CI_DIR)/early_row.out)
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/results
+	@date +%s > $(CI_DIR)/start
+	$(call run_check,$(CI_DIR),model_tests,python3 -m pytest -q tests/test_model.py)
+	$(call run_check,$(CI_DIR),model_cases,python3 model/gen_cases.py --check)
+	$(call run_check,$(CI_DIR),check_tests,$(CI_CHECK_TESTS))
+	$(call run_check,$(CI_DIR),signoff_function,$(CI_SIGNOFF))
+	$(call run_check,$(CI_DIR),flow,$(MAKE) --no-print-directory ci-flow)
+	$(call run_check,$(CI_DIR),floorplan,$(CI_FLOORPLAN))
+	$(call run_check,$(CI_DIR),equivalence,$(MAKE) --no-print-directory $(EQUIVALENCE_TARGET))
+	$(call run_check,$(CI_DIR),early_block,$(CI_EARLY_BLOCK))
+	$(call run_check,$(CI_DIR),early_row,$(CI_EARLY_ROW))
+	@echo "ci took $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) s"
+	$(call tally,$(CI_DIR))
