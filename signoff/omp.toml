@@ -123,12 +123,12 @@ figure = "die_area_um2"
 max = 2421965
 
 [[goal]]
-figure = "width_um"
+figure = "die_width_um"
 min = 1901.27
 max = 1901.29
 
 [[goal]]
-figure = "height_um"
+figure = "die_height_um"
 min = 1273.85
 max = 1273.87
 

@@ -80,8 +80,8 @@ $(ROW)/final.def $(ROW)/final.v: $(ROW)/final.odb
 $(ROW)/final.gds: $(ROW)/final.def $(BLOCK_GDS)
 	$(GDS_MERGE) -rd def_file=$(ROW)/final.def -rd out_file=$@ \
 	    -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
-	    -rd lef_files="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(BLOCK_LEF)" \
-	    -rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(BLOCK_GDS)" \
+	    -rd lef_files="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(abspath $(BLOCK_LEF))" \
+	    -rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(abspath $(BLOCK_GDS))" \
 	    -r flow/merge_gds.py 2>&1 | tee $(ROW_LOGS)/gds.log
 
 row-synth:     $(ROW)/synth.v
