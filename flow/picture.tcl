@@ -15,4 +15,8 @@ gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
-save_image -width 1600 $::env(PICTURE_PNG)
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width $::env(PICTURE_PNG)
