@@ -142,22 +142,48 @@ fails when the activity covers less than 90% of the pins (usually a wrong
 5 Row timing
 ============
 
-The row checks time the row's ports from its clock ports. Port delays that
-the SDC takes from ``at_mean_arrival`` or ``mean_clock_arrival`` are
-rewritten into a copy in the work folder that counts from the clock port,
-because the flat run times the clock tree inside each block itself. An SDC
-with an explicit ``-reference_pin`` is refused.
+The row's port delays count from the mean clock arrival at the registers,
+as they do for the block. For each clock that the SDC names in
+``at_mean_arrival``, the flat run creates a virtual clock with the same
+period, waveform and uncertainty, and times the ports against it. Once
+every SPEF is read and the clocks are propagated, the run measures the
+mean arrival over the clock pins of the rising-edge registers of that clock
+(midway between early and late, with macros and clock gates left out) and
+sets it as the virtual clock's source latency. The registers inside the
+instances are leaf cells of the flat row, so they all count. Paths between
+instances keep the real clock. Every clock uncertainty and timing exception
+that names a clock is applied to its virtual clock as well, so that a
+crossing bound such as ``set_max_delay -from hclk`` also holds for the
+ports that count from hclk. The mean arrival of each clock is printed as
+``FIGURE mean_arrival_CLOCK_CORNER_ns``. A ``mean_clock_arrival`` number in
+the SDC is refused, because it is needed before the parasitics are read,
+and so is an explicit ``-reference_pin``. An SDC without
+``at_mean_arrival`` is timed from the clock ports.
 
 The flat runs read each instance's SPEF with ``read_spef -path``. The nets
 that leave an instance by a port must be joined to the row's nets, which
 needs a timer that links the hierarchy (``link_design -hier``, option
 ``--hier``). OpenSTA and OpenROAD leave such drivers partly annotated, and
 the checks then fail. The model runs read no block netlist and use
-``--model-timer`` (OpenSTA by default). Ports with no timed path in either
-run fail unless ``--untimed`` names them. For ``omp_row`` in functional mode
-the scan ports, ``test_mode`` and ``inst_id`` are expected among them.
+``--model-timer`` (OpenSTA by default), with the virtual clocks at the mean
+arrivals that the flat run measured at the same corner. Ports with no timed
+path in either run fail unless ``--untimed`` names them. For ``omp_row`` in
+functional mode the scan ports, ``test_mode`` and ``inst_id`` are expected
+among them.
 ``--instances`` limits the port list to the named instances, such as one
 abutted pair, which keeps the run short on the full row.
+
+Where the worst path through a port in either run ends at a path delay
+bound (``set_max_delay`` or ``set_min_delay``), that pair is printed but not
+held to the tolerance, and the worst clocked paths through the port are
+compared instead. Under ``-ignore_clock_latency`` the flat run drops the
+clock latency of the capturing register, while the model's setup arc keeps
+the block's own clock insertion folded in, so the two differ by that
+insertion. The timers also differ in whether such a bound drops the virtual
+clock's source latency at an input port. The bounds themselves are judged
+by the flat timing check. In ``omp_row`` they are ``hresetn`` into the
+compute reset synchronizer and ``scan_in[0]`` into the scan data pin of a
+fabric-side register.
 
 6 Tests
 =======

@@ -10,8 +10,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from checklib import CheckError, Verdict, run_main, work_dir
-from rowtiming import (abutted_pins, add_row_arguments, port_name,
-                       row_inputs, run_row)
+from rowtiming import (abutted_pins, add_row_arguments, counts_from_mean,
+                       port_name, row_inputs, run_row)
 
 CHECKS = {"max": "setup", "min": "hold"}
 
@@ -35,8 +35,8 @@ def main():
     work = work_dir(args.work)
     corners, kit, block_spef, row_spef, instances, top, sdc = row_inputs(
         args, args.corner)
-    if sdc != args.sdc:
-        verdict.note(f"port delays count from the clock port ({sdc})")
+    if not counts_from_mean(args.sdc):
+        verdict.note(f"port delays of {args.sdc} count from the clock ports")
     abutted = {pin for pin in abutted_pins(args, top)
                if not any(fnmatch.fnmatch(port_name(pin), port) or
                           fnmatch.fnmatch(port_name(pin), port + "[*")
@@ -48,8 +48,16 @@ def main():
         raise CheckError("no net joins two instances, so nothing is abutted")
 
     for corner in corners:
-        ports, worst = run_row(args, work, "flat", corner, kit, block_spef,
-                               row_spef, instances, sdc, pins=abutted)
+        ports, worst, means, _ = run_row(args, work, "flat", corner, kit,
+                                         block_spef, row_spef, instances,
+                                         sdc, pins=abutted)
+
+        # Port reference
+        for clock, (mean, count, missed) in sorted(means.items()):
+            verdict.figure(f"mean_arrival_{clock}_{corner}_ns", mean)
+            verdict.note(f"{corner}: port delays of {clock} count from its "
+                         f"mean register arrival, {mean:.3f} ns over {count} "
+                         f"registers ({missed} without an arrival)")
 
         # Whole row
         for delay, check in CHECKS.items():
@@ -80,7 +88,7 @@ def main():
                 if found is None:
                     untimed.append(f"{pin} {check}")
                     continue
-                slack, start, end = found
+                slack, start, end, _ = found
                 print(f"     {corner:5s} {check:5s} {slack:8.3f} ns  {pin}  "
                       f"{start} -> {end}")
                 if slack < 0.0:

@@ -10,7 +10,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from checklib import CheckError, Verdict, corner_map, run_main, work_dir
-from rowtiming import add_row_arguments, port_name, row_inputs, run_row
+from rowtiming import (add_row_arguments, counts_from_mean, port_name,
+                       row_inputs, run_row)
 
 
 def arguments():
@@ -44,18 +45,27 @@ def main():
     corners = sorted(block_lib)
     corners, kit, block_spef, row_spef, instances, _, sdc = row_inputs(
         args, corners)
-    if sdc != args.sdc:
-        verdict.note(f"port delays count from the clock port ({sdc})")
+    if not counts_from_mean(args.sdc):
+        verdict.note(f"port delays of {args.sdc} count from the clock ports")
     for corner in corners:
-        model, _ = run_row(args, work, "model", corner, kit, block_spef,
-                           row_spef, instances, sdc, block_lib[corner][0],
-                           timer=args.model_timer, lefs=args.model_lef)
-        flat, _ = run_row(args, work, "flat", corner, kit, block_spef,
-                          row_spef, instances, sdc)
+
+        # Flat run first, for the mean arrivals that the model run reuses
+        flat, _, found, flat_clocked = run_row(
+            args, work, "flat", corner, kit, block_spef, row_spef, instances,
+            sdc)
+        means = {clock: mean for clock, (mean, _, _) in found.items()}
+        for clock, mean in sorted(means.items()):
+            verdict.note(f"{corner}: port delays of {clock} count from "
+                         f"{mean:.3f} ns in both runs")
+        model, _, _, model_clocked = run_row(
+            args, work, "model", corner, kit, block_spef, row_spef, instances,
+            sdc, block_lib[corner][0], timer=args.model_timer,
+            lefs=args.model_lef, means=means)
         worst = 0.0
         compared = 0
         untimed = []
         problems = []
+        bounded = []
         for key in sorted(set(model) | set(flat)):
             pin, delay = key
             port = port_name(pin)
@@ -76,6 +86,27 @@ def main():
                                 f"only")
                 continue
             error = in_model[0] - in_flat[0]
+
+            # Paths that end at a path delay bound are left out, and the
+            # worst clocked paths behind them compared instead. Under
+            # -ignore_clock_latency the flat path drops its clock latency,
+            # but the model's arc keeps the block's own clock insertion
+            # folded in. The bound itself is judged by the flat check.
+            if in_model[3] or in_flat[3]:
+                bounded.append(f"{pin} ({delay}) {in_model[0]:.3f} with the "
+                               f"model, {in_flat[0]:.3f} flat, "
+                               f"{error * 1000:+.0f} ps")
+                in_model = model_clocked.get(key) if in_model[3] \
+                    else in_model
+                in_flat = flat_clocked.get(key) if in_flat[3] else in_flat
+                if in_model is None and in_flat is None:
+                    continue
+                if in_model is None or in_flat is None:
+                    side = "flat netlist" if in_model is None else "model"
+                    problems.append(f"{pin} ({delay}) has a clocked path "
+                                    f"in the {side} only")
+                    continue
+                error = in_model[0] - in_flat[0]
             compared += 1
             worst = max(worst, abs(error))
             if abs(error) > args.tolerance:
@@ -83,6 +114,11 @@ def main():
                                 f"with the model, {in_flat[0]:.3f} flat, "
                                 f"{error * 1000:+.0f} ps")
         verdict.figure(f"liberty_error_{corner}_ps", worst * 1000, 0)
+        for item in bounded[:30]:
+            verdict.note(f"{corner}: path delay bound left out: {item}")
+        if len(bounded) > 30:
+            verdict.note(f"{corner}: {len(bounded) - 30} more path delay "
+                         f"bounds left out")
         for problem in problems[:30]:
             verdict.fail(f"{corner}: {problem}")
         if len(problems) > 30:

@@ -56,7 +56,7 @@ def row_inputs(args, corners_wanted=None):
                 raise CheckError(f"corner {corner} has no {option}")
         for path in kit[corner] + block_spef[corner] + row_spef[corner]:
             need_file(path)
-    sdc = plain_port_sdc(args.sdc, args.work)
+    sdc = port_sdc(args.sdc, args.work)
     modules = read_verilog([args.top_netlist])
     if args.top not in modules:
         raise CheckError(f"module {args.top} is not in {args.top_netlist}")
@@ -76,24 +76,25 @@ def row_inputs(args, corners_wanted=None):
         sdc
 
 
-def plain_port_sdc(path, work):
+def port_sdc(path, work):
     text = read_text(path, "SDC")
     if "-reference_pin" in text:
         raise CheckError(f"{path} sets -reference_pin, which the flat row "
                          f"cannot honour")
-    plain = SIGNOFF_SDC_SOURCE.sub("", text)
-    plain = AT_MEAN.sub(lambda found: f"[list -clock {found.group(1)}]",
-                        plain)
-    plain = MEAN_NUMBER.sub("0.0", plain)
-    if plain == text:
+    if MEAN_NUMBER.search(text):
+        raise CheckError(f"{path} takes a number from mean_clock_arrival, "
+                         f"which the row runs cannot give before the "
+                         f"parasitics are read")
+    if not SIGNOFF_SDC_SOURCE.search(text):
         return path
-    if re.search(r"at_mean_arrival|mean_clock_arrival", plain):
-        raise CheckError(f"cannot rewrite the mean-arrival port delays of "
-                         f"{path}")
-    rewritten = os.path.join(work, "plain_ports.sdc")
+    rewritten = os.path.join(work, "port_clocks.sdc")
     with open(rewritten, "w") as handle:
-        handle.write(plain)
+        handle.write(SIGNOFF_SDC_SOURCE.sub("", text))
     return rewritten
+
+
+def counts_from_mean(path):
+    return bool(AT_MEAN.search(read_text(path, "SDC")))
 
 
 def abutted_pins(args, top):
@@ -125,7 +126,7 @@ def abutted_pins(args, top):
 
 
 def run_row(args, work, mode, corner, kit, block_spef, row_spef, instances,
-            sdc, block_lib=None, pins=(), timer=None, lefs=None):
+            sdc, block_lib=None, pins=(), timer=None, lefs=None, means=None):
     variables = {"mode": mode, "libs": absolute(kit[corner]),
                  "lefs": absolute(args.lef if lefs is None else lefs),
                  "hier": int(args.hier and mode == "flat"),
@@ -136,7 +137,9 @@ def run_row(args, work, mode, corner, kit, block_spef, row_spef, instances,
                  "query_instances": args.instances or instances,
                  "block_spef": absolute(block_spef[corner][0]),
                  "row_spef": absolute(row_spef[corner][0]),
-                 "sdc": absolute(sdc), "only_pins": sorted(pins)}
+                 "sdc": absolute(sdc), "only_pins": sorted(pins),
+                 "clock_means": [item for name, mean in (means or {}).items()
+                                 for item in (name, f"{mean:.6f}")]}
     output = run_tcl(timer or args.timer, work, f"{mode}_{corner}",
                      variables, "row_timing.tcl", args.timeout)
     try:
@@ -145,21 +148,38 @@ def run_row(args, work, mode, corner, kit, block_spef, row_spef, instances,
         raise CheckError(f"{error}; every net needs its parasitics, so nets "
                          f"that cross a port need a timer that joins them "
                          f"(--hier)")
+    found_means = {}
+    for row in marker_lines(output, "MEAN"):
+        if len(row) != 5:
+            raise CheckError(f"cannot read the mean line {' '.join(row)}")
+        found_means[row[0]] = (float(row[2]), int(row[3]), int(row[4]))
+    if counts_from_mean(args.sdc) and not found_means:
+        raise CheckError(f"the {mode} run at {corner} gave no mean clock "
+                         f"arrival for the port delays of {args.sdc}")
     ports = {}
     for row in marker_lines(output, "PORT"):
         if len(row) == 3 and row[2] == "none":
             ports[(row[0], row[1])] = None
-        elif len(row) == 5:
-            ports[(row[0], row[1])] = (float(row[2]), row[3], row[4])
+        elif len(row) == 6 and row[5] in ("bound", "clocked"):
+            ports[(row[0], row[1])] = (float(row[2]), row[3], row[4],
+                                       row[5] == "bound")
         else:
             raise CheckError(f"cannot read the port line {' '.join(row)}")
+    clocked = {}
+    for row in marker_lines(output, "CLOCKED"):
+        if len(row) == 3 and row[2] == "none":
+            clocked[(row[0], row[1])] = None
+        elif len(row) == 5:
+            clocked[(row[0], row[1])] = (float(row[2]), row[3], row[4], False)
+        else:
+            raise CheckError(f"cannot read the clocked line {' '.join(row)}")
     worst = {}
     for row in marker_lines(output, "WORST"):
         worst[row[0]] = None if row[1] == "none" else \
             (float(row[1]), row[2], row[3])
     if not ports:
         raise CheckError(f"the {mode} run at {corner} reported no port")
-    return ports, worst
+    return ports, worst, found_means, clocked
 
 
 def port_name(pin):

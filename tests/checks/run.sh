@@ -360,6 +360,15 @@ if wants flat_timing; then
         --sdc $cases/tiny_row.sdc --work $work/flat_partial
     expect_pass flat_mean flat $work/tiny_row.spef \
         --sdc $cases/tiny_row_mean.sdc --work $work/flat_mean
+    expect_fail flat_mean_late "count from its mean register arrival, 0\.[0-9]+ ns over 42 registers|slow setup slack -0\.[0-9]+ ns from rst_n" \
+        flat $work/tiny_row.spef --sdc $cases/tiny_row_mean_late.sdc \
+        --work $work/flat_mean_late
+    expect_fail flat_mean_bound "slow setup slack -2\.[0-9]+ ns from u_b[01]/[^ ]+ to cell_out_data" \
+        flat $work/tiny_row.spef --sdc $cases/tiny_row_mean_bound.sdc \
+        --work $work/flat_mean_bound
+    expect_fail flat_mean_number "takes a number from mean_clock_arrival" \
+        flat $work/tiny_row.spef --sdc $cases/tiny_row_mean_number.sdc \
+        --work $work/flat_mean_number
     expect_fail flat_reference "sets -reference_pin" \
         flat $work/tiny_row.spef --sdc $cases/tiny_row_reference.sdc \
         --work $work/flat_reference
