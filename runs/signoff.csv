@@ -1,0 +1,21 @@
+name,figure,value
+omp,bench_cell_cycles,2504
+omp,bench_cells_per_s,47923
+omp,bench_idle_end_ns,21588
+omp,bench_idle_start_ns,1588
+omp,bench_passthru_cycles,3
+omp,bench_steady_end_ns,1.04336e+06
+omp,bench_steady_start_ns,229498
+omp,cell_area_um2,1.07144e+06
+omp,core_area_um2,2.40516e+06
+omp,die_area_um2,2.42196e+06
+omp,excepted_endpoints,336
+omp,exceptions,7
+omp,hold_slack_ns,0.091863
+omp,max_delays_ns,28.333
+omp,period_ns,8.333
+omp,power_mw,31.321
+omp,setup_slack_ns,0.449707
+omp,synth_cells,55384
+omp,timed_endpoints,34964
+omp,wire_length_um,3.68487e+06
