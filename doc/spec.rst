@@ -345,8 +345,12 @@ The macros are placed from the data flow.
 - The basis SRAM is flush against the north and east core edges with its pins
   facing south and the refit logic below it. Its 784 um width with halos does
   not fit in the east half of the north edge otherwise.
-- Residual file, broadcast and argmax are in the middle above lanes 1 and 2,
-  with the sequencer beside them and the result buffer towards the east.
+- Each lane's registers are fenced in a column 260 um tall directly north of
+  its bank.
+- The residual file stands in the west half and the argmax in the east half
+  of the core, left to the placer. A fence over lanes 1 and 2 congested the
+  bus channel at mid-height (run 003), and the broadcast and score paths meet
+  timing from where they stand.
 - Every SRAM has a halo of at least 20 um.
 
 The 137 bus and credit bits cross the core at mid-height on Metal3 through
@@ -361,9 +365,12 @@ to the centre line and ``omp_ahb`` below them.
 8 Power
 =======
 
-The grid has Metal1 rails, horizontal Metal5 straps that also cross the SRAMs
-and join their Metal4 supply pins, and vertical TopMetal1 straps over the
-whole height, which are the block's supply pins. There is no ring, so the west
+The grid has Metal1 rails, horizontal Metal5 straps over the SRAMs that join
+their Metal4 supply pins, and vertical TopMetal1 straps over the whole
+height, which are the block's supply pins. The rails reach the TopMetal1
+straps through via stacks. Metal5 straps across the standard-cell rows were
+tried and left out, because the via stacks from the rails could not pass
+east-west Metal5 straps (run 006). There is no ring, so the west
 and east edges stay free for abutment. TopMetal2 belongs to the SoC. Static IR
 drop is 3% of the supply per rail in total, shared as 2.0% inside the block
 (fed at its TopMetal1 pins) and 1.0% in the row (its TopMetal2 straps
