@@ -46,6 +46,82 @@ read_constraints func
 estimate_parasitics -placement
 
 # --------------------------------------------------------------------------
+# Reset trees
+# --------------------------------------------------------------------------
+
+# Each reset runs from its port buffer to one buffer per pair of blocks
+# and on to their two pins, like the clock tree. The slew repair alone
+# made chains of small buffers that reached the outer blocks 0.5 ns after
+# their clock. The timer here cannot see that miss, because the blocks'
+# models hold their own clock insertion and the row has no registers.
+proc build_reset_tree {port} {
+    set block  [ord::get_db_block]
+    set db     [ord::get_db]
+    set offset [expr {round(2 * $::row_height * [$block getDefUnits])}]
+
+    # Port buffer and trunk
+    set port_term [$block findBTerm $port]
+    set loads [[$port_term getNet] getITerms]
+    if {[llength $loads] != 1} {
+        error "$port reaches [llength $loads] cells, expected its port buffer alone"
+    }
+    set root [[lindex $loads 0] getInst]
+    set trunk [[$root findITerm X] getNet]
+
+    set pins {}
+    foreach iterm [$trunk getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend pins [list $x $y $iterm]
+        }
+    }
+    if {[llength $pins] != $::block_count || [llength [$trunk getITerms]] != $::block_count + 1} {
+        error "$port: [$trunk getName] does not run straight from the port buffer to the blocks"
+    }
+    set pins [lsort -integer -index 0 $pins]
+
+    $root swapMaster [$db findMaster $::reset_root]
+    set port_box [$port_term getBBox]
+    $root setLocation [$port_box xMin] [expr {[$port_box yMin] - $offset}]
+    $root setPlacementStatus PLACED
+
+    # One branch per pair of blocks
+    set nets [list $trunk]
+    foreach side {west east} pair [list [lrange $pins 0 1] [lrange $pins 2 3]] {
+        set branch [odb::dbInst_create $block [$db findMaster $::reset_branch] ${port}_${side}_buffer]
+        set net [odb::dbNet_create $block ${port}_${side}]
+        $net setSigType SIGNAL
+        [$branch findITerm A] connect $trunk
+        [$branch findITerm X] connect $net
+        set x_sum 0
+        foreach entry $pair {
+            lassign $entry x y iterm
+            $iterm disconnect
+            $iterm connect $net
+            incr x_sum $x
+        }
+        $branch setLocation [expr {$x_sum / 2}] [expr {$y + $offset / 2}]
+        $branch setPlacementStatus PLACED
+        lappend nets $net
+    }
+    return $nets
+}
+
+set reset_nets {}
+foreach port $reset_ports {
+    lappend reset_nets {*}[build_reset_tree $port]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# The tree nets are kept from the repair, which would break them into
+# chains again, and released before the antenna diodes join them.
+foreach net $reset_nets {
+    $net setDoNotTouch 1
+}
+
+# --------------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------------
 
@@ -55,6 +131,10 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+
+foreach net $reset_nets {
+    $net setDoNotTouch 0
+}
 
 # --------------------------------------------------------------------------
 # Antenna diodes

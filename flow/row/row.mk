@@ -75,7 +75,10 @@ $(ROW)/route.odb: $(ROW)/route.sum $(ROW)/place.odb
 $(ROW)/final.odb: $(ROW)/final.sum $(ROW)/route.odb
 	$(LAYOUT) flow/row/final.tcl 2>&1 | tee $(ROW_LOGS)/final.log
 
+# The final stage writes both. Without a recipe of their own, make keeps
+# their old dates and leaves the GDS for the next call.
 $(ROW)/final.def $(ROW)/final.v: $(ROW)/final.odb
+	@test $@ -nt $(ROW)/route.odb || { echo "$@ is older than the routed row"; exit 1; }
 
 $(ROW)/final.gds: $(ROW)/final.def $(BLOCK_GDS)
 	$(GDS_MERGE) -rd def_file=$(ROW)/final.def -rd out_file=$@ \

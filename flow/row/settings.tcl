@@ -46,6 +46,9 @@ set setup_margin   0.0
 set clock_buffers  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root     sg13g2_buf_16
 set max_skew       0.1
+set reset_ports    {rst_n hresetn}
+set reset_root     sg13g2_buf_16
+set reset_branch   sg13g2_buf_16
 
 # --------------------------------------------------------------------------
 # Routing
