@@ -65,7 +65,7 @@ Figure                              Value
 Setup slack, worst (slow, func)     +0.540 ns
 Hold slack, worst (fast, shift)     +0.061 ns
 Clock latency, mean (slow)          1.986 ns
-Clock skew at port registers        0.343 ns
+Clock skew over registers           0.343 ns
 Power, steady workload              24.22 mW
 Of which SRAMs                      4.28 mW
 Static IR drop                      0.23 %

@@ -37,7 +37,7 @@ Figure                              S01           S02
 Setup slack, worst                  +0.540 ns     +0.450 ns
 Hold slack, worst                   +0.061 ns     +0.092 ns
 Clock latency, mean (slow)          1.986 ns      1.740 ns
-Clock skew at port registers        0.343 ns      0.407 ns
+Clock skew over registers           0.343 ns      0.407 ns
 Power, steady workload (typical)    24.22 mW      31.32 mW
 Static IR drop                      0.23 %        0.25 %
 Antenna violations                  2             0

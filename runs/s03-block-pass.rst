@@ -35,7 +35,8 @@ Figure                              Value           Limit
 ==================================  ==============  ==============
 Setup slack, worst (slow, func)     +0.450 ns       0
 Hold slack, worst (fast)            +0.092 ns       0
-Clock skew at port registers        0.407 ns        0.5 ns
+Clock skew over registers           0.407 ns        none
+Port register spread from mean      0.146 ns        0.5 ns
 Insertion delay, all clk sinks      1.970 ns        2.7 ns
 Skew, all clk sinks                 0.540 ns        0.6 ns
 Power, steady workload (typical)    31.32 mW        none
