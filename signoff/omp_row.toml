@@ -4,6 +4,9 @@
 
 include = "signoff/omp_row.limits.toml"
 design = "designs/omp_row.json"
+
+# Four instances of the block, each planned at the specification's 66,000.
+cells = 264000
 patience = 3
 
 [vars]
@@ -62,3 +65,13 @@ reason = "each instance's chains are stitched inside the hardened block after it
 [power]
 workload = "test=workload"
 mode = "func"
+
+# --------------------------------------------------------------------------
+# Crossings
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_omp*.scan_in"]
+reason = "chain 0 of each instance starts on its hclk flops; in shift both clocks come from one tester source, and in functional mode scan_en holds every scan multiplexer off"

@@ -73,9 +73,11 @@ foreach inst $blocks {
     set x [expr {$x + $block_width}]
 }
 
-# One row and two sites of clearance keep the rails off the blocks' Metal1
-# obstruction, which reaches exactly to their edges.
-cut_rows -halo_width_x [expr {2 * $site_width}] -halo_width_y $row_height
+# One row of clearance keeps the rails off the blocks' Metal1 obstruction,
+# which reaches exactly to their edges. Six sites across keep the strips'
+# wells 1.8 um from the wells of the blocks' edge cells (NW.b1), which two
+# sites did not.
+cut_rows -halo_width_x [expr {6 * $site_width}] -halo_width_y $row_height
 
 # The rows on the south and north edges go too, so that no rail reaches
 # past the outline.
