@@ -195,7 +195,7 @@ netlists and parasitics are generated into ``build/checks/tests``. The flat
 row tests need the hierarchical timer in ``ROW_TIMER``, and fail without
 it. When ``SIM`` holds the project's simulator command, the scan and reset
 benches also run in it. Group names as arguments run part of the set, for
-example ``tests/checks/run.sh floorplan abutment pass_latency`` in CI.
+example ``tests/checks/run.sh floorplan abutment pass_latency``. CI runs the whole set.
 
 A test of a bad input passes only when the check fails with the messages
 that name the input's faults.

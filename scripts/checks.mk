@@ -173,12 +173,14 @@ ROW_TIMING_ARGS = --top-netlist $(ROW)/final.v --top omp_row \
 FLAT_TIMING_CHECK = python3 scripts/flat_timing.py $(ROW_TIMING_ARGS) \
     --clock-port clk hclk scan_en test_mode --work $(ROW_CHECK_DIR)/flat_timing
 
-# Scan ports, test_mode and inst_id have no timed path in functional mode,
-# and ahb_htrans[0] is never read.
+# scan_en, test_mode and inst_id have no timed path in functional mode,
+# and ahb_htrans[0] is never read. scan_in[0] of each block starts its
+# hclk chain, so in functional mode only the crossing bound from the
+# clk-timed port reaches it, with no hold path to compare.
 LIBERTY_VS_ROUTED_CHECK = python3 scripts/liberty_vs_routed.py $(ROW_TIMING_ARGS) \
     $(foreach corner,$(CORNERS),--block-lib $(corner)=$(block_lib_$(corner))) \
     --model-timer "$(MODEL_TIMER)" \
-    --untimed 'scan_*' test_mode 'inst_id*' 'ahb_htrans[[]0]' \
+    --untimed scan_en test_mode 'inst_id*' 'ahb_htrans[[]0]' 'scan_in[[]0]' \
     --work $(ROW_CHECK_DIR)/liberty_vs_routed
 
 ROW_ABUTMENT_CHECK = python3 scripts/abutment.py --def $(ROW)/final.def
