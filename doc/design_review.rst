@@ -10,7 +10,9 @@ Design review
 ========
 
 The plan was reviewed against the requirements before design work started.
-Each fault below was shown with a failing case and fixed in the plan. The
+Each fault R1 to R18 below was shown with a failing case and fixed in the
+plan. A second review of the plan gave R19 to R21, which were checked
+against the design as built. The
 last column names the bench run (``+test=NAME`` of ``tb/omp_tb.sv``), the
 run record or the script that covers it. Severity is Serious where a
 customer requirement or a locked goal fails, and Minor where only a budget
@@ -117,3 +119,18 @@ The findings are listed in the following table.
      - Minor
      - Hold registers have no reset.
      - ``hreset``: reset during a dictionary write, read back.
+   * - R19
+     - rst_n falls during a dictionary pass just before a clk edge. It clears the bank address and enable flops at once, so the SRAM pins change inside their setup and hold window and can disturb stored atoms, which must survive a reset of rst_n alone.
+     - Serious
+     - Except at power-up, the reset controller asserts rst_n synchronously to clk, a rule now in the specification and the integration notes. The timing of rst_n through the flops' clear to every SRAM pin is not yet checked.
+     - Open, listed in ``signoff/pending``. No test or timing check covers it yet.
+   * - R20
+     - The solver is enabled and the threshold is written right behind it. The bus decided the second transfer while the enable write was still in its data phase, so an old stopped flag let it in while the compute domain could copy the threshold.
+     - Serious
+     - A CTRL write in its data phase now counts as not stopped, so the guarded transfer behind it gets ERROR.
+     - ``ahb``: enable, then threshold, limit and a dictionary word back to back, each refused and unchanged. The run failed on the design before the fix.
+   * - R21
+     - hresetn alone clears limit and threshold at once while the synchronized enable stays high for a few clk cycles, so a cell loaded in that window copies changing values.
+     - Serious
+     - Limit and threshold keep their values through hresetn and take their defaults on the first hclk edge after it, when the cleared enable has crossed.
+     - ``hreset``: results equal the model's for the configuration at load. No run hits the three-cycle window itself.

@@ -66,8 +66,12 @@ which the block takes 2.0% fed at its TopMetal1 pins and the row 1.0%.
 ===================
 
 ``clk`` (120 MHz) and ``hclk`` (50 MHz) are asynchronous. Both resets must
-be asserted asynchronously and released synchronously to their own clock,
-with a least pulse of four ``hclk`` cycles. The block has no internal reset
+be released synchronously to their own clock, with a least pulse of four
+``hclk`` cycles. Except at power-up, ``rst_n`` must also be asserted
+synchronously to ``clk``. The bank, queue and basis SRAM controls are
+cleared by ``rst_n`` directly, and an assertion inside an SRAM's setup and
+hold window could disturb stored dictionary words, which a reset of
+``rst_n`` alone must keep. The block has no internal reset
 synchronizer, so a port accepts a transfer in the first cycle after its
 reset rises, and the SoC's reset controller must provide the synchronous
 release. The dispatcher and all four instances share ``rst_n``.
@@ -103,9 +107,8 @@ the SoC.
 - A malformed cell can count as two dropped frames and return two credits
   (:doc:`interface`, section 3.4). The dispatcher must send only well-formed
   cells.
-- ``hresetn`` asserted in the very cycle in which the compute domain loads
-  a cell can change ``LIMIT`` and ``THRESHOLD`` while they are copied,
-  because the configuration registers are cleared asynchronously. The copy
-  then holds a mix of old and default values for that one cell.
 - For seven ``hclk`` cycles after a ``CTRL`` write, guarded accesses get
   ERROR even when the solver is stopped.
+- The timing of ``rst_n`` through the flops' clear to the SRAM pins is not
+  yet checked, so the synchronous assertion above is a rule of use and not
+  a proven margin.

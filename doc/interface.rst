@@ -243,10 +243,10 @@ holds the compute domain in reset, as seen through the synchronizer.
 
 ``LIMIT``, ``THRESHOLD`` and every dictionary access are accepted only while
 ``stopped`` is high. Otherwise the transfer gets ERROR and changes nothing.
-``CTRL`` can be written at any time. For seven ``hclk`` cycles after a
-``CTRL`` write, and whenever ``enable`` is high, the slave takes ``stopped``
-as low, so a value of ``stopped`` older than the write never lets a guarded
-access in. ``DROPS`` saturates at 0xFFFF. ``CELLS``
+``CTRL`` can be written at any time. During the data phase of a ``CTRL``
+write, for seven ``hclk`` cycles after it, and whenever ``enable`` is high,
+the slave takes ``stopped`` as low, so a value of ``stopped`` older than the
+write never lets a guarded access in, even one issued right behind it. ``DROPS`` saturates at 0xFFFF. ``CELLS``
 counts cells whose final result word has entered the result buffer, and
 wraps. ``DROPS``, ``CELLS`` and the queue count are cleared by ``rst_n``.
 
@@ -292,17 +292,20 @@ four-target cells per second at 120 MHz.
 7 Resets
 ========
 
-Each reset is asserted asynchronously and released synchronously to its own
-clock. The least pulse is four ``hclk`` cycles. Every port accepts a transfer
-in the first cycle after its reset rises.
+Each reset is released synchronously to its own clock. ``hresetn`` is
+asserted asynchronously, and ``rst_n`` synchronously to ``clk`` except at
+power-up. The least pulse is four ``hclk`` cycles. Every port accepts a
+transfer in the first cycle after its reset rises.
 
 A reset of ``rst_n`` alone clears the link stages, the intake, the queue, the
 solver, the result buffer and the counters. A frame cut by ``rst_n`` is lost
 whole. The dictionary and the configuration registers keep their values.
 AHB transfers that need the compute domain get ERROR while it is in reset.
 
-A reset of ``hresetn`` alone clears the slave and returns ``CTRL``, ``LIMIT``
-and ``THRESHOLD`` to their reset values, so the solver is disabled. The
+A reset of ``hresetn`` alone clears the slave and ``CTRL``, so the solver is
+disabled. ``LIMIT`` and ``THRESHOLD`` keep their values while ``hresetn`` is
+low and take their reset values on the first ``hclk`` edge after it rises,
+so the compute domain never copies a value that is changing. The
 compute domain finishes the cell in progress with its own copy of the
 configuration, emits its results, and then takes no more cells from the
 queue. The intake keeps accepting cells. A handshake cut by either reset

@@ -248,8 +248,12 @@ which bounds the longest branch to about 1.6 mm.
 6.2 Resets
 ----------
 
-``rst_n`` and ``hresetn`` are asserted asynchronously and released
-synchronously to their own clocks by the SoC's reset controller. The block
+``rst_n`` and ``hresetn`` are released synchronously to their own clocks by
+the SoC's reset controller. ``rst_n`` is also asserted synchronously to
+``clk`` except at power-up, because it clears the flops that drive the SRAM
+controls directly, and an assertion inside an SRAM's setup and hold window
+could disturb the dictionary, which survives a reset of ``rst_n`` alone.
+``hresetn`` is asserted asynchronously. The block
 uses each directly as an asynchronous reset, and their recovery and removal
 are timed. No port holds off a transfer in the first cycle after its reset
 rises, because there is no internal reset synchronizer to wait for.
