@@ -4,6 +4,7 @@
 
 # The router's own check routes a copy of the placed design and fails the
 # stage where detailed routing would meet congestion.
-if {![check_routability -report_file $::build_dir/grt_routability.rpt]} {
+set ::routable [check_routability -report_file $::build_dir/grt_routability.rpt]
+if {!$::routable} {
     puts "routability: congestion left, see grt_routability.rpt"
 }
