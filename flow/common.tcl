@@ -128,6 +128,9 @@ proc report_routing_overflow {summary_file congestion_file} {
     }
     set summary [open $summary_file a]
     puts $summary "overflow $overflow"
+    if {[info exists ::routable]} {
+        puts $summary "routable [expr {$::routable ? 1 : 0}]"
+    }
     close $summary
     puts "global route overflow: $overflow congested cells"
 }

@@ -4,12 +4,21 @@
 
 source flow/common.tcl
 
-# Detailed routing starts only from a global route without overflow.
+# Detailed routing starts only from a global route without overflow, or
+# with overflow only against the reserved capacity that the routability
+# check, which routes a copy in detail, finds routable. The finish stage
+# still stops on any violation that the router leaves.
 set summary [open $build_dir/grt.summary]
 set grt_figures [read $summary]
 close $summary
-if {![regexp {overflow (\d+)} $grt_figures -> overflow] || $overflow != 0} {
-    error "global route overflow is not zero: detailed routing is not started"
+if {![regexp {overflow (\d+)} $grt_figures -> overflow]} {
+    error "no global route overflow in grt.summary: detailed routing is not started"
+}
+if {$overflow != 0} {
+    if {![regexp {routable (\d)} $grt_figures -> routable] || !$routable} {
+        error "global route overflow is not zero: detailed routing is not started"
+    }
+    puts "global route overflow $overflow, found routable: detailed routing starts"
 }
 
 open_stage grt
