@@ -40,15 +40,20 @@ set before [cell_signature]
 # endpoints that already meet the margin, so an unconditional call would
 # change a clean layout on every run.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+
+# Sign-off extracts the slow corner with 12 % more capacitance than the
+# router, which put one SRAM data input 5 % over its slew limit and one SRAM
+# output 1 % over its load limit in run 007, both clean here. Slew and load
+# are therefore repaired to 15 % inside their limits, which changes nothing
+# where every pin already has that much room.
+set electrical_margin 15
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts "eco: [format "%d electrical violations, setup %.3f, hold %.3f" $electrical $setup $hold]"
 
 global_route -start_incremental
 remove_fillers
-if {$electrical > 0} {
-    repair_design
-}
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 if {$setup < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
