@@ -70,9 +70,16 @@ BLOCK_LIB_TYP ?= build/omp/omp_typ.lib
 FLOORPLAN_CHECK = python3 scripts/floorplan.py --def $(FINAL_DEF) --lef $(KIT_LEFS) \
     --routed --legalized --after-cts --scan --work $(CHECK_DIR)/floorplan
 
-CLOCK_TREE_CHECK = python3 scripts/clock_tree.py --def $(FINAL_DEF) --lef $(KIT_LEFS) \
-    --liberty $(SLOW_LIBS) --sdc $(FINAL_SDC) --spef $(call corner_spef,$(BUILD),slow) \
-    --timer "$(CHECK_TIMER)" --work $(CHECK_DIR)/clock_tree
+# The caps bind at the slow corner; the typical and fast trees are held to
+# the same caps so that no corner goes unmeasured. The final SDC names the
+# slow library in its drivers, so the other corners read the views' SDC,
+# which has none.
+clock_tree_check = python3 scripts/clock_tree.py --def $(FINAL_DEF) --lef $(KIT_LEFS) \
+    --liberty $(2) --sdc $(3) --spef $(call corner_spef,$(BUILD),$(1)) \
+    --timer "$(CHECK_TIMER)" --work $(CHECK_DIR)/clock_tree_$(1)
+CLOCK_TREE_CHECK      = $(call clock_tree_check,slow,$(SLOW_LIBS),$(FINAL_SDC))
+CLOCK_TREE_TYP_CHECK  = $(call clock_tree_check,typ,$(TYP_LIBS),$(BUILD)/views.sdc)
+CLOCK_TREE_FAST_CHECK = $(call clock_tree_check,fast,$(FAST_LIBS),$(BUILD)/views.sdc)
 
 # The abstract and its three models are checked once they are built, and
 # the routed layout's own pins until then.
@@ -138,6 +145,8 @@ check-block:
 	@rm -f $(CHECK_DIR)/results
 	$(call run_check,$(CHECK_DIR),floorplan,$(FLOORPLAN_CHECK))
 	$(call run_check,$(CHECK_DIR),clock_tree,$(CLOCK_TREE_CHECK))
+	$(call run_check,$(CHECK_DIR),clock_tree_typ,$(CLOCK_TREE_TYP_CHECK))
+	$(call run_check,$(CHECK_DIR),clock_tree_fast,$(CLOCK_TREE_FAST_CHECK))
 	$(call run_check,$(CHECK_DIR),abutment,$(ABUTMENT_CHECK))
 	$(call run_check,$(CHECK_DIR),scan_shift,$(SCAN_SHIFT_CHECK))
 	$(call run_check,$(CHECK_DIR),reset_check,$(RESET_CHECK))
