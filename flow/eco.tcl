@@ -60,6 +60,23 @@ if {$setup < $eco_setup_margin} {
 if {$hold < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
 }
+
+# The hold repair pads SRAM inputs with single-strength buffers that can
+# stand hundreds of um from the pin, and sign-off found one such input over
+# its slew limit (run 008). Each of them gets a stronger buffer, which keeps
+# its place and most of its delay.
+foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+    foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set cell [get_cells -of_objects $driver]
+            if {[get_property $cell ref_name] eq "sg13g2_buf_1"} {
+                replace_cell $cell sg13g2_buf_4
+            }
+        }
+    }
+}
 detailed_placement
 check_placement -verbose
 
