@@ -90,4 +90,4 @@ section 2 as open::
 ``levels`` failed because ``rtl/omp_ahb.sv`` changed during the run (the
 fix of design review R20 and R21), so the block's pass no longer matched
 the RTL. The block was laid out and signed off again on the changed RTL,
-and the row run repeated on its views (run S07).
+and the row run repeated on its views (run S09).

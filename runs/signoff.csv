@@ -6,19 +6,19 @@ omp,bench_idle_start_ns,1588
 omp,bench_passthru_cycles,3
 omp,bench_steady_end_ns,1.04336e+06
 omp,bench_steady_start_ns,229498
-omp,cell_area_um2,1.07144e+06
+omp,cell_area_um2,1.08947e+06
 omp,core_area_um2,2.40516e+06
 omp,die_area_um2,2.42196e+06
 omp,excepted_endpoints,336
 omp,exceptions,7
-omp,hold_slack_ns,0.091863
+omp,hold_slack_ns,0.091892
 omp,max_delays_ns,28.333
 omp,period_ns,8.333
-omp,power_mw,31.321
-omp,setup_slack_ns,0.449707
-omp,synth_cells,55384
-omp,timed_endpoints,34964
-omp,wire_length_um,3.68487e+06
+omp,power_mw,32.8344
+omp,setup_slack_ns,0.460351
+omp,synth_cells,55481
+omp,timed_endpoints,34902
+omp,wire_length_um,3.82181e+06
 omp_row,cell_area_um2,14736.6
 omp_row,core_area_um2,1.00094e+07
 omp_row,die_area_um2,1.00697e+07
