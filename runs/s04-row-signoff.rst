@@ -91,3 +91,26 @@ section 2 as open::
 fix of design review R20 and R21), so the block's pass no longer matched
 the RTL. The block was laid out and signed off again on the changed RTL,
 and the row run repeated on its views (run S09).
+
+6 Run S09
+=========
+
+The row was laid out again from the views of the block's signed-off layout
+(run S08) and given a whole run with ``--record`` (29 minutes). The block's
+pass was found for ``levels``, and every failure is on the open list::
+
+    SIGNOFF OPEN omp_row (not signed off): 26 passed; open: mutants,
+    parasitics, slack
+
+The open items' figures are given in the following table, with the
+project's flat row check on the same layout beside them.
+
+=================================  ====================  =====================
+Item                               Sign-off (S09)        Flat row check
+=================================  ====================  =====================
+Output setup at the row's ports    -0.748 ns (slow)      +0.492 ns (slow)
+Input hold at the row's ports      -1.854 ns (slow)      +0.108 ns (fast)
+Parasitics on abutted nets         411 nets without      not needed: the pins
+                                   wire                  touch
+Mutants, all and control           16 of 30, 13 of 20    not measured
+=================================  ====================  =====================

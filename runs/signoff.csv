@@ -24,11 +24,11 @@ omp_row,core_area_um2,1.00094e+07
 omp_row,die_area_um2,1.00697e+07
 omp_row,excepted_endpoints,24
 omp_row,exceptions,7
-omp_row,hold_slack_ns,-1.85287
+omp_row,hold_slack_ns,-1.85385
 omp_row,max_delays_ns,28.333
 omp_row,period_ns,8.333
-omp_row,power_mw,125.694
-omp_row,setup_slack_ns,-0.538237
+omp_row,power_mw,131.733
+omp_row,setup_slack_ns,-0.748494
 omp_row,synth_cells,2
 omp_row,timed_endpoints,2202
-omp_row,wire_length_um,67987.1
+omp_row,wire_length_um,68045.3
