@@ -8,4 +8,6 @@ run,date,commit,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count
 004-routed-hold,2026-12-19,410fd1f+,finish,+0.630,0,+0.100,0,0,1050862,0.566
 005-derates-and-shift,2026-12-19,069fb43+,finish,+0.596,0,+0.099,0,0,1068090,0.574
 006-ports-antennas-views,2026-12-20,bb3eca3+,finish,+0.599,0,+0.101,0,0,1071436,0.575
-007-rtl-freeze,2026-12-20,65f2841+,finish,+0.600,0,+0.109,1 (reserve only),0,1088680,0.582
+007-rtl-freeze,2026-12-20,da2b5a3,finish,+0.492,0,+0.108,1 (reserve only),0,1089471,0.582
+S08-block-signoff,2026-12-20,da2b5a3,sign-off PASS,+0.460,0,+0.092,0,0,1089471,0.582
+S09-row-signoff,2026-12-20,da2b5a3,sign-off OPEN,-0.748 (ideal edge; flat +0.492),-70.475,-1.854 (ideal edge; flat +0.108),0,0,14737,
