@@ -43,12 +43,16 @@ The figures before and after are compared in the following table.
 ===========================  =============  =============
 Figure                       Run 006        Run 007
 ===========================  =============  =============
-Setup WNS, flow (ns)         +0.599         +0.600
-Hold WNS, flow (ns)          +0.101         +0.109
+Setup WNS, flow (ns)         +0.599         +0.492
+Hold WNS, flow (ns)          +0.101         +0.108
 Global route overflow        0              1 (reserve)
 Router violations            0              0
-Insertion delay (ns)         1.970          1.897
-Skew, all clk sinks (ns)     0.540          0.566
-Cell area (um2)              1,071,436      1,088,680
+Insertion delay (ns)         1.970          1.992
+Skew, all clk sinks (ns)     0.540          0.594
+Cell area (um2)              1,071,436      1,089,471
 Utilization after routing    57.5 %         58.2 %
 ===========================  =============  =============
+
+The figures are those of the final layout, after the ECO stage's changes of
+sign-off runs S06 and S07 (runs/s06-frozen-signoff.rst), measured by the
+flow and by ``make check-block``.
