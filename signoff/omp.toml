@@ -113,25 +113,6 @@ reason = "lockup latch where a scan chain passes from the clk flops to the hclk 
 what = "unread_input"
 names = ["ahb_htrans[0]", "test_mode"]
 reason = "bursts are taken as single transfers, so only htrans[1] is decoded; test_mode is a test strap that the block does not use"
-
-# --------------------------------------------------------------------------
-# Outline, fixed at RTL freeze
-# --------------------------------------------------------------------------
-
-[[goal]]
-figure = "die_area_um2"
-max = 2421965
-
-[[goal]]
-figure = "die_width_um"
-min = 1901.27
-max = 1901.29
-
-[[goal]]
-figure = "die_height_um"
-min = 1273.85
-max = 1273.87
-
 # --------------------------------------------------------------------------
 # Hand-off views
 # --------------------------------------------------------------------------
