@@ -135,7 +135,9 @@ show an unknown.
 
 A check fails on a missing file, tool, report section or unread line, on a
 crash and on a time-out, as well as on a missed limit. The timing checks
-fail when the timer leaves any driver without parasitics. The power check
+fail when the timer leaves any driver without parasitics. The row checks
+also fail when a run reports a port without both its setup and hold
+path, or without its worst path of either kind. The power check
 fails when the activity covers less than 90% of the pins (usually a wrong
 ``--scope``) or when the macros found differ from ``--macro-count``.
 
@@ -173,6 +175,13 @@ among them.
 ``--instances`` limits the port list to the named instances, such as one
 abutted pair, which keeps the run short on the full row.
 
+Every timer session loads the libraries of one corner only. With two
+corners loaded, each cell links to the first library that holds it, so
+the second corner would be read but never timed. Before each run the
+checks hold every Liberty file of the corner, the block model included,
+to one ``nom_voltage``, and after it they compare the libraries that the
+timer lists with the files given.
+
 Where the worst path through a port in either run ends at a path delay
 bound (``set_max_delay`` or ``set_min_delay``), that pair is printed but not
 held to the tolerance, and the worst clocked paths through the port are
@@ -198,4 +207,6 @@ benches also run in it. Group names as arguments run part of the set, for
 example ``tests/checks/run.sh floorplan abutment pass_latency``. CI runs the whole set.
 
 A test of a bad input passes only when the check fails with the messages
-that name the input's faults.
+that name the input's faults. ``tests/cases/checks/edit_timer.sh`` passes
+the timer's report through a ``sed`` script, so that the tests can cut a
+report section or garble a line.

@@ -11,7 +11,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from checklib import CheckError, Verdict, run_main, work_dir
 from rowtiming import (abutted_pins, add_row_arguments, counts_from_mean,
-                       port_name, row_inputs, run_row)
+                       port_name, port_sdc, row_inputs, run_row)
 
 CHECKS = {"max": "setup", "min": "hold"}
 
@@ -33,8 +33,9 @@ def main():
     args = arguments()
     verdict = Verdict("flat_timing")
     work = work_dir(args.work)
-    corners, kit, block_spef, row_spef, instances, top, sdc = row_inputs(
+    corners, kit, block_spef, row_spef, instances, top = row_inputs(
         args, args.corner)
+    sdc = port_sdc(args.sdc, work)
     if not counts_from_mean(args.sdc):
         verdict.note(f"port delays of {args.sdc} count from the clock ports")
     abutted = {pin for pin in abutted_pins(args, top)
@@ -48,12 +49,11 @@ def main():
         raise CheckError("no net joins two instances, so nothing is abutted")
 
     for corner in corners:
-        ports, worst, means, _ = run_row(args, work, "flat", corner, kit,
-                                         block_spef, row_spef, instances,
-                                         sdc, pins=abutted)
+        run = run_row(args, work, "flat", corner, kit, block_spef, row_spef,
+                      instances, sdc, pins=abutted)
 
         # Port reference
-        for clock, (mean, count, missed) in sorted(means.items()):
+        for clock, (mean, count, missed) in sorted(run.means.items()):
             verdict.figure(f"mean_arrival_{clock}_{corner}_ns", mean)
             verdict.note(f"{corner}: port delays of {clock} count from its "
                          f"mean register arrival, {mean:.3f} ns over {count} "
@@ -61,20 +61,20 @@ def main():
 
         # Whole row
         for delay, check in CHECKS.items():
-            found = worst.get(delay)
+            found = run.worst[delay]
             if found is None:
                 verdict.fail(f"{corner}: no {check} path in the row")
                 continue
-            slack, start, end = found
-            verdict.figure(f"row_{check}_slack_{corner}_ns", slack)
-            verdict.expect(slack >= 0.0,
-                           f"{corner} {check} slack {slack:.3f} ns",
-                           f"{corner} {check} slack {slack:.3f} ns from "
-                           f"{start} to {end}")
+            verdict.figure(f"row_{check}_slack_{corner}_ns", found.slack)
+            verdict.expect(found.slack >= 0.0,
+                           f"{corner} {check} slack {found.slack:.3f} ns",
+                           f"{corner} {check} slack {found.slack:.3f} ns "
+                           f"from {found.start} to {found.end}")
 
         # Abutted ports
-        missing = sorted(pin for pin in abutted
-                         if (pin, "max") not in ports)
+        missing = sorted(f"{pin} {delay}" for pin in abutted
+                         for delay in CHECKS
+                         if (pin, delay) not in run.ports)
         if missing:
             verdict.fail(f"{corner}: abutted pins not reported: "
                          f"{', '.join(missing[:8])}")
@@ -82,17 +82,16 @@ def main():
         untimed = []
         for pin in sorted(abutted):
             for delay, check in CHECKS.items():
-                found = ports.get((pin, delay))
-                if (pin, delay) not in ports:
+                if (pin, delay) not in run.ports:
                     continue
+                found = run.ports[(pin, delay)]
                 if found is None:
                     untimed.append(f"{pin} {check}")
                     continue
-                slack, start, end, _ = found
-                print(f"     {corner:5s} {check:5s} {slack:8.3f} ns  {pin}  "
-                      f"{start} -> {end}")
-                if slack < 0.0:
-                    negative.append(f"{pin} {check} {slack:.3f} ns")
+                print(f"     {corner:5s} {check:5s} {found.slack:8.3f} ns  "
+                      f"{pin} {found.edge}  {found.start} -> {found.end}")
+                if found.slack < 0.0:
+                    negative.append(f"{pin} {check} {found.slack:.3f} ns")
         for item in negative[:20]:
             verdict.fail(f"{corner}: {item}")
         if untimed:

@@ -10,8 +10,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from checklib import CheckError, Verdict, corner_map, run_main, work_dir
-from rowtiming import (add_row_arguments, counts_from_mean, port_name,
-                       row_inputs, run_row)
+from rowtiming import (add_row_arguments, corner_voltage, counts_from_mean,
+                       port_name, port_sdc, row_inputs, run_row)
 
 
 def arguments():
@@ -42,39 +42,55 @@ def main():
     verdict = Verdict("liberty_vs_routed")
     work = work_dir(args.work)
     block_lib = corner_map(args.block_lib, "--block-lib")
+    for corner, paths in block_lib.items():
+        if len(paths) != 1:
+            raise CheckError(f"corner {corner} has {len(paths)} block models")
     corners = sorted(block_lib)
-    corners, kit, block_spef, row_spef, instances, _, sdc = row_inputs(
+    corners, kit, block_spef, row_spef, instances, _ = row_inputs(
         args, corners)
+    for corner in corners:
+        corner_voltage(corner, kit[corner] + block_lib[corner])
+    sdc = port_sdc(args.sdc, work)
     if not counts_from_mean(args.sdc):
         verdict.note(f"port delays of {args.sdc} count from the clock ports")
     for corner in corners:
 
         # Flat run first, for the mean arrivals that the model run reuses
-        flat, _, found, flat_clocked = run_row(
-            args, work, "flat", corner, kit, block_spef, row_spef, instances,
-            sdc)
-        means = {clock: mean for clock, (mean, _, _) in found.items()}
+        flat_run = run_row(args, work, "flat", corner, kit, block_spef,
+                           row_spef, instances, sdc)
+        means = {clock: mean for clock, (mean, _, _) in
+                 flat_run.means.items()}
         for clock, mean in sorted(means.items()):
             verdict.note(f"{corner}: port delays of {clock} count from "
                          f"{mean:.3f} ns in both runs")
-        model, _, _, model_clocked = run_row(
-            args, work, "model", corner, kit, block_spef, row_spef, instances,
-            sdc, block_lib[corner][0], timer=args.model_timer,
-            lefs=args.model_lef, means=means)
+        model_run = run_row(args, work, "model", corner, kit, block_spef,
+                            row_spef, instances, sdc, block_lib[corner][0],
+                            timer=args.model_timer, lefs=args.model_lef,
+                            means=means)
+        verdict.note(f"{corner}: the model run loaded "
+                     f"{', '.join(model_run.libraries)} only")
+        model, flat = model_run.ports, flat_run.ports
+
+        # Ports of one run only
+        only = sorted({pin for pin, _ in set(model) ^ set(flat)})
+        if only:
+            verdict.fail(f"{corner}: {len(only)} pins reported by one run "
+                         f"only: {', '.join(only[:8])}")
+
         worst = 0.0
         compared = 0
         untimed = []
         problems = []
         bounded = []
-        for key in sorted(set(model) | set(flat)):
+        for key in sorted(set(model) & set(flat)):
             pin, delay = key
             port = port_name(pin)
             if any(fnmatch.fnmatch(port, clock) or
                    fnmatch.fnmatch(port, clock + "[*")
                    for clock in args.clock_port):
                 continue
-            in_model = model.get(key)
-            in_flat = flat.get(key)
+            in_model = model[key]
+            in_flat = flat[key]
             if in_model is None and in_flat is None:
                 if not any(fnmatch.fnmatch(port, pattern)
                            for pattern in args.untimed):
@@ -85,20 +101,21 @@ def main():
                 problems.append(f"{pin} ({delay}) is timed in the {side} "
                                 f"only")
                 continue
-            error = in_model[0] - in_flat[0]
+            error = in_model.slack - in_flat.slack
 
             # Paths that end at a path delay bound are left out, and the
             # worst clocked paths behind them compared instead. Under
             # -ignore_clock_latency the flat path drops its clock latency,
             # but the model's arc keeps the block's own clock insertion
             # folded in. The bound itself is judged by the flat check.
-            if in_model[3] or in_flat[3]:
-                bounded.append(f"{pin} ({delay}) {in_model[0]:.3f} with the "
-                               f"model, {in_flat[0]:.3f} flat, "
+            if in_model.bound or in_flat.bound:
+                bounded.append(f"{pin} ({delay}) {in_model.slack:.3f} with "
+                               f"the model, {in_flat.slack:.3f} flat, "
                                f"{error * 1000:+.0f} ps")
-                in_model = model_clocked.get(key) if in_model[3] \
-                    else in_model
-                in_flat = flat_clocked.get(key) if in_flat[3] else in_flat
+                if in_model.bound:
+                    in_model = model_run.clocked.get(key)
+                if in_flat.bound:
+                    in_flat = flat_run.clocked.get(key)
                 if in_model is None and in_flat is None:
                     continue
                 if in_model is None or in_flat is None:
@@ -106,12 +123,13 @@ def main():
                     problems.append(f"{pin} ({delay}) has a clocked path "
                                     f"in the {side} only")
                     continue
-                error = in_model[0] - in_flat[0]
+                error = in_model.slack - in_flat.slack
             compared += 1
             worst = max(worst, abs(error))
             if abs(error) > args.tolerance:
-                problems.append(f"{pin} ({delay}) slack {in_model[0]:.3f} "
-                                f"with the model, {in_flat[0]:.3f} flat, "
+                problems.append(f"{pin} ({delay}) slack "
+                                f"{in_model.slack:.3f} with the model, "
+                                f"{in_flat.slack:.3f} flat, "
                                 f"{error * 1000:+.0f} ps")
         verdict.figure(f"liberty_error_{corner}_ps", worst * 1000, 0)
         for item in bounded[:30]:
@@ -129,7 +147,7 @@ def main():
                          f"{' and more' if len(untimed) > 8 else ''}")
         if compared == 0:
             raise CheckError(f"no port could be compared at {corner}")
-        if not problems:
+        if not problems and not only:
             verdict.ok(f"{corner}: {compared} port arcs within "
                        f"{args.tolerance * 1000:.0f} ps "
                        f"(worst {worst * 1000:.0f} ps)")

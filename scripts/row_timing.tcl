@@ -24,6 +24,11 @@ if {$hier} {
     link_design $top
 }
 
+# Libraries in this session
+foreach library [get_libs *] {
+    puts "LIBRARY [get_name $library]"
+}
+
 # --------------------------------------------------------------------------
 # Port clocks at the mean register arrival
 # --------------------------------------------------------------------------
@@ -168,22 +173,48 @@ dict for {name twin} $port_clocks {
     puts "MEAN $name $twin [format %.6f $mean] $count $missed"
 }
 
+# --------------------------------------------------------------------------
 # Worst paths of the whole row
+# --------------------------------------------------------------------------
+
+# A check role such as "output setup" holds a space, so it is joined.
+proc check_role {path} {
+    if {[catch {$path check_role} role] || $role eq "" || $role eq "NULL"} {
+        return unknown
+    }
+    return [string map {" " _} $role]
+}
+
 foreach delay {max min} {
     set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
     if {[llength $paths] == 0} {
         puts "WORST $delay none"
     } else {
         set path [lindex $paths 0]
-        puts "WORST $delay [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]"
+        puts "WORST $delay [get_property $path slack] [check_role $path] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]"
     }
 }
 
+# --------------------------------------------------------------------------
 # Worst path through each instance port
-proc path_words {path} {
+# --------------------------------------------------------------------------
+
+# A hierarchical port is no point of a flat path, so its edge is taken from
+# the driver of its net, which is the last path point in its fanin.
+proc port_edge {path near} {
+    set edge ""
+    foreach point [get_property $path points] {
+        if {[get_full_name [$point pin]] in $near} {
+            set edge [$point edge]
+        }
+    }
+    return [dict get {^ rise v fall "" none} $edge]
+}
+
+proc path_words {path near} {
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]
-    return "[get_property $path slack] $start $end"
+    return "[get_property $path slack] $start $end [port_edge $path $near]"
 }
 
 set query_pins {}
@@ -200,6 +231,10 @@ if {[llength $only_pins] > 0} {
 }
 foreach pin $query_pins {
     set name [get_full_name $pin]
+    set near [list $name]
+    foreach driver [get_fanin -to $pin -flat -pin_levels 1] {
+        lappend near [get_full_name $driver]
+    }
     foreach delay {max min} {
         set paths [find_timing_paths -through $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
         if {[llength $paths] == 0} {
@@ -208,16 +243,16 @@ foreach pin $query_pins {
         }
         set path [lindex $paths 0]
         if {![$path is_path_delay]} {
-            puts "PORT $name $delay [path_words $path] clocked"
+            puts "PORT $name $delay [path_words $path $near] clocked"
             continue
         }
-        puts "PORT $name $delay [path_words $path] bound"
+        puts "PORT $name $delay [path_words $path $near] bound"
 
         # Worst clocked path behind a path delay bound
         set clocked none
         foreach other $paths {
             if {![$other is_path_delay]} {
-                set clocked [path_words $other]
+                set clocked [path_words $other $near]
                 break
             }
         }

@@ -328,6 +328,9 @@ if wants liberty_vs_routed; then
     expect_fail models_heavy "slow: u_b1/cell_in_data\[0\] \(max\) slack .* ps" \
         compare_models --block-lib slow=$work/tiny_link_heavy.lib \
         --sdc $cases/tiny_row.sdc --work $work/models_heavy
+    expect_fail models_mixed_corner "slow: .*tiny_link_fast.lib is characterized at 1.32 V" \
+        compare_models --block-lib slow=$work/tiny_link_fast.lib \
+        --sdc $cases/tiny_row.sdc --work $work/models_mixed_corner
     expect_pass models_mean compare_models $models \
         --sdc $cases/tiny_row_mean.sdc --work $work/models_mean
     expect_fail models_reference "sets -reference_pin" \
@@ -369,6 +372,22 @@ if wants flat_timing; then
     expect_fail flat_mean_number "takes a number from mean_clock_arrival" \
         flat $work/tiny_row.spef --sdc $cases/tiny_row_mean_number.sdc \
         --work $work/flat_mean_number
+
+    # Reports with a section cut or a line garbled on the way out of the timer
+    edited() {
+        local script=$1
+        shift
+        python3 $scripts/flat_timing.py $(row_args) --hier $hier_lefs \
+            --timer "$cases/edit_timer.sh '$script' $row_timer" \
+            --sdc $cases/tiny_row.sdc "$@"
+    }
+    expect_fail flat_no_hold_section "printed no WORST min line" \
+        edited '/^WORST min/d' --work $work/flat_no_hold_section
+    expect_fail flat_port_left_out "left out the port paths u_b0/cell_out_data\[0\] min" \
+        edited '0,/^PORT .* min /{/^PORT .* min /d}' --work $work/flat_port_left_out
+    expect_fail flat_garbled_line "cannot read the port line u_b0/cell_out_data\[0\] min" \
+        edited '0,/^PORT .* min /{/^PORT .* min /s/ clocked$//}' \
+        --work $work/flat_garbled_line
     expect_fail flat_reference "sets -reference_pin" \
         flat $work/tiny_row.spef --sdc $cases/tiny_row_reference.sdc \
         --work $work/flat_reference
