@@ -56,7 +56,8 @@ only on a pass.
      - ``abutment.py --lef LEF --liberty SLOW TYP FAST``
    * - ``liberty_vs_routed``
      - Worst slack through every port of the row's instances, with the
-       blocks as Liberty models and as routed netlists with their SPEF
+       blocks as Liberty models and as routed netlists with their SPEF,
+       and the worst port of each corner
      - 100 ps at each corner
      - ``liberty_vs_routed.py ROW BLOCK --block-lib C=LIB ... --sdc SDC
        --hier``
@@ -181,6 +182,10 @@ the second corner would be read but never timed. Before each run the
 checks hold every Liberty file of the corner, the block model included,
 to one ``nom_voltage``, and after it they compare the libraries that the
 timer lists with the files given.
+
+The Liberty check prints, for each corner, the port with the largest
+difference between the two runs, with its direction, path delay and data
+edge and the slack of both runs, as a note line and in a closing table.
 
 Where the worst path through a port in either run ends at a path delay
 bound (``set_max_delay`` or ``set_min_delay``), that pair is printed but not

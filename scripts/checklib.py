@@ -47,6 +47,19 @@ class Verdict:
             value = f"{value:.{digits}f}"
         print(f"FIGURE {key} {value}", flush=True)
 
+    def table(self, title, header, rows):
+        print(f"note {self.name}: {title}", flush=True)
+        rows = [header] + [[str(cell) for cell in row] for row in rows]
+        widths = [max(len(row[column]) for row in rows)
+                  for column in range(len(header))]
+        numeric = [all(re.match(r"^[-+]?\d+(\.\d+)?$", row[column])
+                       for row in rows[1:] if row[column])
+                   for column in range(len(header))]
+        for row in rows:
+            cells = [cell.rjust(width) if right else cell.ljust(width)
+                     for cell, width, right in zip(row, widths, numeric)]
+            print("    " + "  ".join(cells).rstrip(), flush=True)
+
     def finish(self):
         if self.failures:
             print(f"CHECK {self.name} FAIL ({len(self.failures)} failed, "

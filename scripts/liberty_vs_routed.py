@@ -9,9 +9,11 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from checklib import CheckError, Verdict, corner_map, run_main, work_dir
-from rowtiming import (add_row_arguments, corner_voltage, counts_from_mean,
-                       port_name, port_sdc, row_inputs, run_row)
+from checklib import (CheckError, Verdict, corner_map, liberty_cells,
+                      liberty_ports, read_liberty, run_main, work_dir)
+from rowtiming import (add_row_arguments, bus_base, corner_voltage,
+                       counts_from_mean, port_name, port_sdc, row_inputs,
+                       run_row)
 
 
 def arguments():
@@ -37,6 +39,15 @@ def arguments():
     return parser.parse_args()
 
 
+def port_directions(path, block):
+    library = read_liberty(path)
+    cells = liberty_cells(library)
+    if block not in cells:
+        raise CheckError(f"{path} has no cell {block}")
+    return {name: direction for name, (direction, _) in
+            liberty_ports(library, cells[block]).items()}
+
+
 def main():
     args = arguments()
     verdict = Verdict("liberty_vs_routed")
@@ -45,14 +56,15 @@ def main():
     for corner, paths in block_lib.items():
         if len(paths) != 1:
             raise CheckError(f"corner {corner} has {len(paths)} block models")
-    corners = sorted(block_lib)
     corners, kit, block_spef, row_spef, instances, _ = row_inputs(
-        args, corners)
+        args, list(block_lib))
     for corner in corners:
         corner_voltage(corner, kit[corner] + block_lib[corner])
     sdc = port_sdc(args.sdc, work)
-    if not counts_from_mean(args.sdc):
+    if not counts_from_mean(sdc):
         verdict.note(f"port delays of {args.sdc} count from the clock ports")
+    directions = port_directions(block_lib[corners[0]][0], args.block)
+    summary = []
     for corner in corners:
 
         # Flat run first, for the mean arrivals that the model run reuses
@@ -77,7 +89,7 @@ def main():
             verdict.fail(f"{corner}: {len(only)} pins reported by one run "
                          f"only: {', '.join(only[:8])}")
 
-        worst = 0.0
+        worst = None
         compared = 0
         untimed = []
         problems = []
@@ -125,13 +137,30 @@ def main():
                     continue
                 error = in_model.slack - in_flat.slack
             compared += 1
-            worst = max(worst, abs(error))
+            if worst is None or abs(error) > abs(worst[0]):
+                worst = (error, pin, delay, in_model, in_flat)
             if abs(error) > args.tolerance:
                 problems.append(f"{pin} ({delay}) slack "
                                 f"{in_model.slack:.3f} with the model, "
                                 f"{in_flat.slack:.3f} flat, "
                                 f"{error * 1000:+.0f} ps")
-        verdict.figure(f"liberty_error_{corner}_ps", worst * 1000, 0)
+        if compared == 0:
+            raise CheckError(f"no port could be compared at {corner}")
+
+        # Worst port
+        error, pin, delay, in_model, in_flat = worst
+        direction = directions.get(bus_base(pin), "unknown")
+        edge = in_flat.edge if in_model.edge == in_flat.edge else \
+            f"{in_model.edge}/{in_flat.edge}"
+        verdict.figure(f"liberty_error_{corner}_ps", abs(error) * 1000, 0)
+        verdict.note(f"{corner}: worst port {pin} ({direction} {delay}, "
+                     f"{edge}) {error * 1000:+.0f} ps, slack "
+                     f"{in_model.slack:.3f} ns with the model and "
+                     f"{in_flat.slack:.3f} ns flat")
+        summary.append([corner, f"{error * 1000:+.0f}", pin, direction,
+                        delay, edge, f"{in_model.slack:.3f}",
+                        f"{in_flat.slack:.3f}"])
+
         for item in bounded[:30]:
             verdict.note(f"{corner}: path delay bound left out: {item}")
         if len(bounded) > 30:
@@ -145,12 +174,14 @@ def main():
             verdict.fail(f"{corner}: no timed path through "
                          f"{', '.join(untimed[:8])}"
                          f"{' and more' if len(untimed) > 8 else ''}")
-        if compared == 0:
-            raise CheckError(f"no port could be compared at {corner}")
         if not problems and not only:
             verdict.ok(f"{corner}: {compared} port arcs within "
                        f"{args.tolerance * 1000:.0f} ps "
-                       f"(worst {worst * 1000:.0f} ps)")
+                       f"(worst {abs(error) * 1000:.0f} ps)")
+
+    verdict.table("worst port of each corner, error = model - flat slack",
+                  ["corner", "error_ps", "port", "direction", "delay", "edge",
+                   "model_ns", "flat_ns"], summary)
     return verdict.finish()
 
 

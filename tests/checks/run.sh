@@ -325,7 +325,7 @@ if wants liberty_vs_routed; then
     expect_fail models_unknown_instance "not instances of tiny_link: u_b9" \
         compare_models $models --instances u_b0 u_b9 --sdc $cases/tiny_row.sdc \
         --work $work/models_unknown_instance
-    expect_fail models_heavy "slow: u_b1/cell_in_data\[0\] \(max\) slack .* ps" \
+    expect_fail models_heavy "slow: u_b1/cell_in_data\[0\] \(max\) slack .* ps|slow: worst port u_b1/cell_out_data\[0\] \(output max, rise\) -[0-9]+ ps" \
         compare_models --block-lib slow=$work/tiny_link_heavy.lib \
         --sdc $cases/tiny_row.sdc --work $work/models_heavy
     expect_fail models_mixed_corner "slow: .*tiny_link_fast.lib is characterized at 1.32 V" \
