@@ -63,9 +63,10 @@ only on a pass.
        --hier``
    * - ``flat_timing``
      - Setup and hold of the flat row, and the worst path through each
-       abutted pin
-     - No negative slack at slow and fast
-     - ``flat_timing.py ROW BLOCK --sdc SDC --hier``
+       abutted pin, in each mode and corner
+     - No negative slack in ``func`` and ``shift`` at slow, typical and
+       fast
+     - ``flat_timing.py ROW BLOCK --mode M=SDC ... --corner C ... --hier``
    * - ``scan_shift``
      - A random pattern shifted through every chain of the final netlist with
        ``scan_en`` and ``test_mode`` high
@@ -182,6 +183,15 @@ the second corner would be read but never timed. Before each run the
 checks hold every Liberty file of the corner, the block model included,
 to one ``nom_voltage``, and after it they compare the libraries that the
 timer lists with the files given.
+
+The flat check runs one session for each mode and corner. For each it
+prints the worst setup and hold path of the whole row, with its
+startpoint, endpoint and check role, and the worst path through an
+abutted pin, with the pin's data edge. Both are repeated in tables at
+the end of the log. The row is timed in ``func`` and ``shift`` with
+their own constraints at slow, typical and fast, because it has no
+registers of its own and the flat check stands in for the sign-off
+command's port slack items of the row.
 
 The Liberty check prints, for each corner, the port with the largest
 difference between the two runs, with its direction, path delay and data

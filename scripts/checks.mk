@@ -160,6 +160,7 @@ check-block:
 
 ROW_CHECK_DIR := build/checks/row
 ROW_FUNC_SDC  := constraints/omp_row_func.sdc
+ROW_SHIFT_SDC := constraints/omp_row_shift.sdc
 
 block_lib_slow   = $(BLOCK_LIB_SLOW)
 block_lib_typ    = $(BLOCK_LIB_TYP)
@@ -171,15 +172,17 @@ corner_libs_fast = $(FAST_LIBS)
 # Each instance is the block's routed netlist with its own SPEF, joined to
 # the row's nets at the ports.
 ROW_TIMING_ARGS = --top-netlist $(ROW)/final.v --top omp_row \
-    --block-netlist $(FINAL_V) --block omp --sdc $(ROW_FUNC_SDC) \
+    --block-netlist $(FINAL_V) --block omp \
     $(foreach corner,$(CORNERS),$(addprefix --kit-lib $(corner)=,$(corner_libs_$(corner))) \
         --block-spef $(corner)=$(call corner_spef,$(BUILD),$(corner)) \
         --row-spef $(corner)=$(call corner_spef,$(ROW),$(corner))) \
     --lef $(KIT_LEFS) --timer "$(ROW_TIMER)" --hier
 
 # scan_en and test_mode reach every instance through the row's port
-# buffers, so they look abutted, but functional mode holds them at 0.
+# buffers, so they look abutted. Their paths start at the row's ports and
+# count in the whole row's figures.
 FLAT_TIMING_CHECK = python3 scripts/flat_timing.py $(ROW_TIMING_ARGS) \
+    --mode func=$(ROW_FUNC_SDC) --mode shift=$(ROW_SHIFT_SDC) --corner $(CORNERS) \
     --clock-port clk hclk scan_en test_mode --work $(ROW_CHECK_DIR)/flat_timing
 
 # scan_en, test_mode and inst_id have no timed path in functional mode,
@@ -187,6 +190,7 @@ FLAT_TIMING_CHECK = python3 scripts/flat_timing.py $(ROW_TIMING_ARGS) \
 # hclk chain, so in functional mode only the crossing bound from the
 # clk-timed port reaches it, with no hold path to compare.
 LIBERTY_VS_ROUTED_CHECK = python3 scripts/liberty_vs_routed.py $(ROW_TIMING_ARGS) \
+    --sdc $(ROW_FUNC_SDC) \
     $(foreach corner,$(CORNERS),--block-lib $(corner)=$(block_lib_$(corner))) \
     --model-timer "$(MODEL_TIMER)" \
     --untimed scan_en test_mode 'inst_id*' 'ahb_htrans[[]0]' 'scan_in[[]0]' \

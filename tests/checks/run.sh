@@ -348,30 +348,36 @@ if wants flat_timing; then
         python3 $scripts/flat_timing.py $(row_args $row_spef) \
             --timer "$row_timer" --hier $hier_lefs "$@"
     }
-    expect_pass flat_good flat $work/tiny_row.spef --sdc $cases/tiny_row.sdc \
-        --work $work/flat_good
+    expect_pass flat_good flat $work/tiny_row.spef \
+        --mode func=$cases/tiny_row.sdc --work $work/flat_good
     expect_pass flat_one_pair flat $work/tiny_row.spef --instances u_b1 \
-        --sdc $cases/tiny_row.sdc --work $work/flat_one_pair
+        --mode func=$cases/tiny_row.sdc --work $work/flat_one_pair
     expect_fail flat_late "slow setup slack -0\.[0-9]+ ns from" \
-        flat $work/tiny_row.spef --sdc $cases/tiny_row_late.sdc \
+        flat $work/tiny_row.spef --mode func=$cases/tiny_row_late.sdc \
         --work $work/flat_late
     expect_fail flat_long_wires "slow: u_b1/cell_in_valid setup -[0-9.]+ ns" \
-        flat $work/tiny_row_long.spef --sdc $cases/tiny_row.sdc \
+        flat $work/tiny_row_long.spef --mode func=$cases/tiny_row.sdc \
         --work $work/flat_long_wires
     expect_fail flat_partial "left 0 loaded drivers unannotated and [0-9]+ partially annotated" \
         python3 $scripts/flat_timing.py $(row_args) --timer sta \
-        --sdc $cases/tiny_row.sdc --work $work/flat_partial
+        --mode func=$cases/tiny_row.sdc --work $work/flat_partial
     expect_pass flat_mean flat $work/tiny_row.spef \
-        --sdc $cases/tiny_row_mean.sdc --work $work/flat_mean
+        --mode func=$cases/tiny_row_mean.sdc --work $work/flat_mean
     expect_fail flat_mean_late "count from its mean register arrival, 0\.[0-9]+ ns over 42 registers|slow setup slack -0\.[0-9]+ ns from rst_n" \
-        flat $work/tiny_row.spef --sdc $cases/tiny_row_mean_late.sdc \
+        flat $work/tiny_row.spef --mode func=$cases/tiny_row_mean_late.sdc \
         --work $work/flat_mean_late
     expect_fail flat_mean_bound "slow setup slack -2\.[0-9]+ ns from u_b[01]/[^ ]+ to cell_out_data" \
-        flat $work/tiny_row.spef --sdc $cases/tiny_row_mean_bound.sdc \
+        flat $work/tiny_row.spef --mode func=$cases/tiny_row_mean_bound.sdc \
         --work $work/flat_mean_bound
     expect_fail flat_mean_number "takes a number from mean_clock_arrival" \
-        flat $work/tiny_row.spef --sdc $cases/tiny_row_mean_number.sdc \
+        flat $work/tiny_row.spef --mode func=$cases/tiny_row_mean_number.sdc \
         --work $work/flat_mean_number
+    expect_pass flat_modes flat $work/tiny_row.spef \
+        --mode func=$cases/tiny_row_mean.sdc --mode shift=$cases/tiny_row_shift.sdc \
+        --corner slow typ fast --work $work/flat_modes
+    expect_fail flat_shift_skew "shift fast hold slack -0\.[0-9]+ ns from|shift fast: u_b1/cell_in_data\[0\] hold -0\.[0-9]+ ns" \
+        flat $work/tiny_row.spef --mode func=$cases/tiny_row.sdc \
+        --mode shift=$cases/tiny_row_shift_skew.sdc --work $work/flat_shift_skew
 
     # Reports with a section cut or a line garbled on the way out of the timer
     edited() {
@@ -379,7 +385,7 @@ if wants flat_timing; then
         shift
         python3 $scripts/flat_timing.py $(row_args) --hier $hier_lefs \
             --timer "$cases/edit_timer.sh '$script' $row_timer" \
-            --sdc $cases/tiny_row.sdc "$@"
+            --mode func=$cases/tiny_row.sdc "$@"
     }
     expect_fail flat_no_hold_section "printed no WORST min line" \
         edited '/^WORST min/d' --work $work/flat_no_hold_section
@@ -389,11 +395,11 @@ if wants flat_timing; then
         edited '0,/^PORT .* min /{/^PORT .* min /s/ clocked$//}' \
         --work $work/flat_garbled_line
     expect_fail flat_reference "sets -reference_pin" \
-        flat $work/tiny_row.spef --sdc $cases/tiny_row_reference.sdc \
+        flat $work/tiny_row.spef --mode func=$cases/tiny_row_reference.sdc \
         --work $work/flat_reference
     expect_fail flat_no_row "holds 0 instances of tiny_link" \
         python3 $scripts/flat_timing.py $(row_args) --top-netlist \
-        $work/tiny_link.v --top tiny_link --sdc $cases/tiny_row.sdc \
+        $work/tiny_link.v --top tiny_link --mode func=$cases/tiny_row.sdc \
         --work $work/flat_no_row
 fi
 

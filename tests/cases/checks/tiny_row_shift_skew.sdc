@@ -1,0 +1,19 @@
+# ==========================================================================
+# tiny_row_shift_skew.sdc   Shift constraints with tester skew past hold
+# ==========================================================================
+
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.6 [get_clocks clk]
+
+# A tester skew larger than any hold margin between the blocks.
+set_clock_uncertainty -hold 0.6 [get_clocks clk]
+
+# Every clock gate is held open while the chains shift.
+set_case_analysis 1 [get_ports scan_en]
+
+# Row ports
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside 10.0 [get_ports {cell_in_* credit_in* rst_n}]
+set_output_delay {*}$outside 10.0 [get_ports {cell_out_* credit_out*}]
+set_load 0.01 [all_outputs]
