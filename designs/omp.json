@@ -45,6 +45,7 @@
   "bench": {
     "top": "omp_tb",
     "files": [
+      "tb/omp_tb_pkg.sv",
       "tb/omp_tb.sv"
     ],
     "inc": [],

@@ -106,8 +106,12 @@ RESET_CHECK = python3 scripts/reset_check.py --netlist $(FINAL_V) --top omp \
 # Bench on the final netlist
 # --------------------------------------------------------------------------
 
+# The SRAM macros are simulated by the bench's models, the kit's functional
+# ones with the check of their input pins (tb/omp_sram_models.sv).
+BENCH_MODELS := $(filter-out %_c2_bm_bist.v,$(KIT_MODELS)) tb/omp_tb_pkg.sv tb/omp_sram_models.sv
+
 BENCH_LIST = mkdir -p $(BENCH_DIR) && \
-    printf '%s\n' $(KIT_MODELS) $(FINAL_V) tb/omp_tb.sv > $(BENCH_DIR)/files.f
+    printf '%s\n' $(BENCH_MODELS) $(FINAL_V) tb/omp_tb.sv > $(BENCH_DIR)/files.f
 
 bench_test = { $(call bench_sim,$(BENCH_DIR)/files.f,omp_tb,+test=$(1)) \
     > $(BENCH_DIR)/$(1).log 2>&1 || { tail -n 20 $(BENCH_DIR)/$(1).log; false; }; }

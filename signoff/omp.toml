@@ -27,14 +27,21 @@ sdc = ["constraints/omp_shift.sdc"]
 # Memories
 # --------------------------------------------------------------------------
 
+# The models are the kit's functional ones with the bench's check that no
+# input pin changes outside a short interval after a rising A_CLK edge
+# (design review R19); their findings reach the bench through
+# tb/omp_tb_pkg.sv.
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/omp_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+model = ["tb/omp_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/omp_sram_models.sv"]
 
 # --------------------------------------------------------------------------
 # Scan
