@@ -12,11 +12,12 @@ Project checks
 The sign-off command judges timing, layout, power grid and the testbench.
 The scripts in ``scripts/`` measure the targets of :doc:`spec` that it does
 not measure: the floorplan and pin plan, the compute clock tree with its
-SRAM clock pins, the abutment of east and west pins, the block models
-against routed timing of the row, flat timing across the row, scan shift,
-the reset state of the control outputs, idle power and the pass-through
-latency. Each script takes its inputs as explicit files, so the Makefile
-wires it to any stage of the flow, and ``--help`` prints its usage.
+SRAM clock pins, the assertion of the compute reset at the SRAM pins, the
+abutment of east and west pins, the block models against routed timing of
+the row, flat timing across the row, scan shift, the reset state of the
+control outputs, idle power and the pass-through latency. Each script takes
+its inputs as explicit files, so the Makefile wires it to any stage of the
+flow, and ``--help`` prints its usage.
 
 2 Checks
 ========
@@ -49,6 +50,14 @@ only on a pass.
      - Insertion 2.7 ns, skew 0.6 ns
      - ``clock_tree.py --def DEF --lef LEF... --liberty LIB... --sdc SDC
        --spef SPEF``
+   * - ``reset_timing``
+     - Setup and hold of the assertion of the compute reset from
+       ``reset_seen`` through the clear arcs of the registers to every SRAM
+       input pin other than ``A_CLK``, in functional mode with propagated
+       clocks and SPEF at the slow and fast corners
+     - No negative slack, a path at each corner, 6 SRAMs found
+     - ``reset_timing.py --def DEF --lef LEF... --liberty C=LIB...
+       --sdc C=SDC --spef C=SPEF``
    * - ``abutment``
      - Each east pin against its west counterpart (y offset, layer, width,
        height, edge), and the abstract's ports against each Liberty model
@@ -111,6 +120,20 @@ the timer given by ``--timer`` on ``scripts/*.tcl``, which use OpenROAD's
 commands. The clock check reads the arrival of the rising edge at each sink,
 so its skew is the spread of latencies over all ``clk`` sinks.
 
+The compute reset asserts when ``reset_seen`` falls just after a ``clk``
+edge, and the registers that it clears change their outputs at once. The
+timer ends such a path at the clear pin unless the clear and preset arcs are
+enabled (``sta_preset_clear_arcs_enabled``), which no other timing run of
+the flow does. The reset timing check enables them and times every path that
+starts at ``reset_seen``, passes a register's clear or preset pin and ends
+at an input pin of an ``RM_*`` instance. The clear and preset pins are taken
+from the ``clear`` and ``preset`` attributes of the Liberty ``ff`` and
+``latch`` groups. Each corner runs in a timer session of its own, with the
+functional constraints, and the worst setup and hold path to each reached
+SRAM pin is listed. In ``omp`` only pins of the queue SRAM are reached,
+because the registers that drive the dictionary banks and the basis SRAM
+have no asynchronous clear (:doc:`spec` section 6.2).
+
 The bench writes no activity file, but it prints the bounds of its load
 and idle windows (``FIGURE steady_start_ns`` and ``steady_end_ns``,
 ``idle_start_ns`` and ``idle_end_ns``). ``scripts/activity_window.py``
@@ -138,10 +161,14 @@ show an unknown.
 A check fails on a missing file, tool, report section or unread line, on a
 crash and on a time-out, as well as on a missed limit. The timing checks
 fail when the timer leaves any driver without parasitics. The row checks
-also fail when a run reports a port without both its setup and hold
-path, or without its worst path of either kind. The power check
-fails when the activity covers less than 90% of the pins (usually a wrong
-``--scope``) or when the macros found differ from ``--macro-count``.
+also fail when a run reports a port without both its setup and hold path, or
+without its worst path of either kind. The reset timing check also fails
+when a corner finds no path of either kind, when no pin matches its start
+pattern or no clear pin is found, when the SRAM instances differ from
+``--macros``, when a path passes no clear pin, and when a clock is ideal.
+The power check fails when the activity covers less than 90% of the pins
+(usually a wrong ``--scope``) or when the macros found differ from
+``--macro-count``.
 
 5 Row timing
 ============
@@ -216,10 +243,13 @@ fabric-side register.
 writes under ``tests/cases/checks/``, one good input and one or more bad
 inputs for each check, and prints ``N passed, N failed`` last. The layouts,
 netlists and parasitics are generated into ``build/checks/tests``. The flat
-row tests need the hierarchical timer in ``ROW_TIMER``, and fail without
-it. When ``SIM`` holds the project's simulator command, the scan and reset
-benches also run in it. Group names as arguments run part of the set, for
-example ``tests/checks/run.sh floorplan abutment pass_latency``. CI runs the whole set.
+row tests need the hierarchical timer in ``ROW_TIMER``, and fail without it.
+When ``SIM`` holds the project's simulator command, the scan and reset
+benches also run in it. The reset timing tests run in OpenSTA, and the good
+and short-period cases run again in the project's timer when ``CHECK_TIMER``
+holds its command. Group names as arguments run part of the set, for example
+``tests/checks/run.sh floorplan abutment pass_latency``. CI runs the whole
+set.
 
 A test of a bad input passes only when the check fails with the messages
 that name the input's faults. ``tests/cases/checks/edit_timer.sh`` passes

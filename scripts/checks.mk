@@ -81,6 +81,15 @@ CLOCK_TREE_CHECK      = $(call clock_tree_check,slow,$(SLOW_LIBS),$(FINAL_SDC))
 CLOCK_TREE_TYP_CHECK  = $(call clock_tree_check,typ,$(TYP_LIBS),$(BUILD)/views.sdc)
 CLOCK_TREE_FAST_CHECK = $(call clock_tree_check,fast,$(FAST_LIBS),$(BUILD)/views.sdc)
 
+# The reset asserts at the fall of reset_seen just after a clk edge and
+# reaches the SRAM pins through the clear arcs of the registers. Setup and
+# hold are timed at slow and fast, each with the SDC of its clock tree check.
+RESET_TIMING_CHECK = python3 scripts/reset_timing.py --def $(FINAL_DEF) --lef $(KIT_LEFS) \
+    $(addprefix --liberty slow=,$(SLOW_LIBS)) $(addprefix --liberty fast=,$(FAST_LIBS)) \
+    --sdc slow=$(FINAL_SDC) --sdc fast=$(BUILD)/views.sdc \
+    --spef slow=$(call corner_spef,$(BUILD),slow) --spef fast=$(call corner_spef,$(BUILD),fast) \
+    --timer "$(CHECK_TIMER)" --work $(CHECK_DIR)/reset_timing
+
 # The abstract and its three models are checked once they are built, and
 # the routed layout's own pins until then.
 ifneq ($(wildcard $(BLOCK_LEF)),)
@@ -147,6 +156,7 @@ check-block:
 	$(call run_check,$(CHECK_DIR),clock_tree,$(CLOCK_TREE_CHECK))
 	$(call run_check,$(CHECK_DIR),clock_tree_typ,$(CLOCK_TREE_TYP_CHECK))
 	$(call run_check,$(CHECK_DIR),clock_tree_fast,$(CLOCK_TREE_FAST_CHECK))
+	$(call run_check,$(CHECK_DIR),reset_timing,$(RESET_TIMING_CHECK))
 	$(call run_check,$(CHECK_DIR),abutment,$(ABUTMENT_CHECK))
 	$(call run_check,$(CHECK_DIR),scan_shift,$(SCAN_SHIFT_CHECK))
 	$(call run_check,$(CHECK_DIR),reset_check,$(RESET_CHECK))
