@@ -230,7 +230,8 @@ CI_SIGNOFF = $(SIGNOFF) signoff/omp.toml --only lock,design,bench,coverage,mutan
     cat $(CI_DIR)/signoff.out; test $$status -eq 0 && \
     $(call signoff_verdict,PARTIAL|OPEN,$(CI_DIR)/signoff.out)
 
-CI_CHECK_TESTS = ROW_TIMER='$(ROW_TIMER)' SIM='$(SIM)' tests/checks/run.sh
+CI_CHECK_TESTS = CHECK_TIMER='$(CHECK_TIMER)' ROW_TIMER='$(ROW_TIMER)' SIM='$(SIM)' \
+    tests/checks/run.sh
 
 CI_FLOORPLAN = python3 scripts/floorplan.py --def $(BUILD)/gpl.def --lef $(KIT_LEFS) \
     --scan --work $(CI_DIR)/floorplan

@@ -8,8 +8,8 @@ cd "$(dirname "$0")/../.."
 
 groups=("$@")
 if [ ${#groups[@]} -eq 0 ]; then
-    groups=(floorplan abutment pass_latency clock_tree liberty_vs_routed
-            flat_timing scan_shift reset_check idle_power)
+    groups=(floorplan abutment pass_latency clock_tree reset_timing
+            liberty_vs_routed flat_timing scan_shift reset_check idle_power)
 fi
 
 work=build/checks/tests
@@ -24,6 +24,7 @@ slow=$cells/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 typical=$cells/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 fast=$cells/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 basis_slow=$sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+basis_fast=$sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
 lefs=($cells/lef/sg13g2_tech.lef $cells/lef/sg13g2_stdcell.lef
       $sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
       $sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
@@ -243,6 +244,75 @@ if wants clock_tree; then
         --netlist $work/clock_good.v --top clock_block --liberty $slow \
         --sdc $work/clock.sdc --spef $work/absent.spef --timer sta \
         --work $work/clock_no_spef
+fi
+
+# --------------------------------------------------------------------------
+# Reset timing
+# --------------------------------------------------------------------------
+
+# The project's timer, given by the Makefile as CHECK_TIMER, repeats the
+# good and the short case when it is set.
+check_timer=${CHECK_TIMER:-}
+
+if wants reset_timing; then
+    for variant in good noclear; do
+        step reset_build_$variant sh -c "
+            python3 $cases/make_tiny.py reset $variant $work/reset_$variant.v &&
+            python3 $cases/make_tiny.py spef --netlist $work/reset_$variant.v \
+                --top reset_block --liberty $slow $basis_slow \
+                --output $work/reset_$variant.spef"
+    done
+    reset_timing() {
+        local name=$1
+        local variant=$2
+        local sdc=$cases/$3
+        shift 3
+        python3 $scripts/reset_timing.py --netlist $work/reset_$variant.v \
+            --top reset_block --liberty slow=$slow --liberty slow=$basis_slow \
+            --liberty fast=$fast --liberty fast=$basis_fast \
+            --sdc slow=$sdc --sdc fast=$sdc --spef slow=$work/reset_$variant.spef \
+            --spef fast=$work/reset_$variant.spef --macros 1 --timer sta \
+            --work $work/$name "$@"
+    }
+    expect_pass reset_timing_good reset_timing reset_timing_good good tiny_reset.sdc
+    expect_fail reset_timing_short "slow setup slack -0\.[0-9]+ ns from reset_seen/Q through enable/RESET_B to u_mem/A_MEN" \
+        reset_timing reset_timing_short good tiny_reset_short.sdc
+    expect_fail reset_timing_hold "fast hold slack -2\.[0-9]+ ns from reset_seen/Q through addr[0-5]/RESET_B to u_mem/A_ADDR\[[0-5]\] \(8 SRAM pins below zero\)" \
+        reset_timing reset_timing_hold good tiny_reset_hold.sdc
+    expect_fail reset_timing_no_clear "slow: no setup path from|fast: no hold path from" \
+        reset_timing reset_timing_no_clear noclear tiny_reset.sdc
+    expect_fail reset_timing_start "no pin matches \*reset_sync\*/Q" \
+        reset_timing reset_timing_start good tiny_reset.sdc --start '*reset_sync*/Q'
+    expect_fail reset_timing_macros "1 instances of RM_\* have input pins matching \*/A_\*, expected 6" \
+        reset_timing reset_timing_macros good tiny_reset.sdc --macros 6
+    expect_fail reset_timing_no_spef "corner fast has no --spef" \
+        python3 $scripts/reset_timing.py --netlist $work/reset_good.v \
+        --top reset_block --liberty slow=$slow --liberty fast=$fast \
+        --sdc slow=$cases/tiny_reset.sdc --sdc fast=$cases/tiny_reset.sdc \
+        --spef slow=$work/reset_good.spef --timer sta --work $work/reset_timing_no_spef
+    expect_fail reset_timing_no_timer "tool not found: absent_timer" \
+        reset_timing reset_timing_no_timer good tiny_reset.sdc --timer absent_timer
+
+    # Reports with a section cut or a line garbled on the way out of the timer
+    reset_edited() {
+        reset_timing "$1" good tiny_reset.sdc --timer "$cases/edit_timer.sh '$2' sta"
+    }
+    expect_fail reset_timing_no_hold_section "printed 0 PATHS min lines" \
+        reset_edited reset_timing_no_hold_section '/^PATHS min/d'
+    expect_fail reset_timing_path_left_out "announced 8 min paths and printed 7" \
+        reset_edited reset_timing_path_left_out '0,/^PATH min /{/^PATH min /d}'
+    expect_fail reset_timing_garbled_line "cannot read the line PATH max" \
+        reset_edited reset_timing_garbled_line '0,/^PATH max /{s/^\(PATH max [^ ]*\) .*/\1/}'
+
+    if [ -n "$check_timer" ]; then
+        expect_pass reset_timing_project_timer reset_timing reset_timing_project_timer \
+            good tiny_reset.sdc --timer "$check_timer"
+        expect_fail reset_timing_project_timer_short "slow setup slack -0\.[0-9]+ ns" \
+            reset_timing reset_timing_project_timer_short good tiny_reset_short.sdc \
+            --timer "$check_timer"
+    else
+        echo "note: CHECK_TIMER is not set, so the project timer runs are left out"
+    fi
 fi
 
 # --------------------------------------------------------------------------

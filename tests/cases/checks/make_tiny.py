@@ -151,6 +151,53 @@ def clock_netlist(variant):
 
 
 # --------------------------------------------------------------------------
+# Reset synchronizer before a memory
+# --------------------------------------------------------------------------
+
+def reset_netlist(variant):
+    cells = []
+    wires = ["c_in", "c_flop", "c_sram", "tie_hi", "meta_q", "seen_q",
+             "core_rst_n", "core_rst_buf", "enable_q", "men"]
+
+    def add(text):
+        cells.append("    " + text)
+
+    add("sg13g2_buf_1 c_port (.A(clk), .X(c_in));")
+    add("sg13g2_buf_4 c_left (.A(c_in), .X(c_flop));")
+    add("sg13g2_buf_4 c_mem (.A(c_in), .X(c_sram));")
+    add("sg13g2_tiehi tie0 (.L_HI(tie_hi));")
+    add("sg13g2_dfrbpq_1 reset_meta (.CLK(c_flop), .D(rst_n), "
+        ".RESET_B(tie_hi), .Q(meta_q));")
+    add("sg13g2_dfrbpq_1 reset_seen (.CLK(c_flop), .D(meta_q), "
+        ".RESET_B(tie_hi), .Q(seen_q));")
+    add("sg13g2_or2_1 reset_or (.A(seen_q), .B(rst_n), .X(core_rst_n));")
+    add("sg13g2_buf_4 reset_buf (.A(core_rst_n), .X(core_rst_buf));")
+
+    # Memory drivers, cleared by the compute reset or never
+    clear = "tie_hi" if variant == "noclear" else "core_rst_buf"
+    for index in range(6):
+        add(f"sg13g2_dfrbpq_1 addr{index} (.CLK(c_flop), .D(d[{index}]), "
+            f".RESET_B({clear}), .Q(addr_q[{index}]));")
+    add(f"sg13g2_dfrbpq_1 enable (.CLK(c_flop), .D(en), .RESET_B({clear}), "
+        ".Q(enable_q));")
+    add("sg13g2_buf_1 men_buf (.A(enable_q), .X(men));")
+    add("sg13g2_buf_1 out0 (.A(enable_q), .X(q));")
+
+    driven = {"A_ADDR": "addr_q", "A_MEN": "men", "A_REN": "men"}
+    pins = [f".{name}({driven.get(name) or value or f'{width}{chr(39)}b0'})"
+            for name, width, value in SRAM_INPUTS]
+    add("RM_IHPSG13_1P_64x64_c2_bm_bist u_mem (.A_CLK(c_sram), " +
+        ", ".join(pins) + ", .A_DOUT());")
+    return (banner(f"reset_{variant}.v", "Reset synchronizer and memory, "
+                   "generated") +
+            "module reset_block (clk, rst_n, en, d, q);\n"
+            "    input clk, rst_n, en;\n    input [5:0] d;\n"
+            "    output q;\n    wire [5:0] addr_q;\n"
+            f"    wire {', '.join(wires)};\n\n" + "\n".join(cells) +
+            "\nendmodule\n")
+
+
+# --------------------------------------------------------------------------
 # Row of two blocks
 # --------------------------------------------------------------------------
 
@@ -264,6 +311,9 @@ def main():
     clock = commands.add_parser("clock")
     clock.add_argument("variant", choices=["good", "skew", "long"])
     clock.add_argument("output")
+    reset = commands.add_parser("reset")
+    reset.add_argument("variant", choices=["good", "noclear"])
+    reset.add_argument("output")
     row = commands.add_parser("row")
     row.add_argument("block")
     row.add_argument("output")
@@ -289,6 +339,8 @@ def main():
         text = scan_netlist(args.variant)
     elif args.command == "clock":
         text = clock_netlist(args.variant)
+    elif args.command == "reset":
+        text = reset_netlist(args.variant)
     elif args.command == "row":
         text = row_netlist(args.block)
     else:

@@ -1,0 +1,10 @@
+# ==========================================================================
+# tiny_reset.sdc   Constraints of the reset synchronizer block
+# ==========================================================================
+
+create_clock -name clk -period 8.333 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+set_input_delay 1.0 -clock clk [get_ports {rst_n en d*}]
+set_load 0.01 [get_ports q]
