@@ -328,13 +328,18 @@ working register and coefficients.
 7.1.1 Lane count
 ~~~~~~~~~~~~~~~~
 
-The trial synthesis at two lanes gave 50,546 cells and 7,442 flops, 8.5%
-fewer than four lanes, because the refit, the queue path and the link
-dominate the count. Two lanes would take about 4,544 cycles for a
-four-target cell against the goal of 2,600 and the throughput goal of
-46,000 cells per second. The lane count is therefore 4. Neither setting
-comes near the estimate of 33,000 cells, and moving to two lanes would
-halve the throughput for an area saving that the outline barely notices.
+The lane count is 4. The trial synthesis at two lanes gave 50,546 cells and
+7,442 flops, 8.5% fewer than four lanes, because the refit, the queue path
+and the link dominate the count. Both settings lie more than 50% above the
+plan's estimate of about 33,000 cells, so the estimate cannot choose between
+them. Two lanes would take about 4,544 cycles for a four-target cell against
+the goal of 2,600, and would miss the throughput goal of 46,000 cells per
+second, for an area saving that the outline barely notices.
+
+The planned size is corrected to about 55,000 cells at four lanes. The
+sign-off configuration keeps 66,000 cells as the block's size, and the
+sign-off command passes up to 1.5 times that figure (99,000 cells), which is
+the command's own bar and not a limit of this specification.
 
 7.2 Placement
 -------------
