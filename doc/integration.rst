@@ -65,16 +65,15 @@ which the block takes 2.0% fed at its TopMetal1 pins and the row 1.0%.
 5 Clocks and resets
 ===================
 
-``clk`` (120 MHz) and ``hclk`` (50 MHz) are asynchronous. Both resets must
-be released synchronously to their own clock, with a least pulse of four
-``hclk`` cycles. Except at power-up, ``rst_n`` must also be asserted
-synchronously to ``clk``. The bank, queue and basis SRAM controls are
-cleared by ``rst_n`` directly, and an assertion inside an SRAM's setup and
-hold window could disturb stored dictionary words, which a reset of
-``rst_n`` alone must keep. The block has no internal reset
-synchronizer, so a port accepts a transfer in the first cycle after its
-reset rises, and the SoC's reset controller must provide the synchronous
-release. The dispatcher and all four instances share ``rst_n``.
+``clk`` (120 MHz) and ``hclk`` (50 MHz) are asynchronous. Both resets can
+be asserted asynchronously and must be released synchronously to their own
+clock, with a least pulse of four ``hclk`` cycles while ``clk`` runs. The
+block takes the fall of ``rst_n`` through its own two-flop synchronizer, so
+it clears the compute domain two ``clk`` edges later and never moves an SRAM
+pin between edges. The release passes straight through, so a port accepts a
+transfer in the first cycle after its reset rises, and the SoC's reset
+controller must provide the synchronous release. The dispatcher and all four
+instances share ``rst_n``.
 
 In scan shift both clocks run at 25 MHz from one tester source.
 ``scan_en`` and ``test_mode`` must be low in functional operation.
@@ -109,6 +108,3 @@ the SoC.
   cells.
 - For seven ``hclk`` cycles after a ``CTRL`` write, guarded accesses get
   ERROR even when the solver is stopped.
-- The timing of ``rst_n`` through the flops' clear to the SRAM pins is not
-  yet checked, so the synchronous assertion above is a rule of use and not
-  a proven margin.

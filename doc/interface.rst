@@ -292,10 +292,11 @@ four-target cells per second at 120 MHz.
 7 Resets
 ========
 
-Each reset is released synchronously to its own clock. ``hresetn`` is
-asserted asynchronously, and ``rst_n`` synchronously to ``clk`` except at
-power-up. The least pulse is four ``hclk`` cycles. Every port accepts a
-transfer in the first cycle after its reset rises.
+Each reset is released synchronously to its own clock and can be asserted
+asynchronously. The least pulse is four ``hclk`` cycles, with ``clk``
+running. A fall of ``rst_n`` takes effect just after the second rising
+``clk`` edge that samples it low, and ``hresetn`` takes effect at once.
+Every port accepts a transfer in the first cycle after its reset rises.
 
 A reset of ``rst_n`` alone clears the link stages, the intake, the queue, the
 solver, the result buffer and the counters. A frame cut by ``rst_n`` is lost
@@ -304,8 +305,10 @@ AHB transfers that need the compute domain get ERROR while it is in reset.
 
 A reset of ``hresetn`` alone clears the slave and ``CTRL``, so the solver is
 disabled. ``LIMIT`` and ``THRESHOLD`` keep their values while ``hresetn`` is
-low and take their reset values on the first ``hclk`` edge after it rises,
-so the compute domain never copies a value that is changing. The
+low, so the compute domain never copies a value that is changing. They read
+as their reset values from the first ``hclk`` cycle after ``hresetn`` rises
+and take them on the second ``hclk`` edge, unless a write lands on that
+edge. The
 compute domain finishes the cell in progress with its own copy of the
 configuration, emits its results, and then takes no more cells from the
 queue. The intake keeps accepting cells. A handshake cut by either reset
@@ -327,5 +330,5 @@ Frame opens in the cycle the slot frees      Frame claims the slot
 AHB write to ``CTRL`` while a cell runs      Write takes effect, cell finishes
 Write to ``LIMIT`` while not stopped         ERROR, value unchanged
 Two dictionary accesses                      In AHB order, one handshake each
-Frame end and ``rst_n`` in the same cycle    Frame lost, no credit, not counted
+Frame end as ``rst_n`` takes effect          Frame lost, no credit, not counted
 ===========================================  ===========================================

@@ -249,14 +249,23 @@ which bounds the longest branch to about 1.6 mm.
 ----------
 
 ``rst_n`` and ``hresetn`` are released synchronously to their own clocks by
-the SoC's reset controller. ``rst_n`` is also asserted synchronously to
-``clk`` except at power-up, because it clears the flops that drive the SRAM
-controls directly, and an assertion inside an SRAM's setup and hold window
-could disturb the dictionary, which survives a reset of ``rst_n`` alone.
-``hresetn`` is asserted asynchronously. The block
-uses each directly as an asynchronous reset, and their recovery and removal
-are timed. No port holds off a transfer in the first cycle after its reset
-rises, because there is no internal reset synchronizer to wait for.
+the SoC's reset controller, and either can be asserted asynchronously at any
+time. ``hresetn`` is the asynchronous reset of the ``hclk`` domain. The fall
+of ``rst_n`` passes a two-flop synchronizer without reset, and the compute
+reset that it gives clears the ``clk`` domain just after the second rising
+``clk`` edge that samples ``rst_n`` low. The rise of ``rst_n`` passes
+straight through, so no port holds off a transfer in the first cycle after
+either reset rises, and recovery and removal are timed from the ports.
+``clk`` must run for at least three cycles while ``rst_n`` is low, at
+power-up too, because the compute reset needs two edges to assert.
+
+The registers that drive the enable, write, address and data pins of the
+four dictionary banks and of the basis SRAM have no asynchronous clear. They
+are cleared on the first ``clk`` edge after the compute reset asserts. The
+pins of the queue SRAM are decoded from registers that the compute reset
+clears just after an edge. No SRAM pin therefore moves between ``clk`` edges
+when ``rst_n`` falls, and the dictionary survives a reset of ``rst_n``
+alone (design review R19).
 
 Each reset state is synchronized into the other domain. ``compute_reset``
 lets the slave answer ERROR to transfers that need the compute domain, and
