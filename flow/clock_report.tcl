@@ -7,17 +7,6 @@
 set insertion_limit 2.7
 set skew_limit      0.6
 
-proc clock_extremes {} {
-    with_output_to_variable text {
-        report_clock_latency -clock clk -corner slow -include_internal_latency -digits 3
-    }
-    set rise_part [lindex [regexp -inline {rise -> rise(.*?)fall -> fall} $text] 1]
-    if {![regexp {([-0-9.]+)\s+network latency (\S+)\s+([-0-9.]+) network latency (\S+)} $rise_part -> earliest early_pin latest late_pin]} {
-        error "clock clk: latency report not understood"
-    }
-    list $earliest $early_pin $latest $late_pin $text
-}
-
 # The caps bound the tree itself, so they are judged without the on-chip
 # variation derates, which stay on every timing check. The derates are
 # restored from the constraints afterwards.

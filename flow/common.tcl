@@ -171,3 +171,16 @@ proc route_antennas {drc_name report_name} {
 proc save_stage {name} {
     write_db $::build_dir/$name.odb
 }
+
+# Earliest and latest clk arrival over every register and SRAM clock pin at
+# the slow corner, SRAM clock trees included.
+proc clock_extremes {} {
+    with_output_to_variable text {
+        report_clock_latency -clock clk -corner slow -include_internal_latency -digits 3
+    }
+    set rise_part [lindex [regexp -inline {rise -> rise(.*?)fall -> fall} $text] 1]
+    if {![regexp {([-0-9.]+)\s+network latency (\S+)\s+([-0-9.]+) network latency (\S+)} $rise_part -> earliest early_pin latest late_pin]} {
+        error "clock clk: latency report not understood"
+    }
+    list $earliest $early_pin $latest $late_pin $text
+}

@@ -29,6 +29,31 @@ run_hook cts_tree
 detailed_placement
 
 # --------------------------------------------------------------------------
+# SRAM clock pins
+# --------------------------------------------------------------------------
+
+# The builder's macro branches reach the six SRAM clock pins about 0.25 ns
+# ahead of the earliest register, and they alone set the skew. The earliest
+# such pin gets one more buffer in front of it until the spread over all
+# sinks is within the target, at the cost of the same time on each SRAM's
+# read path.
+estimate_parasitics -placement
+set_timing_derate -early 1.0
+set_timing_derate -late  1.0
+for {set round 0} {$round < 18} {incr round} {
+    lassign [clock_extremes] earliest early_pin latest late_pin -
+    if {$latest - $earliest <= $sram_clock_skew || ![string match */A_CLK $early_pin]} {
+        break
+    }
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $early_pin] \
+        -buffer_name sram_clock_delay -net_name sram_clock_delay
+    estimate_parasitics -placement
+}
+puts "SRAM clock pins: $round buffers, spread [format %.3f [expr {$latest - $earliest}]] ns, earliest $early_pin"
+source constraints/omp_electrical.sdc
+detailed_placement
+
+# --------------------------------------------------------------------------
 # Timing with the tree
 # --------------------------------------------------------------------------
 

@@ -51,12 +51,14 @@ set column_pitch     75.6
 # Placement and clock tree
 # --------------------------------------------------------------------------
 
-set place_density    0.58
-set cluster_size     8
-set cluster_diameter 60
-set max_skew         0.3
-set hold_margin      0.1
-set setup_margin     0.0
+set place_density     0.58
+set cluster_size      8
+set cluster_diameter  60
+set max_skew          0.3
+set sram_clock_skew   0.30
+set sram_clock_buffer sg13g2_buf_2
+set hold_margin       0.1
+set setup_margin      0.0
 
 # The ECO repairs setup to 0.6 ns. Sign-off extracts the slow corner with
 # 12 % more capacitance and read the bank 0 read path 0.29 ns worse than the
