@@ -204,11 +204,29 @@ $(BUILD)/omp.lef: $(BUILD)/views.sum $(BUILD)/final.odb
 $(BUILD)/omp.pins: $(BUILD)/omp.lef scripts/pin_order.py
 	python3 scripts/pin_order.py $(BUILD)/omp.lef $@
 
+$(BUILD)/final_shift.sdc: $(BUILD)/final_shift.summary
+
+# The release folder holds every view under the name that the integrator
+# reads, with its SHA-256 sum.
+RELEASE := $(BUILD)/release
+
 views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final_$(corner).spef) \
-       $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final.gds
+       $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final_shift.sdc $(BUILD)/final.gds
 	@for view in $(VIEW_FILES); do \
 	    test $$(stat -c %s $$view) -lt 2097152 || { echo "$$view is 2 MB or larger"; exit 1; }; \
 	done
+	rm -rf $(RELEASE) && mkdir -p $(RELEASE)
+	cp $(BUILD)/final.gds $(RELEASE)/omp.gds
+	cp $(BUILD)/omp.lef $(BUILD)/omp.pins $(RELEASE)/
+	cp $(BUILD)/final.v $(RELEASE)/omp.v
+	cp $(BUILD)/final.sdc $(RELEASE)/omp_func.sdc
+	cp $(BUILD)/final_shift.sdc $(RELEASE)/omp_shift.sdc
+	for corner in $(VIEW_CORNERS); do \
+	    cp $(BUILD)/omp_$$corner.lib $(RELEASE)/ && \
+	    cp $(BUILD)/final_$$corner.spef $(RELEASE)/omp_$$corner.spef || exit 1; \
+	done
+	cd $(RELEASE) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
+	@cat $(RELEASE)/SHA256SUMS
 
 # The committed copies in views/ are renewed only here, so sign-off can
 # compare them with the views of the last build.

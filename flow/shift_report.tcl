@@ -9,3 +9,4 @@ read_constraints shift
 read_spef $build_dir/final.spef
 
 report_stage final_shift
+write_sdc -no_timestamp $build_dir/final_shift.sdc
