@@ -18,6 +18,7 @@ scripts=scripts
 mkdir -p "$work"
 
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+layer_map=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 cells=$kit/sg13g2_stdcell
 sram=$kit/sg13g2_sram
 slow=$cells/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -181,6 +182,17 @@ if wants abutment; then
     expect_pass abutment_def_good abutment --def $work/abutment_good.def
     expect_fail abutment_def_pin_side "credit_out\[2\] does not touch the west edge" \
         abutment --def $work/abutment_pin_side.def
+    for variant in good bad shifted; do
+        python3 $cases/abut_gds.py $variant $work/abutment_$variant.gds
+    done
+    expect_pass abutment_gds_good abutment --lef $cases/abut_good.lef \
+        --liberty $cases/abut_good.lib --gds $work/abutment_good.gds --map $layer_map
+    expect_fail abutment_gds_bad "cell_out_valid \('30/2', 30.48, 30.76, 0.4\) against cell_in_valid|cell_out_data\[0\] \('10/2'|pin shape on 30/2 at \(0.000, 40.000\) on the west or east edge has no label|credit_in\[1\] has no credit_out\[1\]|label res_out_data\[0\] \('30/25', 36.14, 0.05\)" \
+        abutment --gds $work/abutment_bad.gds --map $layer_map
+    expect_fail abutment_gds_shifted "cell_in_valid Metal3 \(0.000, 30.000, 0.400, 30.280\) has no GDS pin shape on 30/2|GDS pin shape Metal3 \(119.600, 30.480, 120.000, 30.760\) belongs to no LEF pin" \
+        abutment --lef $cases/abut_good.lef --gds $work/abutment_shifted.gds --map $layer_map
+    expect_fail abutment_gds_top "has no cell other_block" \
+        abutment --gds $work/abutment_good.gds --top other_block --map $layer_map
 fi
 
 # --------------------------------------------------------------------------
