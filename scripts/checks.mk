@@ -81,11 +81,12 @@ CLOCK_TREE_CHECK      = $(call clock_tree_check,slow,$(SLOW_LIBS),$(FINAL_SDC))
 CLOCK_TREE_TYP_CHECK  = $(call clock_tree_check,typ,$(TYP_LIBS),$(BUILD)/views.sdc)
 CLOCK_TREE_FAST_CHECK = $(call clock_tree_check,fast,$(FAST_LIBS),$(BUILD)/views.sdc)
 
-# The abstract and its three models are checked once they are built, and
-# the routed layout's own pins until then.
+# The abstract, its three models and the GDS are checked once they are
+# built, and the routed layout's own pins until then.
 ifneq ($(wildcard $(BLOCK_LEF)),)
 ABUTMENT_CHECK = python3 scripts/abutment.py --lef $(BLOCK_LEF) \
-    --liberty $(BLOCK_LIB_SLOW) $(BLOCK_LIB_TYP) $(BLOCK_LIB_FAST)
+    --liberty $(BLOCK_LIB_SLOW) $(BLOCK_LIB_TYP) $(BLOCK_LIB_FAST) \
+    --gds $(BLOCK_GDS) --top omp --map $(PLATFORM_DIR)/sg13g2.map
 else
 ABUTMENT_CHECK = echo "no $(BLOCK_LEF) yet, so the pins of $(FINAL_DEF) are checked" && \
     python3 scripts/abutment.py --def $(FINAL_DEF)
