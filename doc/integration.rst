@@ -46,8 +46,11 @@ Pin order                   ``views/omp.pins``
 Each west pin and its east counterpart have the same y offset, layer
 (Metal3) and width, with ``credit_out[i]`` opposite ``credit_in[i]``, so the
 pins of neighbouring instances touch and need no routing. The west and east
-edges carry no supply ring. ``scripts/abutment.py`` checks the abstract, the
-DEF and the three models for this.
+edges carry no supply ring. ``scripts/abutment.py`` checks this on the
+abstract, the DEF and the GDS. In the GDS each pin is found by its label,
+which must stand at the same place in the east pin as in the west one. The
+pins and labels of the GDS and the ports of the three models must agree
+with the abstract.
 
 The SoC connects only the west ports of the westmost instance, the east
 ports of the eastmost one, one AHB port per instance, the scan ports and
