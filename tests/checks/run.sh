@@ -8,8 +8,8 @@ cd "$(dirname "$0")/../.."
 
 groups=("$@")
 if [ ${#groups[@]} -eq 0 ]; then
-    groups=(floorplan abutment pass_latency clock_tree liberty_vs_routed
-            flat_timing scan_shift reset_check idle_power)
+    groups=(floorplan abutment join_drc pass_latency clock_tree
+            liberty_vs_routed flat_timing scan_shift reset_check idle_power)
 fi
 
 work=build/checks/tests
@@ -193,6 +193,39 @@ if wants abutment; then
         abutment --lef $cases/abut_good.lef --gds $work/abutment_shifted.gds --map $layer_map
     expect_fail abutment_gds_top "has no cell other_block" \
         abutment --gds $work/abutment_good.gds --top other_block --map $layer_map
+fi
+
+# --------------------------------------------------------------------------
+# DRC of the joins
+# --------------------------------------------------------------------------
+
+if wants join_drc; then
+    for variant in good close; do
+        python3 $cases/join_row.py $variant $work/join_$variant.gds
+    done
+    join_drc() {
+        local name=$1
+        shift
+        python3 $scripts/join_drc.py --gds $work/join_good.gds --block tiny_block \
+            --reach 5 --guard 5 --work $work/$name "$@"
+    }
+    broken_deck() {
+        local fault=$1
+        BROKEN_DECK=$fault python3 $scripts/join_drc.py --gds $work/join_good.gds \
+            --block tiny_block --reach 5 --guard 5 --deck $cases/broken_deck.py \
+            --work $work/join_$fault
+    }
+    expect_pass join_good join_drc join_good
+    expect_fail join_close "join 1: NW.b1 1 markers, at \(70.35, 13.00\) um, 0.35 um east of join 1|join 2: NW.b1 1 markers" \
+        join_drc join_close --gds $work/join_close.gds
+    expect_fail join_no_block "tiny_row holds 0 instances of tiny_row" \
+        join_drc join_no_block --block tiny_row
+    expect_fail join_no_deck "DRC deck not found" \
+        join_drc join_no_deck --deck $work/absent_deck.py
+    expect_fail join_silent_deck "ended with status 0 and without its verdict" \
+        broken_deck silent
+    expect_fail join_no_report "left 0 reports" broken_deck no_report
+    expect_fail join_garbled_report "cannot read .*joins.lyrdb" broken_deck garbled
 fi
 
 # --------------------------------------------------------------------------
