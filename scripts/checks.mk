@@ -195,12 +195,20 @@ LIBERTY_VS_ROUTED_CHECK = python3 scripts/liberty_vs_routed.py $(ROW_TIMING_ARGS
 
 ROW_ABUTMENT_CHECK = python3 scripts/abutment.py --def $(ROW)/final.def
 
+# The row's sign-off takes each block as a checked macro, so the kit's deck
+# is run here on full-height windows across the joins and the row's ends.
+# It takes about 6 minutes on four processes.
+JOIN_DRC_CHECK = python3 scripts/join_drc.py --gds $(ROW)/final.gds --top omp_row \
+    --block omp --deck $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
+    --mp 4 --work $(ROW_CHECK_DIR)/join_drc
+
 check-row:
 	@mkdir -p $(ROW_CHECK_DIR)
 	@rm -f $(ROW_CHECK_DIR)/results
 	$(call run_check,$(ROW_CHECK_DIR),flat_timing,$(FLAT_TIMING_CHECK))
 	$(call run_check,$(ROW_CHECK_DIR),liberty_vs_routed,$(LIBERTY_VS_ROUTED_CHECK))
 	$(call run_check,$(ROW_CHECK_DIR),abutment,$(ROW_ABUTMENT_CHECK))
+	$(call run_check,$(ROW_CHECK_DIR),join_drc,$(JOIN_DRC_CHECK))
 	$(call tally,$(ROW_CHECK_DIR))
 
 # ==========================================================================
