@@ -12,8 +12,9 @@ Project checks
 The sign-off command judges timing, layout, power grid and the testbench.
 The scripts in ``scripts/`` measure the targets of :doc:`spec` that it does
 not measure: the floorplan and pin plan, the compute clock tree with its
-SRAM clock pins, the abutment of east and west pins, the block models
-against routed timing of the row, flat timing across the row, scan shift,
+SRAM clock pins, the abutment of east and west pins, the DRC of the joins
+between abutted blocks, the block models against routed timing of the
+row, flat timing across the row, scan shift,
 the reset state of the control outputs, idle power and the pass-through
 latency. Each script takes its inputs as explicit files, so the Makefile
 wires it to any stage of the flow, and ``--help`` prints its usage.
@@ -51,9 +52,15 @@ only on a pass.
        --spef SPEF``
    * - ``abutment``
      - Each east pin against its west counterpart (y offset, layer, width,
-       height, edge), and the abstract's ports against each Liberty model
+       height, edge) in the abstract and the GDS, the GDS labels likewise,
+       and the abstract's ports against the GDS pins and each Liberty model
      - Exact match
-     - ``abutment.py --lef LEF --liberty SLOW TYP FAST``
+     - ``abutment.py --lef LEF --liberty SLOW TYP FAST --gds GDS --map MAP``
+   * - ``join_drc``
+     - The kit's main DRC deck on full-height windows of the row's GDS
+       across each join and each end strip
+     - No marker
+     - ``join_drc.py --gds GDS --top omp_row --block omp``
    * - ``liberty_vs_routed``
      - Worst slack through every port of the row's instances, with the
        blocks as Liberty models and as routed netlists with their SPEF
@@ -104,6 +111,26 @@ tree buffers add area. The keep-out is measured from each SRAM to the
 nearest row, since global placement leaves cells off the rows. Once the
 cells are legalized, ``--legalized`` holds every cell to it as well.
 
+The abutment check finds each pin of the GDS by its label on the pin's
+label layer, both taken from the layer map with which the GDS was
+written. Only the top cell's shapes count, because every standard cell
+carries pins and labels of its own. Each label must stand at the same
+place in its east pin as in its west pin.
+
+The join DRC cuts one window across each join and one over each end strip
+from the merged row GDS and runs the kit's ``run_drc.py`` on all of them
+at once, without the extra rules and density, as at the row's sign-off.
+A window reaches at least 40 um into each block, and further where needed
+to hold the two TopMetal1 supply columns nearest to the block's edge
+(about 60 um from the west edge and 69 um from the east edge of ``omp``).
+Without them the wells of the two blocks become separate nets inside the
+window, and NW.b1 then reports the 1.36 um gap between two ``VDD`` wells.
+Markers within 20 um of a window's cut edge come from the cut itself and
+are counted but left out, as are markers inside the kit's SRAM layouts
+(``metal1_pin_Offgrid`` on their pins), which the sign-off takes as black
+boxes. The deck reports a marker once in the cell that holds it, so the
+check places it at every instance of that cell in the windows.
+
 The timing checks write a short Tcl driver into their work folder and run
 the timer given by ``--timer`` on ``scripts/*.tcl``, which use OpenROAD's
 commands. The clock check reads the arrival of the rising edge at each sink,
@@ -138,6 +165,9 @@ crash and on a time-out, as well as on a missed limit. The timing checks
 fail when the timer leaves any driver without parasitics. The power check
 fails when the activity covers less than 90% of the pins (usually a wrong
 ``--scope``) or when the macros found differ from ``--macro-count``.
+The join DRC fails when the deck ends without its verdict line, when one
+of its tables fails, and when its report is missing, unreadable or lists no
+rule.
 
 5 Row timing
 ============
@@ -195,7 +225,9 @@ netlists and parasitics are generated into ``build/checks/tests``. The flat
 row tests need the hierarchical timer in ``ROW_TIMER``, and fail without
 it. When ``SIM`` holds the project's simulator command, the scan and reset
 benches also run in it. Group names as arguments run part of the set, for
-example ``tests/checks/run.sh floorplan abutment pass_latency``. CI runs the whole set.
+example ``tests/checks/run.sh floorplan abutment pass_latency``. CI runs the
+whole set. The join DRC tests run the kit's deck twice on a small row and
+take about two minutes.
 
 A test of a bad input passes only when the check fails with the messages
 that name the input's faults.

@@ -52,6 +52,10 @@ which must stand at the same place in the east pin as in the west one. The
 pins and labels of the GDS and the ports of the three models must agree
 with the abstract.
 
+The wells of two abutted blocks stand 1.36 um apart at a join, and both
+are ``VDD``. ``make check-row`` runs the kit's DRC deck across each join and
+each end of the row, with both blocks' supply columns in the window.
+
 The SoC connects only the west ports of the westmost instance, the east
 ports of the eastmost one, one AHB port per instance, the scan ports and
 the shared clocks, resets and test pins, all on the north edge of the row.
