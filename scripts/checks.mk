@@ -90,11 +90,12 @@ RESET_TIMING_CHECK = python3 scripts/reset_timing.py --def $(FINAL_DEF) --lef $(
     --spef slow=$(call corner_spef,$(BUILD),slow) --spef fast=$(call corner_spef,$(BUILD),fast) \
     --timer "$(CHECK_TIMER)" --work $(CHECK_DIR)/reset_timing
 
-# The abstract and its three models are checked once they are built, and
-# the routed layout's own pins until then.
+# The abstract, its three models and the GDS are checked once they are
+# built, and the routed layout's own pins until then.
 ifneq ($(wildcard $(BLOCK_LEF)),)
 ABUTMENT_CHECK = python3 scripts/abutment.py --lef $(BLOCK_LEF) \
-    --liberty $(BLOCK_LIB_SLOW) $(BLOCK_LIB_TYP) $(BLOCK_LIB_FAST)
+    --liberty $(BLOCK_LIB_SLOW) $(BLOCK_LIB_TYP) $(BLOCK_LIB_FAST) \
+    --gds $(BLOCK_GDS) --top omp --map $(PLATFORM_DIR)/sg13g2.map
 else
 ABUTMENT_CHECK = echo "no $(BLOCK_LEF) yet, so the pins of $(FINAL_DEF) are checked" && \
     python3 scripts/abutment.py --def $(FINAL_DEF)
@@ -212,12 +213,20 @@ LIBERTY_VS_ROUTED_CHECK = python3 scripts/liberty_vs_routed.py $(ROW_TIMING_ARGS
 
 ROW_ABUTMENT_CHECK = python3 scripts/abutment.py --def $(ROW)/final.def
 
+# The row's sign-off takes each block as a checked macro, so the kit's deck
+# is run here on full-height windows across the joins and the row's ends.
+# It takes about 6 minutes on four processes.
+JOIN_DRC_CHECK = python3 scripts/join_drc.py --gds $(ROW)/final.gds --top omp_row \
+    --block omp --deck $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
+    --mp 4 --work $(ROW_CHECK_DIR)/join_drc
+
 check-row:
 	@mkdir -p $(ROW_CHECK_DIR)
 	@rm -f $(ROW_CHECK_DIR)/results
 	$(call run_check,$(ROW_CHECK_DIR),flat_timing,$(FLAT_TIMING_CHECK))
 	$(call run_check,$(ROW_CHECK_DIR),liberty_vs_routed,$(LIBERTY_VS_ROUTED_CHECK))
 	$(call run_check,$(ROW_CHECK_DIR),abutment,$(ROW_ABUTMENT_CHECK))
+	$(call run_check,$(ROW_CHECK_DIR),join_drc,$(JOIN_DRC_CHECK))
 	$(call tally,$(ROW_CHECK_DIR))
 
 # ==========================================================================

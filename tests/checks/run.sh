@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 
 groups=("$@")
 if [ ${#groups[@]} -eq 0 ]; then
-    groups=(floorplan abutment pass_latency clock_tree reset_timing
+    groups=(floorplan abutment join_drc pass_latency clock_tree reset_timing
             liberty_vs_routed flat_timing scan_shift reset_check idle_power)
 fi
 
@@ -18,6 +18,7 @@ scripts=scripts
 mkdir -p "$work"
 
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+layer_map=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 cells=$kit/sg13g2_stdcell
 sram=$kit/sg13g2_sram
 slow=$cells/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -182,6 +183,50 @@ if wants abutment; then
     expect_pass abutment_def_good abutment --def $work/abutment_good.def
     expect_fail abutment_def_pin_side "credit_out\[2\] does not touch the west edge" \
         abutment --def $work/abutment_pin_side.def
+    for variant in good bad shifted; do
+        python3 $cases/abut_gds.py $variant $work/abutment_$variant.gds
+    done
+    expect_pass abutment_gds_good abutment --lef $cases/abut_good.lef \
+        --liberty $cases/abut_good.lib --gds $work/abutment_good.gds --map $layer_map
+    expect_fail abutment_gds_bad "cell_out_valid \('30/2', 30.48, 30.76, 0.4\) against cell_in_valid|cell_out_data\[0\] \('10/2'|pin shape on 30/2 at \(0.000, 40.000\) on the west or east edge has no label|credit_in\[1\] has no credit_out\[1\]|label res_out_data\[0\] \('30/25', 36.14, 0.05\)" \
+        abutment --gds $work/abutment_bad.gds --map $layer_map
+    expect_fail abutment_gds_shifted "cell_in_valid Metal3 \(0.000, 30.000, 0.400, 30.280\) has no GDS pin shape on 30/2|GDS pin shape Metal3 \(119.600, 30.480, 120.000, 30.760\) belongs to no LEF pin" \
+        abutment --lef $cases/abut_good.lef --gds $work/abutment_shifted.gds --map $layer_map
+    expect_fail abutment_gds_top "has no cell other_block" \
+        abutment --gds $work/abutment_good.gds --top other_block --map $layer_map
+fi
+
+# --------------------------------------------------------------------------
+# DRC of the joins
+# --------------------------------------------------------------------------
+
+if wants join_drc; then
+    for variant in good close; do
+        python3 $cases/join_row.py $variant $work/join_$variant.gds
+    done
+    join_drc() {
+        local name=$1
+        shift
+        python3 $scripts/join_drc.py --gds $work/join_good.gds --block tiny_block \
+            --reach 5 --guard 5 --work $work/$name "$@"
+    }
+    broken_deck() {
+        local fault=$1
+        BROKEN_DECK=$fault python3 $scripts/join_drc.py --gds $work/join_good.gds \
+            --block tiny_block --reach 5 --guard 5 --deck $cases/broken_deck.py \
+            --work $work/join_$fault
+    }
+    expect_pass join_good join_drc join_good
+    expect_fail join_close "join 1: NW.b1 1 markers, at \(70.35, 13.00\) um, 0.35 um east of join 1|join 2: NW.b1 1 markers" \
+        join_drc join_close --gds $work/join_close.gds
+    expect_fail join_no_block "tiny_row holds 0 instances of tiny_row" \
+        join_drc join_no_block --block tiny_row
+    expect_fail join_no_deck "DRC deck not found" \
+        join_drc join_no_deck --deck $work/absent_deck.py
+    expect_fail join_silent_deck "ended with status 0 and without its verdict" \
+        broken_deck silent
+    expect_fail join_no_report "left 0 reports" broken_deck no_report
+    expect_fail join_garbled_report "cannot read .*joins.lyrdb" broken_deck garbled
 fi
 
 # --------------------------------------------------------------------------
