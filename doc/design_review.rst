@@ -122,15 +122,15 @@ The findings are listed in the following table.
    * - R19
      - rst_n falls during a dictionary pass just before a clk edge. It clears the bank address and enable flops at once, so the SRAM pins change inside their setup and hold window and can disturb stored atoms, which must survive a reset of rst_n alone.
      - Serious
-     - Except at power-up, the reset controller asserts rst_n synchronously to clk, a rule now in the specification and the integration notes. The timing of rst_n through the flops' clear to every SRAM pin is not yet checked.
-     - Open, listed in ``signoff/pending``. No test or timing check covers it yet.
+     - The fall of rst_n passes a two-flop synchronizer, and the compute reset clears the clk domain just after the second edge that samples it low. The bank and basis port registers have no asynchronous clear and are cleared on an edge. rst_n may now be asserted asynchronously.
+     - ``rreset``: rst_n falls 40% into a clk period at three points of a four-target cell and at 20 points of a dictionary write, while the bench's SRAM models flag any input pin that moves more than 0.5 ns after a clock edge. The dictionary is read back whole and later cells match the model. The run failed on the design before the fix (56 pin errors). ``scripts/reset_timing.py`` times the queue SRAM's decoded pins through the clear arcs at slow and fast.
    * - R20
      - The solver is enabled and the threshold is written right behind it. The bus decided the second transfer while the enable write was still in its data phase, so an old stopped flag let it in while the compute domain could copy the threshold.
      - Serious
      - A CTRL write in its data phase now counts as not stopped, so the guarded transfer behind it gets ERROR.
      - ``ahb``: enable, then threshold, limit and a dictionary word back to back, each refused and unchanged. The run failed on the design before the fix.
    * - R21
-     - hresetn alone clears limit and threshold at once while the synchronized enable stays high for a few clk cycles, so a cell loaded in that window copies changing values.
+     - hresetn alone clears limit and threshold at once while the synchronized enable stays high for a few clk cycles, so a cell loaded in that window copies changing values. The first fix still took the defaults on every hclk edge while hresetn was low, because the flag that hresetn set asynchronously enabled their clock gates.
      - Serious
-     - Limit and threshold keep their values through hresetn and take their defaults on the first hclk edge after it, when the cleared enable has crossed.
-     - ``hreset``: results equal the model's for the configuration at load. No run hits the three-cycle window itself.
+     - Limit and threshold keep their values through hresetn and take their defaults on the second hclk edge after it, from a flop that hresetn only clears, so no enable or select of theirs moves when hresetn falls. Reads in between return the defaults.
+     - ``hreset``: hresetn falls at each of nine clk cycles across the load of a queued cell, at two phases of hclk, with a non-default limit and threshold, and each result must use the old configuration or the cell must not start. The sweep failed on the first fix (10 errors, cells that ran with the defaults).
