@@ -241,10 +241,13 @@ handoff: views
 # Every level is built from the checkout first. The block and the row are
 # judged one after the other, then the project's own checks, and every part
 # runs even when an earlier one fails.
+# SIGNOFF_ARGS takes the run's options, such as --record.
+SIGNOFF_ARGS ?= -j 8
+
 signoff: all views row-final
 	status=0; \
-	$(SIGNOFF) signoff/omp.toml || status=1; \
-	$(SIGNOFF) signoff/omp_row.toml || status=1; \
+	$(SIGNOFF) signoff/omp.toml $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) signoff/omp_row.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-block check-row || status=1; \
 	exit $$status
 
