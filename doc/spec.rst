@@ -75,6 +75,11 @@ Each SRAM output goes straight into a capture register with no logic
 between. The slow clock-to-output of about 6.5 ns leaves under 1 ns of the
 8.333 ns period for wire and skew.
 
+The read enable of an SRAM is high only for a read. A write never reads
+the written word back through the macro's write-through path, and the
+capture register and its clock gate change only after a read, to avoid
+read power on every dictionary, queue and basis write.
+
 4 Arithmetic
 ============
 
