@@ -11,3 +11,4 @@ run,date,commit,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count
 007-rtl-freeze,2026-12-20,da2b5a3,finish,+0.492,0,+0.108,1 (reserve only),0,1089471,0.582
 S08-block-signoff,2026-12-20,da2b5a3,sign-off PASS,+0.460,0,+0.092,0,0,1089471,0.582
 S09-row-signoff,2026-12-20,da2b5a3,sign-off OPEN,-0.748 (ideal edge; flat +0.492),-70.475,-1.854 (ideal edge; flat +0.108),0,0,14737,
+008-reset-and-skew,2026-12-20,3e8550b,finish,+0.595,0,+0.102,1 (reserve only),0,1081569,0.579
