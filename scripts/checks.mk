@@ -81,6 +81,19 @@ CLOCK_TREE_CHECK      = $(call clock_tree_check,slow,$(SLOW_LIBS),$(FINAL_SDC))
 CLOCK_TREE_TYP_CHECK  = $(call clock_tree_check,typ,$(TYP_LIBS),$(BUILD)/views.sdc)
 CLOCK_TREE_FAST_CHECK = $(call clock_tree_check,fast,$(FAST_LIBS),$(BUILD)/views.sdc)
 
+# hclk has no insertion or skew limit of its own, so its trees are measured
+# for the integrator and fail only when the run does. hclk reaches no SRAM,
+# and the macro pattern is one that matches no pin. The script still names
+# its figures clk_insertion_ns and clk_skew_ns.
+hclk_tree_check = python3 scripts/clock_tree.py --def $(FINAL_DEF) --lef $(KIT_LEFS) \
+    --liberty $(2) --sdc $(3) --spef $(call corner_spef,$(BUILD),$(1)) \
+    --clock hclk --macro-pin no_macro_clock --macro-sinks 0 \
+    --max-insertion inf --max-skew inf \
+    --timer "$(CHECK_TIMER)" --work $(CHECK_DIR)/clock_tree_hclk_$(1)
+HCLK_TREE_CHECK      = $(call hclk_tree_check,slow,$(SLOW_LIBS),$(FINAL_SDC))
+HCLK_TREE_TYP_CHECK  = $(call hclk_tree_check,typ,$(TYP_LIBS),$(BUILD)/views.sdc)
+HCLK_TREE_FAST_CHECK = $(call hclk_tree_check,fast,$(FAST_LIBS),$(BUILD)/views.sdc)
+
 # The reset asserts at the fall of reset_seen just after a clk edge and
 # reaches the SRAM pins through the clear arcs of the registers. Setup and
 # hold are timed at slow and fast, each with the SDC of its clock tree check.
@@ -161,6 +174,9 @@ check-block:
 	$(call run_check,$(CHECK_DIR),clock_tree,$(CLOCK_TREE_CHECK))
 	$(call run_check,$(CHECK_DIR),clock_tree_typ,$(CLOCK_TREE_TYP_CHECK))
 	$(call run_check,$(CHECK_DIR),clock_tree_fast,$(CLOCK_TREE_FAST_CHECK))
+	$(call run_check,$(CHECK_DIR),clock_tree_hclk,$(HCLK_TREE_CHECK))
+	$(call run_check,$(CHECK_DIR),clock_tree_hclk_typ,$(HCLK_TREE_TYP_CHECK))
+	$(call run_check,$(CHECK_DIR),clock_tree_hclk_fast,$(HCLK_TREE_FAST_CHECK))
 	$(call run_check,$(CHECK_DIR),reset_timing,$(RESET_TIMING_CHECK))
 	$(call run_check,$(CHECK_DIR),abutment,$(ABUTMENT_CHECK))
 	$(call run_check,$(CHECK_DIR),scan_shift,$(SCAN_SHIFT_CHECK))

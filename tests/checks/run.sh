@@ -289,6 +289,26 @@ if wants clock_tree; then
         --netlist $work/clock_good.v --top clock_block --liberty $slow \
         --sdc $work/clock.sdc --spef $work/absent.spef --timer sta \
         --work $work/clock_no_spef
+
+    # hclk form of check-block
+    hclk_tree() {
+        local name=$1
+        local sdc=$2
+        shift 2
+        python3 $scripts/clock_tree.py --netlist $work/clock_good.v \
+            --top clock_block --liberty $slow $basis_slow --sdc $sdc \
+            --spef $work/clock_good.spef --clock hclk --macro-pin no_macro_clock \
+            --macro-sinks 0 --max-insertion inf --max-skew inf \
+            --work $work/$name "$@"
+    }
+    expect_pass clock_hclk hclk_tree clock_hclk $cases/clock_hclk.sdc --timer sta
+
+    # OpenSTA takes a clock that the SDC lacks as no filter and measures
+    # every register, so the missing clock is tried in the project's timer.
+    if [ -n "${CHECK_TIMER:-}" ]; then
+        expect_fail clock_hclk_missing "no sink of hclk was found" \
+            hclk_tree clock_hclk_missing $work/clock.sdc --timer "$CHECK_TIMER"
+    fi
 fi
 
 # --------------------------------------------------------------------------
