@@ -1,117 +1,517 @@
 .. ==========================================================================
-.. integration.rst   Notes for placing omp in the SoC
+.. integration.rst   Datasheet of omp for chip integration
 .. ==========================================================================
 
 =====================================
-Meshwork-OMP integration notes
+Meshwork-OMP integration datasheet
 =====================================
 
 1 Block
 =======
 
-``omp`` is a hard macro of 1,901.28 by 1,273.86 um in IHP SG13G2. Four
-copies are abutted west to east with identical orientation, as ``omp_row``
-shows, and the row is the form in which the SoC takes the block. The ports
-and transfers are specified in :doc:`interface`, the structure and the
-arithmetic in :doc:`spec`.
+``omp`` is a hard macro of 1,901.28 by 1,273.86 um in IHP SG13G2 that finds
+up to four angle targets in each range-Doppler cell. The SoC takes it as the
+row ``omp_row``, in which four copies are abutted west to east in one
+orientation. The cell and result buses pass through each instance west to
+east and the credit chain east to west, by pins that touch across each join.
+The ports and transfers are specified in :doc:`interface`, and the
+structure, clocking and floorplan in :doc:`spec`.
+
+The hand-off views come from the routed layout of flow run 008. Each
+figure below names the run that made it, which is ``make check-block`` on
+that layout for the figures of the project's checks.
 
 2 Views
 =======
 
-``make views`` writes the hand-off views listed in the following table.
-Copies of the abstract, the models and the pin order are kept in
-``views/`` and are checked against each new build by the sign-off
-configuration.
+``make views`` builds the hand-off views and copies them under the
+integrator's names into ``build/omp/release/``, with their SHA-256 sums in
+``SHA256SUMS``. The views are listed in the following table. The abstract,
+the three models and the pin order of run 008 are also committed in
+``views/`` by ``make handoff``, and the block's sign-off compares them with
+each build.
 
-==========================  ==================================================
-View                        File
-==========================  ==================================================
-GDS                         ``build/omp/final.gds``
-Abstract                    ``build/omp/omp.lef``, ``views/omp.lef``
-Netlist                     ``build/omp/final.v``
-Liberty, slow (1.08 V,      ``build/omp/omp_slow.lib``, ``views/omp_slow.lib``
-125 C)
-Liberty, typical (1.20 V,   ``build/omp/omp_typ.lib``, ``views/omp_typ.lib``
-25 C)
-Liberty, fast (1.32 V,      ``build/omp/omp_fast.lib``, ``views/omp_fast.lib``
--40 C)
-Parasitics                  ``build/omp/final_slow.spef`` and the other corners
-Constraints                 ``build/omp/final.sdc``
-Pin order                   ``views/omp.pins``
-==========================  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 22 30
 
-3 Abutment
-==========
+   * - File
+     - Made by
+     - Corner
+     - Rests on
+   * - ``omp.gds``
+     - ``flow/merge_gds.py``, from the final DEF with the kit's cell and
+       SRAM layouts
+     - None
+     - Routed layout of flow run 008
+   * - ``omp.lef``
+     - ``flow/abstract.tcl``, a plain abstract without bloated obstructions
+     - None
+     - Routed layout of flow run 008
+   * - ``omp.v``
+     - ``flow/finish.tcl``, with the scan chains stitched
+     - None
+     - Routed layout of flow run 008
+   * - ``omp_slow.lib``
+     - ``flow/views.tcl``
+     - 1.08 V, 125 C
+     - Routed layout of flow run 008 and its SPEF, the kit's slow cell and
+       SRAM models
+   * - ``omp_typ.lib``
+     - ``flow/views.tcl``
+     - 1.20 V, 25 C
+     - As above, typical models
+   * - ``omp_fast.lib``
+     - ``flow/views.tcl``
+     - 1.32 V, cells at -40 C, SRAMs at -55 C
+     - As above, fast models
+   * - ``omp_slow.spef``, ``omp_typ.spef``, ``omp_fast.spef``
+     - ``flow/views.tcl``
+     - Nominal RC
+     - One extraction with the kit's single rule set
+   * - ``omp_func.sdc``
+     - ``flow/finish.tcl``, from ``constraints/omp_func.sdc``
+     - Names the slow library
+     - Functional constraints as read on the routed layout, clocks
+       propagated
+   * - ``omp_shift.sdc``
+     - ``flow/shift_report.tcl``, from ``constraints/omp_shift.sdc``
+     - Names the slow library
+     - Scan shift constraints as read on the routed layout
+   * - ``omp.pins``
+     - ``scripts/pin_order.py``
+     - None
+     - ``omp.lef``
+
+Each Liberty model is written in a separate session with only its
+corner's libraries loaded. Its constraints are the functional ones without
+the port driving cell, which would otherwise count into every input arc. The
+model writer leaves out path exceptions that name an end point (``-to``),
+among them the bounds between ``clk`` and ``hclk``. Where such a bound
+applies, the models may be tighter than the block. Against routed timing of
+two abutted instances the models were within 47 ps at slow, 32 ps at typical
+and 24 ps at fast (``make check-row`` on the views of flow run 007). This
+comparison has not yet been repeated on the views of run 008.
+
+The kit has one extraction rule set, nominal only. The three SPEF files are
+therefore the same extraction and have the same SHA-256 sum. The sign-off
+command derives its slow and fast RC from it as 1.12 and 0.88 times the
+capacitance. The kit provides each SRAM model at all three corners, and no
+figure here rests on a typical-only SRAM model. Its fast SRAM models are
+characterized at -55 C against -40 C for the cells. Figures of the row that
+rest on the block's abstract are marked as estimates.
+
+When the kit's DRC deck is run on the merged GDS it reports 1,792
+``metal1_pin_Offgrid`` markers, all inside the kit's SRAM layouts (1,024 in
+the 64x64, 512 in the 512x32 and 256 in the 512x16 macro). Sign-off takes
+the SRAMs as black boxes (run S03).
+
+3 Placement in the row
+======================
+
+The instances are placed at a pitch equal to the block width, 1,901.28 um,
+with the same orientation (R0, DEF ``N``) and no flip, so that each east pin
+lands on its neighbour's west pin. The placement of ``build/row/final.def``
+(``flow/row/floorplan.tcl``) is given in the following table, with the
+origin of each instance from the row's south-west corner.
+
+============  =====================  ===========  ===================
+Instance      Origin x, y (um)       Orientation  ``inst_id``
+============  =====================  ===========  ===================
+``u_omp0``    24.96, 0.00            R0           0 (``2'b00``)
+``u_omp1``    1,926.24, 0.00         R0           1 (``2'b01``)
+``u_omp2``    3,827.52, 0.00         R0           2 (``2'b10``)
+``u_omp3``    5,728.80, 0.00         R0           3 (``2'b11``)
+============  =====================  ===========  ===================
+
+The row is 7,655.04 by 1,315.44 um. It adds a strip of 24.96 um (52 sites)
+at the west and east ends and a channel of 11 rows (41.58 um) along the
+north edge. The straps are tied in ``rtl/omp_row.sv``, and the row's
+placement gives each strap bit a separate tie cell beside its block. A new
+integration must tie ``inst_id`` of instance k to k, because the cell tag of
+the bus selects the instance by this number.
 
 Each west pin and its east counterpart have the same y offset, layer
-(Metal3) and width, with ``credit_out[i]`` opposite ``credit_in[i]``, so the
-pins of neighbouring instances touch and need no routing. The west and east
-edges carry no supply ring. ``scripts/abutment.py`` checks this on the
-abstract, the DEF and the GDS. In the GDS each pin is found by its label,
-which must stand at the same place in the east pin as in the west one. The
-pins and labels of the GDS and the ports of the three models must agree
-with the abstract.
+(Metal3) and width, with ``credit_out[i]`` opposite ``credit_in[i]``. The
+west and east edges carry no supply ring. ``scripts/abutment.py`` checks
+the abstract, the GDS with its pin labels, and the ports of the three
+models. It passed on the views of flow run 008 (137 of 137 pairs).
+The wells of two abutted blocks stand 1.36 um apart at a join, and both are
+``VDD``. ``make check-row`` runs the kit's DRC deck across each join and
+each end of the row.
 
-The wells of two abutted blocks stand 1.36 um apart at a join, and both
-are ``VDD``. ``make check-row`` runs the kit's DRC deck across each join and
-each end of the row, with both blocks' supply columns in the window.
+The SoC connects only the west ports of ``u_omp0``, the east ports of
+``u_omp3``, one AHB port for each instance, the scan ports and the shared
+clocks, resets and test pins, all on the north edge of the row. The row
+places the shared pins at its centre line and each instance's AHB and scan
+pins straight above the block's pins.
 
-The SoC connects only the west ports of the westmost instance, the east
-ports of the eastmost one, one AHB port per instance, the scan ports and
-the shared clocks, resets and test pins, all on the north edge of the row.
-Instance k needs ``inst_id`` tied to k.
+4 Clocks
+========
 
-4 Power
+``clk`` (120 MHz) and ``hclk`` (50 MHz) are asynchronous to each other. The
+SoC's clock tree ends at the block's ``clk`` and ``hclk`` pins, and the
+block's tree adds the insertion delay given in the following table. The
+figures are the arrival of the rising edge at every register clock pin and,
+for ``clk``, at the six SRAM ``A_CLK`` pins, with propagated clocks and the
+extracted SPEF. The slow corner uses the final SDC with its
+``sg13g2_buf_4`` port driver, and typical and fast use an ideal edge at the
+pin. The cells and nets of the trees carry the late derate of 1.05, and
+without it the figures are the given ones divided by 1.05 (1.803 ns for the
+latest ``clk`` sink at slow). All figures come from the ``clock_tree*``
+entries of ``make check-block`` on the layout of flow run 008.
+
+=======  ========================  ==========  ========================  ==========
+Corner   ``clk`` insertion (ns),   ``clk``     ``hclk`` insertion (ns),  ``hclk``
+         earliest to latest        skew (ns)   earliest to latest        skew (ns)
+=======  ========================  ==========  ========================  ==========
+slow     1.496 to 1.893            0.397       0.874 to 0.935            0.062
+typ      0.911 to 1.169            0.258       0.510 to 0.554            0.043
+fast     0.621 to 0.787            0.166       0.350 to 0.378            0.028
+=======  ========================  ==========  ========================  ==========
+
+``clk`` reaches 7,849 sinks. The earliest is the queue SRAM's ``A_CLK`` and
+the latest a score register of lane 2. ``hclk`` reaches 151 sinks, the
+150 flops of the bus slave and the scan lockup latch, and no SRAM. The
+specification caps the ``clk`` tree at 2.7 ns insertion and 0.6 ns skew at
+the slow corner. It gives no cap for ``hclk``, whose figures are measured
+only. The Liberty models hold this insertion in their port arcs, so a
+timer that reads them needs no further latency for the block. A clock tree
+builder that balances the block against other sinks must take these
+figures as the latency behind each clock pin.
+
+In scan shift the tester drives ``clk`` and ``hclk`` at 25 MHz from one
+source. ``scan_en`` and ``test_mode`` must be low in functional operation.
+
+5 Port timing
+=============
+
+Port delays count from the arrival of the clock at the block's registers.
+The released SDC names a reference register near the mean arrival
+(``-reference_pin``), not the clock pin. Each abutted side of a neighbour
+port keeps 3.0 ns of the 8.333 ns period inside the block. The path between
+two abutted instances then composes to at most 6.0 ns against 8.083 ns. The
+budgets of the functional constraints are given in the following table.
+
+=======================================  =======  ================  ================
+Ports                                    Clock    Outside (ns)      Inside (ns)
+=======================================  =======  ================  ================
+``cell_*``, ``res_*``, ``credit_*``      clk      5.08              3.0
+``ahb_*``                                hclk     11.0              8.4
+``rst_n``, ``scan_in``, ``scan_en``,     clk      3.0               rest of period
+``test_mode``, ``scan_out``
+``hresetn``                              hclk     3.0               rest of period
+``inst_id``                              clk and  3.0               rest of period
+                                         hclk
+=======================================  =======  ================  ================
+
+At the westmost and eastmost instance the SoC's logic gets the 5.08 ns
+outside the block. The link registers stand against the pins, and the
+block uses well under its 3.0 ns. Inputs are driven by an ``sg13g2_buf_4``,
+outputs carry 10 fF and AHB outputs 20 fF, and cells and nets are derated
+by 5%. In scan shift each port has 10 ns outside of the 40 ns
+period, on ``clk`` or ``hclk`` by its domain.
+
+6 Resets
+========
+
+Either reset can be asserted asynchronously, and each is released
+synchronously to its own clock by the SoC's reset controller. What each
+reset does on its own is given in the following table (:doc:`interface`,
+section 7, and :doc:`spec`, section 6.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Reset
+     - Takes effect
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - Just after the second rising ``clk`` edge that samples it low,
+       through a two-flop synchronizer. The release passes straight through.
+     - Link stages, intake, queue, solver, result buffer, ``DROPS``,
+       ``CELLS`` and the queue count. A frame cut by it is lost whole.
+     - Dictionary, ``CTRL``, ``LIMIT``, ``THRESHOLD``
+   * - ``hresetn``
+     - At once, asynchronously
+     - The bus slave and ``CTRL``, so the solver is disabled after its
+       current cell
+     - ``LIMIT`` and ``THRESHOLD`` while it is low, dictionary, compute
+       domain and queue
+
+The SoC must provide the following.
+
+- The release of each reset synchronous to its own clock, within the 3.0 ns
+  outside budget of section 5, because recovery and removal are timed from
+  the ports.
+- ``clk`` running while ``rst_n`` is low, for at least three cycles, at
+  power-up too, because the compute reset needs two edges to assert.
+- A least pulse of four ``hclk`` cycles on either reset, with ``clk``
+  running.
+- The dispatcher's credits reset with ``rst_n``, since after ``rst_n`` it
+  holds one credit for each instance.
+
+Every port accepts a transfer in the first cycle after its reset rises.
+While the compute domain is in reset, AHB transfers that need it get ERROR,
+and ``STATUS`` shows ``compute_reset``. After ``hresetn`` rises, ``LIMIT``
+and ``THRESHOLD`` read as their reset values (3 and 0) from the first
+``hclk`` cycle and take them on the second ``hclk`` edge, unless a write
+lands on that edge. The dictionary survives a reset of ``rst_n`` alone,
+because no SRAM pin moves between ``clk`` edges when it falls. The
+assertion of the compute reset at the queue SRAM pins keeps 1.343 ns of
+setup and 2.367 ns of hold slack at slow, and 5.227 ns and 0.957 ns at fast
+(``reset_timing`` of ``make check-block`` on the layout of flow run 008).
+
+In the row, ``rst_n`` and ``hresetn`` each reach the four blocks through a
+balanced tree of ``sg13g2_buf_16`` from a port buffer of the same size.
+Each of these ports loads the SoC's reset driver with about 0.018 pF (run
+record of the row's reset distribution).
+
+7 Supply
+========
+
+The block has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal, and the
+SRAM array supply is joined to ``VDD`` inside it. The supply pins are
+vertical TopMetal1 columns over the whole height, as given in the following
+table (``flow/settings.tcl`` and ``omp.lef``).
+
+=======  =======  ==================  ===========  ==========
+Net      Columns  West edge of the    Pitch (um)   Width (um)
+                  first column (um)
+=======  =======  ==================  ===========  ==========
+``VSS``  25       18.76               75.6         2.2
+``VDD``  25       56.56               75.6         2.2
+=======  =======  ==================  ===========  ==========
+
+The columns of the two nets alternate every 37.8 um. Static IR drop is 3%
+of the supply per rail in all. The block takes 2.0% from its TopMetal1 pins
+down, and the SoC grid above them 1.0%. The row stands in for the SoC grid
+with the TopMetal2 straps of ``flow/row/pdn.tcl``, given in the following
+table, and its 1.0% share assumes a grid no weaker than these straps.
+
+=========  ===========  ==========  ============  ===============================
+Layer      Direction    Width (um)  Pitch (um)    Centres from the row's south
+                                                  edge
+=========  ===========  ==========  ============  ===============================
+TopMetal2  horizontal   10.0        80.0 per net  ``VSS`` at 20 + 80k um,
+                                                  ``VDD`` at 60 + 80k um
+=========  ===========  ==========  ============  ===============================
+
+The SoC grid must cross every column and join it with TopVia2, as the row's
+straps do over each block. The measured drops are given in the following
+table.
+
+==================  ======  ===================  ================================
+Level               Share   Measured             Run
+==================  ======  ===================  ================================
+Block, ``VDD``      2.0%    0.272% (3.27 mV)     Sign-off IR check on the layout
+                                                 of flow run 008
+Block, ``VSS``      2.0%    0.169% (2.03 mV)     As above
+Row                 1.0%    within, no figure    Sign-off run S09 on the views of
+                            recorded (estimate)  flow run 007
+==================  ======  ===================  ================================
+
+The block's drop is static, at the typical corner and the sign-off power of
+section 8, with ideal supplies at the 76 TopMetal1 pin shapes of each net.
+The row's figure rests on the block's abstract and models and is an
+estimate.
+
+8 Power
 =======
 
-The supply pins are the vertical TopMetal1 columns of ``VDD`` and ``VSS``
-over the whole height. TopMetal2 is left free for the SoC grid, which must
-cross every column. Static IR drop is 3% of the supply per rail in all, of
-which the block takes 2.0% fed at its TopMetal1 pins and the row 1.0%.
+Power is taken over the steady window of the testbench's sustained
+four-target workload (``+test=workload``, about 230 to 1,044 us) and over
+the window of its idle run (``+test=idle``, 1.6 to 21.6 us, clocks running
+and queue empty), on the final netlist with the extracted SPEF. The figures
+are given in the following table.
 
-5 Clocks and resets
-===================
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 28 12 18
 
-``clk`` (120 MHz) and ``hclk`` (50 MHz) are asynchronous. Both resets can
-be asserted asynchronously and must be released synchronously to their own
-clock, with a least pulse of four ``hclk`` cycles while ``clk`` runs. The
-block takes the fall of ``rst_n`` through its own two-flop synchronizer, so
-it clears the compute domain two ``clk`` edges later and never moves an SRAM
-pin between edges. The release passes straight through, so a port accepts a
-transfer in the first cycle after its reset rises, and the SoC's reset
-controller must provide the synchronous release. The dispatcher and all four
-instances share ``rst_n``.
+   * - Figure
+     - Corner
+     - Includes
+     - Value
+     - Run
+   * - Four-target load, sign-off
+     - typical
+     - Standard cells and the six SRAMs, no glitch power
+     - 30.98 mW
+     - Sign-off power check on the layout of flow run 008
+   * - Of which standard cells
+     - typical
+     - Standard cells
+     - 24.41 mW
+     - As above
+   * - Of which SRAMs
+     - typical
+     - Six SRAMs
+     - 6.57 mW
+     - As above
+   * - Four-target load, standard cells
+     - slow
+     - Standard cells
+     - 17.18 mW
+     - ``make check-block`` on the layout of flow run 008
+   * - Idle, standard cells
+     - slow
+     - Standard cells
+     - 2.08 mW
+     - As above
+   * - Idle over load
+     - slow
+     - Standard cells
+     - 12.12% (limit 15%)
+     - As above
 
-In scan shift both clocks run at 25 MHz from one tester source.
-``scan_en`` and ``test_mode`` must be low in functional operation.
+The idle check times the block at the slow corner, not at typical, and
+leaves the SRAMs out, because the specification's idle limit counts standard
+cells only. The SRAMs draw 5.34 mW under load and 0.004 mW at idle in the
+same run. No idle figure has been made at the typical corner.
 
-6 Timing at the ports
-=====================
+9 Scan
+======
 
-The neighbour ports (``cell_*``, ``res_*``, ``credit_*``) are constrained
-with 5.08 ns inside the block, so each abutted side uses at most 3.0 ns of
-the 8.333 ns period and the composed path between two instances fits. The
-link registers stand next to the pins. The AHB ports have 11 ns outside
-and 8.4 ns inside of the 20 ns ``hclk`` period.
+The block has eight scan chains between ``scan_in[i]`` and ``scan_out[i]``.
+``scan_en`` high selects shift and opens the clock gates. ``test_mode`` is
+a tester strap that the block does not read. Shift runs at 25 MHz with
+``clk`` and ``hclk`` from one source (``constraints/omp_shift.sdc``). The
+chains and their lengths are given in the following table (``scan_shift``
+of ``make check-block`` on the layout of flow run 008).
 
-7 Simulation
-============
+=======  =======  ==========================================================
+Chain    Flops    Content
+=======  =======  ==========================================================
+0        1,000    The 150 ``hclk`` flops of the bus slave, the lockup latch,
+                  then 850 ``clk`` flops
+1 to 7   999      ``clk`` flops
+=======  =======  ==========================================================
+
+The lockup latch ``scan_lockup`` (``sg13g2_dllrq_1``) is open while ``hclk``
+is low. It stands where chain 0 passes from the ``hclk`` flops to the
+``clk`` flops. It holds the bit of the last ``hclk`` flop while ``hclk`` is
+high, so a ``clk`` edge that comes later than the ``hclk`` edge still takes
+the old bit, and it adds no shift cycle. It is the one latch that the
+block's sign-off configuration allows by name. Each chain ends on a flop
+with a reset, which makes ``scan_out`` known after reset. In the row,
+instance k owns bits 8k to 8k+7 of the 32-bit ``scan_in`` and ``scan_out``,
+and the four instances share ``scan_en`` and ``test_mode``.
+
+10 Layers and keep-outs
+=======================
+
+The block owns Metal1 to TopMetal1 over its whole outline, and TopMetal2 is
+left free for the SoC. The abstract's obstructions cover Metal1 to
+TopMetal1 but follow the block's shapes. A gap in them is not free
+routing space, so the SoC must block the outline on these layers, as the
+row does 1 um inside the edges. The layers are given in the following
+table.
+
+============  ==================================  ==================================
+Layer         Block                               SoC over the block
+============  ==================================  ==================================
+Metal1        Rails, cells, SRAMs                 Nothing
+Metal2        North pins, signal routing          Nothing
+Metal3        West and east pins, signal routing  Nothing
+Metal4        Signal routing, SRAM supply pins    Nothing
+Metal5        Signal routing, SRAM supply straps  Nothing
+TopMetal1     Supply columns (the supply pins)    Nothing
+TopMetal2     Nothing                             Supply grid and routing
+============  ==================================  ==================================
+
+The pins are given in the following table, as ``omp.pins`` lists them with
+their centres. No pin is on the south edge.
+
+==========  ======  =======  ================  ==========  ============  ===========
+Edge        Pins    Layer    Offset (um)       Pitch (um)  Size x by y   Content
+                                                           (um)
+==========  ======  =======  ================  ==========  ============  ===========
+West        137     Metal3   y 523.11 to       1.68        0.8 x 0.2     Cell and
+                             751.59                                      result in,
+                                                                         credit out
+East        137     Metal3   y 523.11 to       1.68        0.8 x 0.2     Cell and
+                             751.59                                      result out,
+                                                                         credit in
+North       111     Metal2   x 513.36 to       3.84        0.2 x 0.8     Scan, test,
+                             935.76                                      straps, AHB,
+                                                                         resets,
+                                                                         clocks
+==========  ======  =======  ================  ==========  ============  ===========
+
+On the north edge the pins run from west to east as ``scan_out``,
+``scan_in``, ``test_mode``, ``scan_en``, ``inst_id``, the AHB inputs and
+outputs, ``hresetn``, ``hclk``, ``rst_n`` and ``clk``, with ``clk`` nearest
+the centre line.
+
+The row keeps its standard-cell rows six sites (2.88 um) from the west
+and east edges of the blocks and one row (3.78 um) from their north and
+south edges, and other cells of the SoC need the same clearance. The
+block's wells reach 0.69 um from its west edge and 0.67 um from its east
+edge, and a gap of two sites did not keep a neighbour's wells on another
+net 1.8 um away (NW.b1). The clearance of one row keeps a neighbour's
+rails off the block's Metal1 obstruction, which reaches the block's edges.
+
+11 Simulation
+=============
 
 Most registers sit behind clock gates. A testbench that drives inputs with
 non-blocking assignments on the rising edge of ``clk`` or ``hclk`` races the
 gated clocks in a two-state simulator, and the design then appears to take
-inputs a cycle late. Drive inputs a little after the edge. The kit's clock
-gate model uses a latch primitive that some simulators cannot read, so a
-behavioural latch model of ``sg13g2_slgcp_1`` is needed there.
+inputs a cycle late. Inputs must be driven a little after the edge. The
+kit's clock gate model uses a latch primitive that some simulators cannot
+read, so a behavioural latch model of ``sg13g2_slgcp_1`` is needed there.
+The SRAMs of ``omp.v`` are the kit's macros, whose functional models come
+with the kit.
 
-8 Known limits
-==============
+12 Known limits
+===============
 
 The following behaviours are part of the design and must be respected by
 the SoC.
 
 - A malformed cell can count as two dropped frames and return two credits
-  (:doc:`interface`, section 3.4). The dispatcher must send only well-formed
-  cells.
+  (:doc:`interface`, section 3.4). The dispatcher must send only
+  well-formed cells.
 - For seven ``hclk`` cycles after a ``CTRL`` write, guarded accesses get
   ERROR even when the solver is stopped.
+
+13 Open items
+=============
+
+The items that are open for integration are listed in the following table.
+The row's items stand in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State and reason
+   * - Block sign-off of flow run 008
+     - Not yet run as a whole. The last whole pass, S08, was on the layout
+       of flow run 007, before the RTL changed for design review R19 and the
+       second fix of R21. The power and IR checks pass on run 008
+       (sections 7 and 8).
+   * - Row on the views of run 008
+     - The row was laid out again on these views, but ``make check-row``
+       (flat timing, models against routed timing, abutment, join DRC) and
+       the row's sign-off have not been repeated on it.
+   * - Row port slack (sign-off)
+     - Open as a fault of the command. The row has no registers, so its
+       port budgets count from the bare clock edge while the blocks' models
+       carry their own clock insertion (setup -0.748 ns, hold -1.854 ns, run
+       S09). The flat row check passes in both modes at all corners
+       (+0.492 ns setup at slow, +0.108 ns hold at fast).
+   * - Row parasitics (sign-off)
+     - Open as a fault of the command. The 411 bus nets between abutted
+       blocks join by touching pins and carry no wire to extract. Routing
+       finds no open, and LVS passes on them.
+   * - Row mutants (sign-off)
+     - Open. The short row bench catches 16 of 30 mutants (run S09), and
+       the block's bench catches 28 of 30.
+   * - ``scan_en`` at a change of mode
+     - Not timed. In the row it reaches the four blocks over one net from
+       an ``sg13g2_buf_4`` and is held by case analysis in both modes.
