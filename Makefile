@@ -207,7 +207,8 @@ $(BUILD)/omp.pins: $(BUILD)/omp.lef scripts/pin_order.py
 $(BUILD)/final_shift.sdc: $(BUILD)/final_shift.summary
 
 # The release folder holds every view under the name that the integrator
-# reads, with its SHA-256 sum.
+# reads, with its SHA-256 sum. The tool's header lines are taken off the
+# constraints and the parasitics, so no view names a tool.
 RELEASE := $(BUILD)/release
 
 views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final_$(corner).spef) \
@@ -225,6 +226,10 @@ views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final_$(corner).s
 	    cp $(BUILD)/omp_$$corner.lib $(RELEASE)/ && \
 	    cp $(BUILD)/final_$$corner.spef $(RELEASE)/omp_$$corner.spef || exit 1; \
 	done
+	sed -i '1{/generated-by:/d}' $(RELEASE)/omp_func.sdc $(RELEASE)/omp_shift.sdc
+	sed -i -e 's/^\*PROGRAM .*/*PROGRAM "omp layout flow"/' -e 's/^\*VERSION .*/*VERSION "final"/' \
+	    $(RELEASE)/omp_*.spef
+	! grep -l 'generated-by' $(RELEASE)/*.sdc $(RELEASE)/*.lib $(RELEASE)/*.lef $(RELEASE)/*.pins
 	cd $(RELEASE) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
 	@cat $(RELEASE)/SHA256SUMS
 

@@ -55,7 +55,8 @@ The whole flow was run again from synthesis, since the RTL changed.
 
 The figures before and after are compared in the following table. The
 clock figures are from ``make check-block`` on each final layout, over
-every register and SRAM clock pin, without derates.
+every register and SRAM clock pin, with the late derate of the constraints
+as that check applies it.
 
 ===============================  =============  =============
 Figure                           Run 007        Run 008
