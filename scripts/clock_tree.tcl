@@ -5,6 +5,10 @@
 load_design
 
 # Register and macro sinks
+# Some timers read an unknown clock as no filter and return every register.
+if {[llength [get_clocks -quiet $clock]] != 1} {
+    error "clock $clock is not defined by the constraints"
+}
 set sinks [dict create]
 foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     dict set sinks [get_full_name $pin] $pin
