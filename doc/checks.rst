@@ -51,6 +51,12 @@ only on a pass.
      - Insertion 2.7 ns, skew 0.6 ns
      - ``clock_tree.py --def DEF --lef LEF... --liberty LIB... --sdc SDC
        --spef SPEF``
+   * - ``clock_tree_hclk``
+     - Arrival of ``hclk`` at every register clock pin, at the slow, typical
+       and fast corners (the same script with ``--clock hclk``)
+     - Figures only, since the specification gives ``hclk`` no caps. It fails
+       when ``hclk`` is not defined or cannot be timed
+     - ``clock_tree.py ... --clock hclk --macro-sinks 0``
    * - ``reset_timing``
      - Setup and hold of the assertion of the compute reset from
        ``reset_seen`` through the clear arcs of the registers to every SRAM
