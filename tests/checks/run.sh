@@ -306,7 +306,7 @@ if wants clock_tree; then
     # OpenSTA takes a clock that the SDC lacks as no filter and measures
     # every register, so the missing clock is tried in the project's timer.
     if [ -n "${CHECK_TIMER:-}" ]; then
-        expect_fail clock_hclk_missing "no sink of hclk was found" \
+        expect_fail clock_hclk_missing "clock hclk is not defined" \
             hclk_tree clock_hclk_missing $work/clock.sdc --timer "$CHECK_TIMER"
     fi
 fi
