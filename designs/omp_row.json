@@ -31,18 +31,17 @@
     "top": "omp_row_tb",
     "files": ["tb/omp_row_tb.sv"],
     "inc": [],
-    "data": [
-      "tests/cases/basic.dict.hex",
-      "tests/cases/basic.cfg.hex",
-      "tests/cases/basic.cells.hex",
-      "tests/cases/basic.results.hex",
-      "tests/cases/workload.dict.hex",
-      "tests/cases/workload.cfg.hex",
-      "tests/cases/workload.cells.hex",
-      "tests/cases/workload.results.hex"
-    ],
+    "data": ["tests/cases/*.hex"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=steering",
+      "+test=randdict",
+      "+test=sparse",
+      "+test=credits",
+      "+test=passthru",
+      "+test=ahb"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/omp_model.py",
