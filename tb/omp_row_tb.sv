@@ -1611,6 +1611,9 @@ module omp_row_tb;
       report_error($sformatf("instance %0d: write cut by hresetn: %04h reads %08h (%s), expected %08h or %08h",
                              k, address, response_rdata[k][0], response_name(response_error[k][0]),
                              old_value, ~old_value));
+    else
+      $display("instance %0d: the write cut by hresetn %0s", k,
+               (response_rdata[k][0] === old_value) ? "was lost" : "landed");
     read_check(k, address ^ 13'h0100, dict_word(s, address ^ 13'h0100));
     ahb_write(k, address, old_value);
     read_check(k, address, old_value);
@@ -1626,10 +1629,10 @@ module omp_row_tb;
     @(posedge hclk);
     #1;
     fork
-      start_cut_write(0, 3, address[0], ~dict_word(s, address[0]));
-      start_cut_write(1, 2, address[1], ~dict_word(s, address[1]));
-      start_cut_write(2, 1, address[2], ~dict_word(s, address[2]));
-      start_cut_write(3, 0, address[3], ~dict_word(s, address[3]));
+      start_cut_write(0, 4, address[0], ~dict_word(s, address[0]));
+      start_cut_write(1, 3, address[1], ~dict_word(s, address[1]));
+      start_cut_write(2, 2, address[2], ~dict_word(s, address[2]));
+      start_cut_write(3, 1, address[3], ~dict_word(s, address[3]));
       begin
         repeat (5) @(posedge hclk);
         #(HCLK_PERIOD_NS * 0.35);
