@@ -634,6 +634,7 @@ module omp_row_tb;
   int          cells_done     [INSTANCES];
   int          drops_due      [INSTANCES];
   longint      final_cycles   [INSTANCES][$];
+  realtime     final_times    [INSTANCES][$];
 
   initial begin
     foreach (word_due[i]) word_due[i] = '0;
@@ -665,6 +666,7 @@ module omp_row_tb;
       cells_done[k]++;
       plan_done[k]++;
       final_cycles[k].push_back(cycle);
+      final_times[k].push_back($realtime);
     end
   endfunction
 
@@ -1665,18 +1667,29 @@ module omp_row_tb;
   // ========================================================================
 
   // Intervals between the final words of one instance's four-target cells,
-  // with every queue full and the result bus nearly free
+  // with every queue full and the result bus nearly free. The steady window
+  // runs from the first cell that every instance has finished to the last
+  // final word of the instance that ends first, while all four solve.
   task automatic report_throughput();
-    longint longest;
-    longint slowest;
-    longint total_rate;
-    longint total;
-    longint rate;
-    int     counted;
+    longint  longest;
+    longint  slowest;
+    longint  total_rate;
+    longint  total;
+    longint  rate;
+    int      counted;
+    realtime steady_start;
+    realtime steady_end;
 
-    longest    = 0;
-    slowest    = -1;
-    total_rate = 0;
+    longest      = 0;
+    slowest      = -1;
+    total_rate   = 0;
+    steady_start = 0;
+    steady_end   = -1;
+    for (int k = 0; k < INSTANCES; k++) begin
+      if (final_times[k].size() == 0) continue;
+      if (final_times[k][0] > steady_start) steady_start = final_times[k][0];
+      if (steady_end < 0 || final_times[k][$] < steady_end) steady_end = final_times[k][$];
+    end
     for (int k = 0; k < INSTANCES; k++) begin
       total   = 0;
       counted = 0;
@@ -1698,6 +1711,9 @@ module omp_row_tb;
     $display("FIGURE cell_cycles %0d", longest);
     $display("FIGURE cells_per_s %0d", slowest);
     $display("FIGURE row_cells_per_s %0d", total_rate);
+    $display("FIGURE steady_start_ns %0d", longint'(steady_start));
+    $display("FIGURE steady_end_ns %0d", longint'(steady_end));
+    if (steady_end <= steady_start) report_error("no window in which all four instances solve");
     if (longest > longint'(CELL_CYCLES_GOAL))
       report_error($sformatf("cell_cycles %0d above %0d", longest, CELL_CYCLES_GOAL));
     if (slowest < longint'(CELLS_PER_S_GOAL))
@@ -1714,7 +1730,10 @@ module omp_row_tb;
     wait_sent(4000);
     upstream_percent = 10;
     credit_percent   = 1;
-    for (int k = 0; k < INSTANCES; k++) final_cycles[k].delete();
+    for (int k = 0; k < INSTANCES; k++) begin
+      final_cycles[k].delete();
+      final_times[k].delete();
+    end
     on_each(STEP_ENABLE);
     wait_results(12 * CELL_TIMEOUT);
     upstream_percent = 0;
