@@ -1,0 +1,150 @@
+.. ==========================================================================
+.. row-bench-mutants.rst   Row testbench runs and the row's mutant draw
+.. ==========================================================================
+
+====================================
+Row testbench and the mutant draw
+====================================
+
+1 Runs
+======
+
+The row testbench was one short run, and the sign-off draw of mutants,
+which places each mutant in one of the four instances, caught 16 of 30 and
+13 of 20 (run S09). ``tb/omp_row_tb.sv`` now gives every instance the same
+tests at once, each over its own AHB port and through the cell, result and
+credit chains of the row. It was measured with ``signoff run
+signoff/omp_row.toml --only bench,mutants`` on four cores of a shared
+machine, at commit e7aae66.
+
+The runs are listed in the following table. The wall times are those of the
+sign-off logs, with the machine busy, and the figure ``rtl_simulation_s``
+of the same run was 30.5 s. Alone on the machine the seven runs take 23 s.
+
+============  ==============================================================  ==========  ========
+Run           Content                                                         Simulated   Wall
+============  ==============================================================  ==========  ========
+workload      Ten workload cells on each instance, all four solving at once,  421 us      6.1 s
+              with the throughput and the steady window for power
+steering      Edge and limit sets whole and a quarter of basic on each        632 us      9.8 s
+              instance, four dictionary writes cut by ``hresetn``,
+              ``hresetn`` and ``rst_n`` each in mid-traffic
+randdict      The randdict set whole on each instance, ``CTRL`` cleared in    589 us      9.7 s
+              mid-traffic
+sparse        The sparse set whole on each instance, ``rst_n`` in             440 us      5.3 s
+              mid-traffic
+credits       Queue full, a frame without a credit, seven malformed frames    64 us       2.0 s
+              on each instance, every pattern of east credit bits,
+              ``rst_n`` in the cycle of a frame end
+passthru      West words alone and among own words, every slot taken for      18 us       0.6 s
+              800 cycles
+ahb           Registers, errors, wait states and dictionary words on every    11 us       0.2 s
+              port
+============  ==============================================================  ==========  ========
+
+Every run passed. The runs printed these figures::
+
+    bench_cell_cycles=2506 bench_cells_per_s=47921 bench_row_cells_per_s=1.9169e+05
+    bench_steady_start_ns=2.3056e+05 bench_steady_end_ns=4.1835e+05
+    bench_credit_cycles=12 bench_passthru_cycles=12 rtl_simulation_s=30.486
+
+Both resets fall between clock edges and never on one, so the runs do not
+rely on a synchronous assertion of ``rst_n``. The runs also passed from
+seeds 2 and 3 with ``+verilator+rand+reset+2``. On damaged copies of the
+vectors outside the checkout (a changed result word, a short cell file, a
+changed dictionary entry and a missing configuration file) the runs failed
+with BENCH FAIL as they should.
+
+2 Draw
+======
+
+The figures before and after are given in the following table.
+
+=========================  ==============  ==============
+Figure                     Run S09         Seven runs
+=========================  ==============  ==============
+Mutants, all modules       16 of 30        22 of 30
+Mutants, control logic     13 of 20        17 of 20
+Bench time                 3.2 s           30.5 s
+=========================  ==============  ==============
+
+The command reported::
+
+    fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+    pass control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent, 1 set aside)
+
+The survivors of the first draw that the new runs catch are listed in the
+following table.
+
+======  =================================================  ==========  =========================================
+Number  Change                                             Run         Test that catches it
+======  =================================================  ==========  =========================================
+6       ``INST_ID`` read goes through the handshake on     ahb         Local registers answer without wait
+        instance 3                                                     states
+8       Early ``cell_in_last`` no longer ends a frame on   credits     A lone header with last high and a good
+        instance 0                                                     cell at once behind it
+16      Norm floor never flagged on instance 1             randdict    Near-copy cells 16 and 17
+21      No positive saturation of the 12-bit broadcast on  steering    Full-scale edge cells
+        instance 0
+23      Lane 0 drops channel 2 from its sums on instance   workload    Result words of instance 0
+        0
+27      Read-back bank follows the argmax on instance 3    ahb         Dictionary words read from every bank
+97      ``LIMIT`` and ``THRESHOLD`` stuck at their resets  ahb         Values other than the reset values
+        on instance 1
+104     Slot stays busy after a one-beat frame on          credits     A lone header with last high
+        instance 2
+108     ``STATUS`` keeps an old queue count under          sparse      ``STATUS`` read while ``rst_n`` is low
+        ``rst_n`` on instance 0
+109     Result word register reloaded while the cell       passthru    Own words held back by a full bus
+        waits on instance 2
+======  =================================================  ==========  =========================================
+
+3 Survivors
+===========
+
+The command replaces a mutant that its proof shows to change no output. On
+the row every proof runs on the flattened design of 419,266 cells, whose
+preparation alone takes 59 s, and each is stopped at its CPU limit of 20 s
+with an empty log. No mutant of the row is therefore proved or replaced,
+and the survivors below stay in the draw although none of them changes an
+output. Each was checked against the RTL by hand.
+
+The survivors are listed in the following table.
+
+======  ===========================================  ==================================================
+Number  Change                                       Why no output changes
+======  ===========================================  ==================================================
+2       Score registers of a lane load whenever the  The count of a lane reads 15 with its data valid
+        count reads 15                               only, or after an abort until the next pass
+                                                     starts, when the argmax takes no score.
+3       Residual entry 5 written whenever the write  Between writes the index rests at the update
+        index is 5                                   index, which ends at 0 after every sweep.
+10      Sum registers of a lane clocked always       The first sum of every atom starts from the
+        (test enable stuck at 1)                     product alone, and passes never pause.
+15      Bit 10 cleared in the saturation test of a   Clearing a bit never moves a value across
+        built entry                                  +131071.
+18      Bit 16 cleared in the saturation test of a   Clearing a bit never moves a value across
+        solved coefficient                           -131072.
+20      The refit's idle assignment of its inner     The inner index is zero in every state outside
+        index made in the drain state instead        the build sweep.
+22, 92  Lane port registers clocked always           The count restarts at every pass, and the bank
+                                                     pins change only while the bank is disabled.
+25      The broadcast runs on without end            Lanes take samples only in their own read
+                                                     windows, which start from the pass start.
+101     First valid bit of lane 3 stuck at 1         Lane 3's score valid is not used, and every sum
+                                                     restarts at the first channel of an atom.
+106     Dictionary access under ``rst_n`` also       The ERROR path wins, and the next handshake
+        loads the handshake address                  loads the address again.
+======  ===========================================  ==================================================
+
+4 Not done
+==========
+
+The bar of 26 of 30 over all modules is not met, and no test can meet it on
+this draw while the eight survivors stay in it. The control bar is met.
+Gate-level runs and coverage of the row were not run. Every tag names an
+instance, so no beat crosses the whole row, and the cell pass-through is
+checked only through the intake of the instance further east. The row's
+power is still taken over the whole workload run, since the sign-off
+configuration names no window, and ``runs/signoff.csv`` was not recorded
+again.
