@@ -715,7 +715,7 @@ module omp_row_tb;
     cycle++;
     if (!rst_n) begin
       if (res_out_valid !== 1'b0 || credit_out !== 4'd0 || cell_out_valid !== 1'b0)
-        report_error($sformatf("east and credit outputs not cleared under rst_n: res_out_valid %b credit_out %b cell_out_valid %b",
+        report_error($sformatf("outputs under rst_n: res_out_valid %b credit_out %b cell_out_valid %b",
                                res_out_valid, credit_out, cell_out_valid));
       foreach (word_due[i]) word_due[i] = '0;
       foreach (credit_due[i]) credit_due[i] = '0;
@@ -1361,8 +1361,8 @@ module omp_row_tb;
     repeat (3) @(posedge hclk);
   endtask
 
-  // rst_n falls between clock edges, and the dispatcher, which shares it,
-  // loses what it was sending. So do the instances.
+  // rst_n falls between clock edges. The dispatcher shares it and loses what
+  // it was sending, as the instances do.
   function automatic void fall_rst_n();
     rst_n = 1'b0;
     credit_script.delete();
@@ -1610,7 +1610,7 @@ module omp_row_tb;
     old_value = dict_word(s, address);
     if (response_error[k][0] !== 1'b0 ||
         (response_rdata[k][0] !== old_value && response_rdata[k][0] !== ~old_value))
-      report_error($sformatf("instance %0d: write cut by hresetn: %04h reads %08h (%s), expected %08h or %08h",
+      report_error($sformatf("instance %0d: cut write to %04h reads %08h (%s), expected %08h or %08h",
                              k, address, response_rdata[k][0], response_name(response_error[k][0]),
                              old_value, ~old_value));
     else
