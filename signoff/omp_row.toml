@@ -65,6 +65,8 @@ reason = "each instance's chains are stitched inside the hardened block after it
 [power]
 workload = "test=workload"
 mode = "func"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
 
 # --------------------------------------------------------------------------
 # Crossings
