@@ -498,6 +498,11 @@ module omp_row_tb;
 
   longint      last_beat_edge   = -1;
 
+  // clk edges in a row that sample rst_n low
+  int          rst_n_low_edges  = 0;
+  bit          rst_n_seen_high  = 1'b0;
+  longint      rst_n_first_low  = -1;
+
   // first west word and first east credit bits after arming, timed
   bit          word_probe         = 1'b0;
   longint      word_probe_cycle   = -1;
@@ -525,6 +530,13 @@ module omp_row_tb;
   // left the west end, so a bit on credit_out is never both.
   function automatic bit may_inject(int k);
     return credits[k] == credit_limit[k] && frame_owner != k;
+  endfunction
+
+  // The fall of rst_n takes effect just after the second clk edge that
+  // samples it low. The dispatcher shares the instances' reset, so it goes
+  // on sending until then. At power-up it is held from the start.
+  function automatic bit dispatcher_reset();
+    return !rst_n && (rst_n_low_edges >= 2 || !rst_n_seen_high);
   endfunction
 
   function automatic int choose_owner();
@@ -565,7 +577,7 @@ module omp_row_tb;
     beat.last         = 1'($urandom);
     beat.tag          = 2'($urandom);
     beat.data         = {$urandom, $urandom};
-    if (!rst_n) begin
+    if (dispatcher_reset()) begin
       frame_owner = -1;
     end else begin
       if (frame_owner < 0) frame_owner = choose_owner();
@@ -589,7 +601,7 @@ module omp_row_tb;
     cell_in_data  = beat.data;
 
     // upstream result words
-    res_in_valid = rst_n && (first_cycle || int'($urandom % 100) < upstream_percent);
+    res_in_valid = !dispatcher_reset() && (first_cycle || int'($urandom % 100) < upstream_percent);
     res_in_data  = {$urandom, $urandom};
     if (res_in_valid && word_probe && word_probe_cycle < 0) begin
       word_probe_cycle = cycle + 1;
@@ -598,7 +610,7 @@ module omp_row_tb;
 
     // east credit bits
     bits = 4'd0;
-    if (rst_n) begin
+    if (!dispatcher_reset()) begin
       if (credit_script.size() != 0) begin
         bits = credit_script.pop_front();
         for (int k = 0; k < INSTANCES; k++)
@@ -711,15 +723,44 @@ module omp_row_tb;
     end
   endfunction
 
+  // Whatever the dispatcher was sending or counting is lost with the
+  // instances' state
+  function automatic void reset_dispatcher();
+    foreach (word_due[i]) word_due[i] = '0;
+    foreach (credit_due[i]) credit_due[i] = '0;
+    credit_script.delete();
+    frame_owner = -1;
+    for (int k = 0; k < INSTANCES; k++) begin
+      beat_queue[k].delete();
+      expected[k].delete();
+      credits[k]      = 0;
+      credit_limit[k] = 1;
+      credit_hold[k]  = 0;
+      cells_done[k]   = 0;
+      drops_due[k]    = 0;
+    end
+  endfunction
+
   always @(posedge clk) begin : east_monitor
     cycle++;
-    if (!rst_n) begin
-      if (res_out_valid !== 1'b0 || credit_out !== 4'd0 || cell_out_valid !== 1'b0)
-        report_error($sformatf("outputs under rst_n: res_out_valid %b credit_out %b cell_out_valid %b",
-                               res_out_valid, credit_out, cell_out_valid));
-      foreach (word_due[i]) word_due[i] = '0;
-      foreach (credit_due[i]) credit_due[i] = '0;
+
+    // edges under rst_n
+    if (rst_n) begin
+      rst_n_low_edges = 0;
+      rst_n_seen_high = 1'b1;
     end else begin
+      rst_n_low_edges++;
+      if (rst_n_low_edges == 1) rst_n_first_low = cycle;
+    end
+
+    // The row runs on through the first two edges that sample rst_n low, so
+    // they are judged as any other. At power-up its state is unknown until
+    // then and they are not judged.
+    if (rst_n_low_edges > 2) begin
+      if (res_out_valid !== 1'b0 || credit_out !== 4'd0 || cell_out_valid !== 1'b0)
+        report_error($sformatf("outputs at clk edge %0d under rst_n: res_out_valid %b credit_out %b cell_out_valid %b",
+                               rst_n_low_edges, res_out_valid, credit_out, cell_out_valid));
+    end else if (rst_n_seen_high) begin
       check_result(word_due[ROW_CYCLES-1]);
       check_credits(credit_due[ROW_CYCLES-1]);
 
@@ -735,6 +776,9 @@ module omp_row_tb;
       word_due[0]   = {res_in_valid, res_in_data};
       credit_due[0] = credit_in;
     end
+
+    // the fall of rst_n takes effect
+    if (rst_n_low_edges == 2) reset_dispatcher();
   end
 
   function automatic bit traffic_done();
@@ -1361,21 +1405,12 @@ module omp_row_tb;
     repeat (3) @(posedge hclk);
   endtask
 
-  // rst_n falls between clock edges. The dispatcher shares it and loses what
-  // it was sending, as the instances do.
-  function automatic void fall_rst_n();
+  // rst_n falls between clock edges, and the task returns on the falling
+  // clk edge after the fall has taken effect
+  task automatic fall_rst_n();
     rst_n = 1'b0;
-    credit_script.delete();
-    for (int k = 0; k < INSTANCES; k++) begin
-      beat_queue[k].delete();
-      expected[k].delete();
-      credits[k]      = 0;
-      credit_limit[k] = 1;
-      credit_hold[k]  = 0;
-      cells_done[k]   = 0;
-      drops_due[k]    = 0;
-    end
-  endfunction
+    do @(negedge clk); while (rst_n_low_edges < 2);
+  endtask
 
   // The header of the first frame, a west word and east credit bits all
   // come in the first cycle after rst_n rises.
@@ -1528,6 +1563,61 @@ module omp_row_tb;
     on_each(STEP_ENABLE);
   endtask
 
+  // LIMIT and THRESHOLD hold other values than their defaults when hresetn
+  // falls. Reads from the first cycle after it rises see the defaults,
+  // which are taken on the second hclk edge. A write in the first cycle
+  // lands on that edge and must win. Each instance takes one of the cases.
+  task automatic limits_after_hresetn();
+    logic [12:0] first_address;
+    logic [12:0] second_address;
+    logic [31:0] limit_value;
+    logic [31:0] threshold_value;
+    bit          write;
+
+    fork
+      configure(0, 32'd1, 32'h0BAD_0000);
+      configure(1, 32'd1, 32'h0BAD_0001);
+      configure(2, 32'd1, 32'h0BAD_0002);
+      configure(3, 32'd1, 32'h0BAD_0003);
+    join
+    fall_hresetn();
+    repeat (5) @(posedge hclk);
+
+    // instances 0 and 1 read, 2 and 3 write, even ones LIMIT first
+    for (int k = 0; k < INSTANCES; k++) begin
+      first_address   = (k % 2 == 0) ? LIMIT : THRESHOLD;
+      second_address  = (k % 2 == 0) ? THRESHOLD : LIMIT;
+      write           = (k >= 2);
+      limit_value     = write ? 32'd2 : 32'd3;
+      threshold_value = write ? 32'h0000_5A5A + 32'(k) : 32'd0;
+      if (write) begin
+        add_request(k, 1'b1, first_address, WORD,
+                    (first_address == LIMIT) ? limit_value : threshold_value);
+        expect_response(k, 1'b0, 32'd0, 32'd0, 1'b1);
+        add_request(k, 1'b1, second_address, WORD,
+                    (second_address == LIMIT) ? limit_value : threshold_value);
+        expect_response(k, 1'b0, 32'd0, 32'd0, 1'b1);
+      end else begin
+        add_request(k, 1'b0, first_address, WORD, 32'd0);
+        expect_response(k, 1'b0, (first_address == LIMIT) ? limit_value : threshold_value,
+                        32'hFFFF_FFFF, 1'b1);
+        add_request(k, 1'b0, second_address, WORD, 32'd0);
+        expect_response(k, 1'b0, (second_address == LIMIT) ? limit_value : threshold_value,
+                        32'hFFFF_FFFF, 1'b1);
+      end
+      add_request(k, 1'b0, LIMIT, WORD, 32'd0);
+      expect_response(k, 1'b0, limit_value, 32'hFFFF_FFFF, 1'b1);
+      add_request(k, 1'b0, THRESHOLD, WORD, 32'd0);
+      expect_response(k, 1'b0, threshold_value, 32'hFFFF_FFFF, 1'b1);
+    end
+    fork
+      run_requests(0, 1'b1);
+      run_requests(1, 1'b1);
+      run_requests(2, 1'b1);
+      run_requests(3, 1'b1);
+    join
+  endtask
+
   // With the enable cleared, every solver finishes the cell it holds, takes
   // no other and leaves the rest of the plan in its queue
   task automatic check_held(string cause);
@@ -1571,20 +1661,30 @@ module omp_row_tb;
     on_each(STEP_ENABLE);
   endtask
 
-  // rst_n falls in the cycle in which instance 0 sees the last beat of a
-  // frame, which is then lost with no credit and no count
-  task automatic rreset_at_frame_end();
+  // rst_n falls so that instance 0 sees the last beat of a frame at the
+  // first or the second clk edge under it. The frame is lost with no credit
+  // and no count.
+  task automatic rreset_at_frame_end(int edge_index);
+    int returned;
+
+    returned       = credits_back[0];
     last_beat_edge = -1;
-    queue_quick(0, 'h400);
+    queue_quick(0, 'h400 + edge_index);
     do begin
       @(negedge clk);
       #1;
-    end while (last_beat_edge < 0);
-    @(posedge clk);
-    #(clk_period_ns * 0.37);
+    end while (beat_queue[0].size() != edge_index - 1);
+    #(clk_period_ns * 0.25);
     fall_rst_n();
+    if (last_beat_edge - rst_n_first_low + 1 != edge_index)
+      report_error($sformatf("the frame meant to end at clk edge %0d under rst_n ended at edge %0d",
+                             edge_index, last_beat_edge - rst_n_first_low + 1));
+    if (credits_back[0] != returned)
+      report_error($sformatf("credit returned for a frame that ended at clk edge %0d under rst_n",
+                             edge_index));
+
     repeat (5) @(posedge hclk);
-    queue_quick(2, 'h401);
+    queue_quick(2, 'h410 + edge_index);
     release_rst_n_with_traffic(2);
     wait_results(CELL_TIMEOUT);
     repeat (60) @(posedge clk);
@@ -2022,12 +2122,19 @@ module omp_row_tb;
       report_error($sformatf("east credit bits took %0d cycles to the west port", credit_latency));
 
     for (int k = 0; k < INSTANCES; k++) malformed_frames(k);
-    rreset_at_frame_end();
+    rreset_at_frame_end(1);
+    rreset_at_frame_end(2);
 
     // the slots still take good cells
     for (int k = 0; k < INSTANCES; k++) queue_quick(k, 'h200);
     wait_results(4 * CELL_TIMEOUT);
     on_each(STEP_COUNTS);
+  endtask
+
+  // Register test on every port, then LIMIT and THRESHOLD around hresetn
+  task automatic run_ahb();
+    on_each(STEP_REGISTERS);
+    limits_after_hresetn();
   endtask
 
   // ========================================================================
@@ -2053,7 +2160,7 @@ module omp_row_tb;
       "sparse":   run_sparse();
       "credits":  run_credits();
       "passthru": run_passthru();
-      "ahb":      on_each(STEP_REGISTERS);
+      "ahb":      run_ahb();
       default:    abort_run($sformatf("unknown test '%s'", test_name));
     endcase
     repeat (10) @(posedge clk);
