@@ -1762,6 +1762,76 @@ module omp_row_tb;
     join
   endtask
 
+  function automatic logic [12:0] reset_word_address(int k);
+    return 13'(((k + 1) % INSTANCES) * 'h400 + 'h0C8 + k * 8);
+  endfunction
+
+  // A STATUS read that starts its handshake just before the slave sees the
+  // reset can get ERROR, so it only counts as not yet.
+  task automatic wait_compute_reset(int k);
+    logic [31:0] value;
+    logic        error;
+    for (int poll = 0; poll < 20; poll++) begin
+      ahb_read(k, STATUS, value, error);
+      if (error === 1'b0 && value[1] === 1'b1) return;
+    end
+    abort_run($sformatf("instance %0d: STATUS.compute_reset never read 1", k));
+  endtask
+
+  task automatic refuse_in_rreset(int k, logic [31:0] value);
+    logic [12:0] address;
+
+    address = reset_word_address(k);
+    wait_compute_reset(k);
+    add_request(k, 1'b0, STATUS, WORD, 32'd0);
+    expect_response(k, 1'b0, 32'h0000_0003, STATUS_MASK, 1'b1);
+    add_request(k, 1'b1, address, WORD, ~value);
+    expect_response(k, 1'b1, 32'd0, 32'd0, 1'b1);
+    add_request(k, 1'b0, address, WORD, 32'd0);
+    expect_response(k, 1'b1, 32'd0, 32'd0, 1'b1);
+    add_request(k, 1'b1, address + 13'd2, HALF, ~value);
+    expect_response(k, 1'b1, 32'd0, 32'd0, 1'b1);
+    add_request(k, 1'b0, address + 13'd2, HALF, 32'd0);
+    expect_response(k, 1'b1, 32'd0, 32'd0, 1'b1);
+    add_request(k, 1'b0, CTRL, WORD, 32'd0);
+    expect_response(k, 1'b0, 32'd0, 32'hFFFF_FFFF, 1'b1);
+    run_requests(k);
+  endtask
+
+  // rst_n holds the compute domain with every solver stopped. Dictionary
+  // transfers get ERROR with no wait state before it, and the words stay.
+  task automatic dictionary_in_rreset();
+    logic [31:0] value [INSTANCES];
+
+    on_each(STEP_STOPPED);
+    foreach (value[k]) value[k] = $urandom;
+    fork
+      ahb_write(0, reset_word_address(0), value[0]);
+      ahb_write(1, reset_word_address(1), value[1]);
+      ahb_write(2, reset_word_address(2), value[2]);
+      ahb_write(3, reset_word_address(3), value[3]);
+    join
+
+    fall_rst_n();
+    fork
+      refuse_in_rreset(0, value[0]);
+      refuse_in_rreset(1, value[1]);
+      refuse_in_rreset(2, value[2]);
+      refuse_in_rreset(3, value[3]);
+    join
+
+    release_traffic = 1'b0;
+    release_rst_n   = 1'b1;
+    do @(posedge clk); while (rst_n !== 1'b1);
+    on_each(STEP_STOPPED);
+    fork
+      read_check(0, reset_word_address(0), value[0]);
+      read_check(1, reset_word_address(1), value[1]);
+      read_check(2, reset_word_address(2), value[2]);
+      read_check(3, reset_word_address(3), value[3]);
+    join
+  endtask
+
   // ========================================================================
   // Runs
   // ========================================================================
@@ -2131,10 +2201,12 @@ module omp_row_tb;
     on_each(STEP_COUNTS);
   endtask
 
-  // Register test on every port, then LIMIT and THRESHOLD around hresetn
+  // Register test on every port, LIMIT and THRESHOLD around hresetn, then
+  // the dictionary under rst_n
   task automatic run_ahb();
     on_each(STEP_REGISTERS);
     limits_after_hresetn();
+    dictionary_in_rreset();
   endtask
 
   // ========================================================================
