@@ -4,21 +4,21 @@ omp,bench_cells_per_s,47923
 omp,bench_idle_end_ns,21588
 omp,bench_idle_start_ns,1588
 omp,bench_passthru_cycles,3
-omp,bench_steady_end_ns,1.04336e+06
-omp,bench_steady_start_ns,229498
-omp,cell_area_um2,1.08947e+06
+omp,bench_steady_end_ns,1.04356e+06
+omp,bench_steady_start_ns,229698
+omp,cell_area_um2,1.08157e+06
 omp,core_area_um2,2.40516e+06
 omp,die_area_um2,2.42196e+06
 omp,excepted_endpoints,336
 omp,exceptions,7
-omp,hold_slack_ns,0.091892
+omp,hold_slack_ns,0.088526
 omp,max_delays_ns,28.333
 omp,period_ns,8.333
-omp,power_mw,32.8344
-omp,setup_slack_ns,0.460351
-omp,synth_cells,55481
-omp,timed_endpoints,34902
-omp,wire_length_um,3.82181e+06
+omp,power_mw,30.9849
+omp,setup_slack_ns,0.345945
+omp,synth_cells,55866
+omp,timed_endpoints,34556
+omp,wire_length_um,3.69843e+06
 omp_row,cell_area_um2,14736.6
 omp_row,core_area_um2,1.00094e+07
 omp_row,die_area_um2,1.00697e+07
