@@ -137,14 +137,43 @@ Number  Change                                       Why no output changes
         loads the handshake address                  loads the address again.
 ======  ===========================================  ==================================================
 
-4 Not done
+4 After the reset change
+=======================
+
+The fall of ``rst_n`` now takes effect at the second clk edge (commit
+d273d5a), so the bench failed in the ``sparse`` run on traffic that the
+design still carries at the first two edges. The bench now judges those two
+edges as normal traffic and requires cleared outputs from the third on
+(commit c6d1f25). The draw then caught 23 of 30 and 16 of 20. Survivor 105
+was a real gap: a dictionary access on a stopped instance while ``rst_n``
+held the compute domain took two wait states before its ERROR under the
+mutant, and no run made such an access. The ``ahb`` run now makes a word
+and a halfword read and write on every port in that state and requires the
+two-cycle ERROR with no wait state and the stored words unchanged (commit
+2f7040c), which catches it. The draw of that bench caught 23 of 30 and 17
+of 20::
+
+    fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent, 1 set aside)
+    pass control: 85 % (at least 70), 17 of 20 caught
+
+The survivors over all modules are those of section 3 numbered 2, 3, 10,
+15, 18, 20 and 25. One run of the draw with twenty times the command's
+time-outs (``patience = 20`` in a scratch copy of the configuration, not
+committed) proved none of them either, so the time-out is not what stops the
+proofs. The control survivors are 92 and 100 of section 3 and 110, where a
+solve starts a cycle late and repeats on the same data. The bench bounds
+the cell time only from above, so it cannot see that delay.
+
+The best figure over three benches (16, 22 and 23 of 30) stays below the
+bar of 26, and the item stays open in ``signoff/pending``.
+
+5 Not done
 ==========
 
 The bar of 26 of 30 over all modules is not met, and no test can meet it on
-this draw while the eight survivors stay in it. The control bar is met.
-Gate-level runs and coverage of the row were not run. Every tag names an
+this draw while the seven survivors stay in it. The control bar is met. The
+equivalence of the survivors rests on reading of the RTL and was not
+proved by any own check. Every tag names an
 instance, so no beat crosses the whole row, and the cell pass-through is
 checked only through the intake of the instance further east. The row's
-power is still taken over the whole workload run, since the sign-off
-configuration names no window, and ``runs/signoff.csv`` was not recorded
-again.
+power is now taken over the steady window of the workload run.
