@@ -260,8 +260,10 @@ handshake ends, typically 6 to 10 ``hclk`` cycles. While ``compute_reset``
 is high such a transfer gets ERROR, also when the compute domain enters reset
 during the handshake. A ``STATUS`` read is the exception: while
 ``compute_reset`` is high it gets OKAY with no wait states, bit 1 set and
-bits 13:8 zero. A dictionary write that gets ERROR may or may not have
-reached the bank, and software must repeat it.
+bits 13:8 zero. A dictionary write whose handshake the compute reset cuts
+gets ERROR and may or may not have reached the bank, so software must
+repeat it. A dictionary transfer that starts while ``compute_reset`` is
+high gets ERROR without a handshake and changes nothing.
 
 6 Solver
 ========
