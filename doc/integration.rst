@@ -89,9 +89,10 @@ the port driving cell, which would otherwise count into every input arc. The
 model writer leaves out path exceptions that name an end point (``-to``),
 among them the bounds between ``clk`` and ``hclk``. Where such a bound
 applies, the models may be tighter than the block. Against routed timing of
-two abutted instances the models were within 47 ps at slow, 32 ps at typical
-and 24 ps at fast (``make check-row`` on the views of flow run 007). This
-comparison has not yet been repeated on the views of run 008.
+two abutted instances the models were within 51 ps at slow, 29 ps at typical
+and 20 ps at fast, each time worst at ``u_omp3/ahb_hrdata[1]`` (output,
+falling), where the model is pessimistic (``make check-row`` on the views of
+flow run 008, in the call of ``make signoff`` that ran S11 and S12).
 
 The kit has one extraction rule set, nominal only. The three SPEF files are
 therefore the same extraction and have the same SHA-256 sum. The sign-off
@@ -306,11 +307,11 @@ table.
 ==================  ======  ===================  ================================
 Level               Share   Measured             Run
 ==================  ======  ===================  ================================
-Block, ``VDD``      2.0%    0.272% (3.27 mV)     Sign-off IR check on the layout
+Block, ``VDD``      2.0%    0.272% (3.27 mV)     Sign-off run S11 on the layout
                                                  of flow run 008
 Block, ``VSS``      2.0%    0.169% (2.03 mV)     As above
-Row                 1.0%    within, no figure    Sign-off run S09 on the views of
-                            recorded (estimate)  flow run 007
+Row                 1.0%    0.036% (0.43 mV),    Sign-off run S12 on the views of
+                            estimate             flow run 008
 ==================  ======  ===================  ================================
 
 The block's drop is static, at the typical corner and the sign-off power of
@@ -340,7 +341,7 @@ are given in the following table.
      - typical
      - Standard cells and the six SRAMs, no glitch power
      - 30.98 mW
-     - Sign-off power check on the layout of flow run 008
+     - Sign-off run S11 on the layout of flow run 008
    * - Of which standard cells
      - typical
      - Standard cells
@@ -477,6 +478,10 @@ the SoC.
   well-formed cells.
 - For seven ``hclk`` cycles after a ``CTRL`` write, guarded accesses get
   ERROR even when the solver is stopped.
+- At power-up the bank port registers hold unknown values until the
+  compute reset takes effect two ``clk`` edges after the first, and can
+  write one word of each bank. The dictionary must be loaded after
+  power-up, as it is unknown anyway.
 
 13 Open items
 =============
@@ -490,28 +495,22 @@ The row's items stand in ``signoff/pending``.
 
    * - Item
      - State and reason
-   * - Block sign-off of flow run 008
-     - Not yet run as a whole. The last whole pass, S08, was on the layout
-       of flow run 007, before the RTL changed for design review R19 and the
-       second fix of R21. The power and IR checks pass on run 008
-       (sections 7 and 8).
-   * - Row on the views of run 008
-     - The row was laid out again on these views, but ``make check-row``
-       (flat timing, models against routed timing, abutment, join DRC) and
-       the row's sign-off have not been repeated on it.
    * - Row port slack (sign-off)
      - Open as a fault of the command. The row has no registers, so its
        port budgets count from the bare clock edge while the blocks' models
-       carry their own clock insertion (setup -0.748 ns, hold -1.854 ns, run
-       S09). The flat row check passes in both modes at all corners
-       (+0.492 ns setup at slow, +0.108 ns hold at fast).
+       carry their own clock insertion (setup -0.679 ns, hold -1.917 ns, run
+       S12). The flat row check passes in both modes at all corners
+       (+0.106 ns setup at slow, +0.102 ns hold at fast).
    * - Row parasitics (sign-off)
      - Open as a fault of the command. The 411 bus nets between abutted
        blocks join by touching pins and carry no wire to extract. Routing
        finds no open, and LVS passes on them.
    * - Row mutants (sign-off)
-     - Open. The short row bench catches 16 of 30 mutants (run S09), and
-       the block's bench catches 28 of 30.
+     - Open. The row bench catches 23 of 30 mutants over all modules
+       (bar 26) and 17 of 20 in control logic. The seven survivors change
+       no output by reading of the RTL, but the command's proofs do not
+       finish on the flattened row. The block's bench catches 30 of 30 and
+       20 of 20.
    * - ``scan_en`` at a change of mode
      - Not timed. In the row it reaches the four blocks over one net from
        an ``sg13g2_buf_4`` and is held by case analysis in both modes.
