@@ -479,8 +479,8 @@ the SoC.
 - For seven ``hclk`` cycles after a ``CTRL`` write, guarded accesses get
   ERROR even when the solver is stopped.
 - At power-up the bank port registers hold unknown values until the
-  compute reset takes effect two ``clk`` edges after the first, and can
-  write one word of each bank. The dictionary must be loaded after
+  compute reset clears them on the third ``clk`` edge, so each bank can
+  take up to three stray writes. The dictionary must be loaded after
   power-up, as it is unknown anyway.
 
 13 Open items
