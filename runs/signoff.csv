@@ -19,16 +19,23 @@ omp,setup_slack_ns,0.345945
 omp,synth_cells,55866
 omp,timed_endpoints,34556
 omp,wire_length_um,3.69843e+06
+omp_row,bench_cell_cycles,2506
+omp_row,bench_cells_per_s,47921
+omp_row,bench_credit_cycles,12
+omp_row,bench_passthru_cycles,12
+omp_row,bench_row_cells_per_s,191686
+omp_row,bench_steady_end_ns,418354
+omp_row,bench_steady_start_ns,230564
 omp_row,cell_area_um2,14736.6
 omp_row,core_area_um2,1.00094e+07
 omp_row,die_area_um2,1.00697e+07
 omp_row,excepted_endpoints,24
 omp_row,exceptions,7
-omp_row,hold_slack_ns,-1.85385
+omp_row,hold_slack_ns,-1.91711
 omp_row,max_delays_ns,28.333
 omp_row,period_ns,8.333
-omp_row,power_mw,131.733
-omp_row,setup_slack_ns,-0.748494
+omp_row,power_mw,124.573
+omp_row,setup_slack_ns,-0.679426
 omp_row,synth_cells,2
 omp_row,timed_endpoints,2202
-omp_row,wire_length_um,68045.3
+omp_row,wire_length_um,68040.8
