@@ -2,9 +2,9 @@
 .. 008-reset-and-skew.rst   Layout after the reset fixes and SRAM clock delays
 .. ==========================================================================
 
-=========================================================
+==========================================================
 Run 008: layout after the reset fixes and SRAM clock delay
-=========================================================
+==========================================================
 
 1 Cause
 =======

@@ -138,7 +138,7 @@ Number  Change                                       Why no output changes
 ======  ===========================================  ==================================================
 
 4 After the reset change
-=======================
+========================
 
 The fall of ``rst_n`` now takes effect at the second clk edge (commit
 d273d5a), so the bench failed in the ``sparse`` run on traffic that the

@@ -12,3 +12,7 @@ run,date,commit,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count
 S08-block-signoff,2026-12-20,da2b5a3,sign-off PASS,+0.460,0,+0.092,0,0,1089471,0.582
 S09-row-signoff,2026-12-20,da2b5a3,sign-off OPEN,-0.748 (ideal edge; flat +0.492),-70.475,-1.854 (ideal edge; flat +0.108),0,0,14737,
 008-reset-and-skew,2026-12-20,3e8550b,finish,+0.595,0,+0.102,1 (reserve only),0,1081569,0.579
+S10-block-signoff,2026-12-20,4e06fc3,sign-off PASS,+0.346,0,+0.089,0,0,1081569,0.579
+S11-block-signoff,2026-12-20,2919119,sign-off PASS,+0.346,0,+0.089,0,0,1081569,0.579
+S12-row-signoff,2026-12-20,2919119,sign-off OPEN,-0.679 (ideal edge; flat +0.106),-71.280,-1.917 (ideal edge; flat +0.102),0,0,14737,
+S13-block-release,2026-12-20,2919119,sign-off PASS (release),+0.346,0,+0.089,0,0,1081569,0.579
