@@ -48,6 +48,19 @@ sinks is within 0.30 ns (commit 3e8550b). The placed estimate reads about
 this layout seven buffers were placed. The SRAM read path, the slowest in
 the block, loses the same time, which the routed slack still covers.
 
+For R19 the preferred fix was taken over keeping a synchronous assertion
+of ``rst_n`` as a rule of use, because the SoC's usual reset synchronizer
+asserts asynchronously. The synchronized fall clears the whole ``clk``
+domain, not only the SRAM port registers. Otherwise the registers ahead of
+the port registers would still clear between edges, and a bank write in
+flight could be captured with a half-cleared address. The rise of ``rst_n``
+passes straight through, so no port holds off a transfer after reset, and
+clock must run for three cycles while ``rst_n`` is low. For R21 the
+defaults load on the second ``hclk`` edge after release from a flop that
+``hresetn`` only clears, because any enable or select driven by
+``hresetn`` itself moves when it falls. Reads in between return the
+defaults, so the bus sees no difference.
+
 The whole flow was run again from synthesis, since the RTL changed.
 
 3 Results
