@@ -210,11 +210,11 @@ Step                                     Cycles each   Times    Cycles
 =======================================  ============  =======  ========
 Residual load from the queue             20            1        20
 Dictionary pass                          512           4        2,048
-Pass drain and argmax                    12            4        48
+Pass drain and argmax                    11            4        44
 Refit on the loop, without projections   40            4        160
 Projection sweeps, pick k                32(k-1)+8     k=2..4   216
 Amplitude solve and hand-over            24            1        24
-Total                                                           2,516
+Total                                                           2,512
 =======================================  ============  =======  ========
 
 6 Clocks, resets and crossings
@@ -240,9 +240,13 @@ tail of one chain behind a lockup latch.
 
 Every register group has one clock gate (``sg13g2_slgcp_1``, test enable on
 ``scan_en``) whose enable combines the unit's activity with the group's own
-load condition. No register sits behind two gates in series. The link's data
-stages are gated by their valid bits, and lanes, argmax, refit, residual
-file, staging buffer and result buffer stop when idle.
+load condition. The link's data stages are gated by their valid bits, and
+lanes, argmax, refit, residual file, staging buffer and result buffer stop
+when idle. Each lane, the refit, the residual file and the intake also have
+one module gate ahead of their group gates. Its enable is the union of the
+enables behind it, so it never removes an edge that a group gate would pass,
+and the trunk of the tree stops at it while the unit is idle. No register
+sits behind more than two gates in series.
 
 The ``clk`` tree has at most 2.7 ns insertion delay and 0.6 ns skew over all
 sinks, SRAM clock pins included, at the slow corner. Each SRAM clock pin is
