@@ -114,6 +114,11 @@ ABUTMENT_CHECK = echo "no $(BLOCK_LEF) yet, so the pins of $(FINAL_DEF) are chec
     python3 scripts/abutment.py --def $(FINAL_DEF)
 endif
 
+# The abstract must keep the outline and every pin of release 1.0, so that
+# the row takes a new release in its place.
+PIN_REFERENCE     := d89257e:views/omp.lef
+PIN_COMPARE_CHECK = python3 scripts/pin_compare.py --lef $(BLOCK_LEF) --reference $(PIN_REFERENCE)
+
 # --------------------------------------------------------------------------
 # Netlist simulations
 # --------------------------------------------------------------------------
@@ -179,6 +184,7 @@ check-block:
 	$(call run_check,$(CHECK_DIR),clock_tree_hclk_fast,$(HCLK_TREE_FAST_CHECK))
 	$(call run_check,$(CHECK_DIR),reset_timing,$(RESET_TIMING_CHECK))
 	$(call run_check,$(CHECK_DIR),abutment,$(ABUTMENT_CHECK))
+	$(call run_check,$(CHECK_DIR),pin_compare,$(PIN_COMPARE_CHECK))
 	$(call run_check,$(CHECK_DIR),scan_shift,$(SCAN_SHIFT_CHECK))
 	$(call run_check,$(CHECK_DIR),reset_check,$(RESET_CHECK))
 	$(call run_check,$(CHECK_DIR),idle_power,$(IDLE_POWER_CHECK))

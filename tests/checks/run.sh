@@ -9,7 +9,8 @@ cd "$(dirname "$0")/../.."
 groups=("$@")
 if [ ${#groups[@]} -eq 0 ]; then
     groups=(floorplan abutment join_drc pass_latency clock_tree reset_timing
-            liberty_vs_routed flat_timing scan_shift reset_check idle_power)
+            liberty_vs_routed flat_timing scan_shift reset_check idle_power
+            power_breakdown pin_compare)
 fi
 
 work=build/checks/tests
@@ -678,6 +679,58 @@ if wants idle_power; then
     expect_fail power_no_activity "idle activity not found" \
         idle_power power_no_activity --load $work/tiny_load.vcd \
         --idle $work/absent.vcd --scope tiny_power_tb/dut --macro-count 0
+fi
+
+# --------------------------------------------------------------------------
+# Power breakdown
+# --------------------------------------------------------------------------
+
+# The link block's registers carry bare names, so one group takes them all.
+if wants power_breakdown; then
+    step breakdown_build_row build_row
+    step breakdown_build_activity build_activity
+    breakdown() {
+        local name=$1
+        shift
+        python3 $scripts/power_breakdown.py --netlist $work/tiny_link.v \
+            --top tiny_link --verilog $work/tiny_link.v --liberty $slow \
+            --sdc $cases/tiny_link.sdc --spef $work/tiny_link.spef \
+            --load-activity $work/tiny_load.vcd --idle-activity $work/tiny_idle.vcd \
+            --clock-port clk --macro-count 0 --timer sta --work $work/$name "$@"
+    }
+    expect_pass breakdown_good breakdown breakdown_good \
+        --scope tiny_power_tb.dut --module registers=_
+    expect_fail breakdown_no_module "no register matches the module group lanes, banks, refit" \
+        breakdown breakdown_no_module --scope tiny_power_tb.dut
+    sed '/ stage_clock /d' $work/tiny_load.vcd > $work/tiny_load_partial.vcd
+    expect_fail breakdown_partial "load activity lacks 3 of 35 nets|load activity covers [0-9.]+% of pins .* below 99.0%|3 register clock nets are unknown" \
+        breakdown breakdown_partial --scope tiny_power_tb.dut --module registers=_ \
+        --load-activity $work/tiny_load_partial.vcd
+    expect_fail breakdown_scope "has no signals under the scope tiny_power_tb.absent" \
+        breakdown breakdown_scope --scope tiny_power_tb.absent --module registers=_
+    expect_fail breakdown_clock_port "clock port hclk is not an input of tiny_link" \
+        breakdown breakdown_clock_port --scope tiny_power_tb.dut \
+        --module registers=_ --clock-port clk hclk
+fi
+
+# --------------------------------------------------------------------------
+# Pins against the earlier release
+# --------------------------------------------------------------------------
+
+# The committed abstract passes against itself at release 1.0, and fails
+# with one pin moved by a track and with the outline grown by a site.
+if wants pin_compare; then
+    expect_pass pins_same python3 $scripts/pin_compare.py --lef views/omp.lef \
+        --reference d89257e:views/omp.lef
+    sed 's/RECT  620.78 1273.06 620.98 1273.86/RECT  621.26 1273.06 621.46 1273.86/' \
+        views/omp.lef > $work/pins_moved.lef
+    expect_fail pins_moved "1 pins differ, first: ahb_haddr\\[0\\] shapes" \
+        python3 $scripts/pin_compare.py --lef $work/pins_moved.lef \
+        --reference d89257e:views/omp.lef
+    sed 's/SIZE 1901.28 BY 1273.86/SIZE 1901.76 BY 1273.86/' views/omp.lef > $work/pins_wide.lef
+    expect_fail pins_wide "outline 1901.76 x 1273.86 um, was 1901.28 x 1273.86 um" \
+        python3 $scripts/pin_compare.py --lef $work/pins_wide.lef \
+        --reference d89257e:views/omp.lef
 fi
 
 echo "$passed passed, $failed failed"

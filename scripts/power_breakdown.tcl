@@ -1,0 +1,24 @@
+# ==========================================================================
+# power_breakdown.tcl   Power of every cell under each activity
+# ==========================================================================
+
+load_design
+
+set scene [sta::cmd_scene]
+set cells [get_cells *]
+
+foreach {label activity table} $runs {
+    puts "RUN $label"
+    read_saif -scope $scope $activity
+    report_activity_annotation
+    report_power -digits 6
+
+    # Cells one by one
+    set out [open $table w]
+    foreach cell $cells {
+        lassign [sta::instance_power $cell $scene] internal switching leakage
+        puts $out "[get_full_name $cell]\t$internal\t$switching\t$leakage"
+    }
+    close $out
+}
+puts "CHECK_TCL_DONE"
