@@ -24,6 +24,11 @@ SIM := poppy sim --threads 4 -f {filelist} --top {top}
 # file list, the top modules, and further files and plusargs.
 bench_sim = poppy sim --threads 4 --seed 1 -nospecify -f $(1) $(addprefix --top ,$(2)) $(3)
 
+# The power breakdown's bench, and the options that write the activity of
+# one scope from a start time as SAIF.
+BREAKDOWN_SIM      := poppy sim --threads 4 --seed 1 -nospecify -f {filelist} --top {top}
+BREAKDOWN_ACTIVITY := --activity {saif} --activity-scope {scope} --activity-from {start}
+
 # --------------------------------------------------------------------------
 # Equivalence
 # --------------------------------------------------------------------------
