@@ -168,6 +168,19 @@ IDLE_POWER_CHECK = $(BENCH_LIST) && \
 PASS_LATENCY_CHECK = $(BENCH_LIST) && $(call bench_test,passthru) && \
     python3 scripts/pass_latency.py $(BENCH_DIR)/passthru.log
 
+# The breakdown reads the typical corner, as the sign-off's power check does.
+# It is a measurement for the run records and not part of check-block.
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py --def $(FINAL_DEF) --lef $(KIT_LEFS) \
+    --liberty $(TYP_LIBS) --sdc $(FINAL_SDC) --spef $(call corner_spef,$(BUILD),typ) \
+    --verilog $(FINAL_V) --scope omp_tb.dut --models $(BENCH_MODELS) --bench tb/omp_tb.sv \
+    --sim "$(BREAKDOWN_SIM)" --sim-activity "$(BREAKDOWN_ACTIVITY)" --timer openroad \
+    --work $(CHECK_DIR)/power_breakdown
+
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(CHECK_DIR)
+	$(POWER_BREAKDOWN) 2>&1 | tee $(CHECK_DIR)/power_breakdown.log
+
 # --------------------------------------------------------------------------
 # Block target
 # --------------------------------------------------------------------------
