@@ -291,6 +291,92 @@ read to its final result word entering the result buffer. With the queue
 never empty and the result bus free, an instance finishes at least 46,000
 four-target cells per second at 120 MHz.
 
+6.3 Solve cycles
+----------------
+
+No step of the solver waits on data. A dictionary pass never stalls, each
+refit step has a fixed length for a given pick, and the amplitude solve
+depends only on the number of targets. The cycles that a cell takes
+therefore follow from the number of targets K (the words with ``hit`` high),
+from the test that ended its loop and from ``LANES``. The count C runs from
+the cycle in which the cell's last beat (``cell_in_last`` high) is on the
+``cell_in_*`` ports to the cycle in which its final word is on the
+``res_out_*`` ports.
+
+A pass takes P = 2048/LANES + LANES + D + 3 cycles from its start to the
+argmax result. Each lane reads 2048/LANES words, and D = 3 is the number of
+lane registers from the read counter to the score (the bank port register,
+the SRAM capture register and the score register). The last scores enter
+the magnitude unit one lane a cycle, which takes LANES - 1 cycles, and the
+argmax adds four stages. The pass that follows K targets starts
+
+    A_K = 23 + K (P + 48) + 16 K (K - 1) + max(K - 1, 0)
+
+cycles after the last beat. The first 23 cycles carry the beat through the
+link stage, write the 16 samples into the queue, read them into the residual
+file and start the broadcast. The refit of pick k (counted from 1) takes
+10 + 32k + min(k - 1, 1) cycles from the pass result to its own result, and
+the next pass starts 6 cycles later. The hand-over H_K runs from the cycle
+in which the solve begins to the final word on ``res_out_*``. H_0 = 4, and
+H_K = 5 + K + (K - 1)(K + 8)/2 for K >= 1, of which (K - 1)(K + 8)/2 cycles
+are the back-substitution and one cycle is taken by each word.
+
+The count for each test that can end the loop is given in the following
+table, where L is the target limit (``LIMIT`` + 1). The energy of the
+residual is known 16 cycles after a pass starts, and a pass is abandoned
+when the energy test ends the cell.
+
+==================================  ========  ======================================
+Loop ended by                       K         C
+==================================  ========  ======================================
+Energy test                         0 to L-1  A_K + 17 + H_K
+Zero best score                     0 to L-1  A_K + P + 1 + H_K
+Norm floor of pick K + 1            0 to L-1  A_K + P + 27 + 32K + min(K, 1) + H_K
+Target limit                        L         A_K - 5 + H_K
+==================================  ========  ======================================
+
+A cell with no target ends on the energy test when the energy as loaded is
+below 16 times ``THRESHOLD``, and on the zero score or the norm floor
+otherwise. At four lanes P is 522, and the counts are those of the following
+table.
+
+=====  ======  ==========  ==========  =====
+K      Energy  Zero score  Norm floor  Limit
+=====  ======  ==========  ==========  =====
+0      44      550         576
+1      616     1,122       1,181       594
+2      1,225   1,731       1,822       1,203
+3      1,867   2,373       2,496       1,845
+4                                      2,520
+=====  ======  ==========  ==========  =====
+
+The counts hold exactly for a cell that finds the instance idle and its
+result slots free, which means:
+
+* The synchronized ``enable`` is high, no other cell waits in the queue, and
+  the final word of the cell before has been written into the result buffer
+  no later than 18 cycles after the last beat, which is the cycle after the
+  cell's own last queue write.
+* The result buffer holds no earlier word when the cell's first word is
+  pushed, and no upstream word on ``res_in_*`` takes a slot in which one of
+  the cell's words is due.
+
+A cell that waits in the queue is taken in the cycle in which the final word
+of the cell before is written into the result buffer, two cycles before
+that word is on ``res_out_*`` if it leaves at once. When both final words
+leave at once, the second comes C - 20 cycles after the first. Queue writes
+give way to the solver's queue reads (section 8), so a frame that ends while
+the solver loads another cell reaches the queue up to 16 cycles later. A
+word waits one cycle for each slot that an upstream word takes, and the
+first word of a cell is not pushed until all of the cell's words fit into
+the free entries of the result buffer. These waits add to C, while the solve
+itself keeps its count. A cell that waits for ``enable`` starts when the
+synchronized ``enable`` rises.
+
+At the ports of ``omp_row`` every count grows by nine cycles, because a beat
+for instance k passes k instances and the words of instance k pass 3 - k, at
+three cycles each.
+
 7 Resets
 ========
 

@@ -2,7 +2,12 @@
 // omp_row_tb.sv   Self-checking testbench of the four-instance row
 // ==========================================================================
 
-module omp_row_tb;
+// LANE_STAGES is the number of a lane's registers from its read counter to
+// its score, which sets the length of a dictionary pass.
+module omp_row_tb #(
+  parameter int LANES       = 4,
+  parameter int LANE_STAGES = 3
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -382,6 +387,8 @@ module omp_row_tb;
   beat_t       beat_queue   [INSTANCES][$];
   logic [63:0] expected     [INSTANCES][$];
   int          tag_owner    [logic [20:0]];
+  int          cell_limit   [logic [20:0]];
+  bit          below_floor  [logic [20:0]];
 
   // A planned cell is sent again when rst_n cuts it
   int          plan_set     [INSTANCES][$];
@@ -417,13 +424,24 @@ module omp_row_tb;
 
   function automatic void queue_cell(int k, int s, int cell_index);
     logic [20:0] tag;
+    logic [63:0] data;
+    longint      energy;
     int          first;
 
     tag = row_tag(k, set_beats[s][9 * cell_index][20:0]);
     claim_tag(k, tag);
     push_beat(k, 1'b1, 1'b1, 1'b1, 1'b0, 2'(k), {43'd0, tag});
-    for (int beat = 1; beat <= 8; beat++)
-      push_beat(k, 1'b0, 1'b0, 1'b1, beat == 8, 2'(k), set_beats[s][9 * cell_index + beat]);
+    energy = 0;
+    for (int beat = 1; beat <= 8; beat++) begin
+      data = set_beats[s][9 * cell_index + beat];
+      push_beat(k, 1'b0, 1'b0, 1'b1, beat == 8, 2'(k), data);
+      for (int part = 0; part < 4; part++)
+        energy += longint'($signed(data[16 * part +: 16])) * longint'($signed(data[16 * part +: 16]));
+    end
+
+    // what the solve cycles depend on besides the targets found
+    cell_limit[tag]  = int'(set_limit[s]) + 1;
+    below_floor[tag] = energy < 16 * longint'(set_threshold[s]);
     first = set_first_word[s][cell_index];
     for (int word = 0; word < set_cell_words[s][cell_index]; word++)
       expected[k].push_back({tag, set_words[s][first + word][42:0]});
@@ -469,10 +487,303 @@ module omp_row_tb;
     logic [20:0] tag;
     tag = quick_tag(k, number);
     claim_tag(k, tag);
+    cell_limit[tag]  = 4;
+    below_floor[tag] = 1'b1;
     push_beat(k, 1'b1, needs_credit, 1'b1, 1'b0, 2'(k), {43'd0, tag});
     for (int beat = 1; beat <= 8; beat++)
       push_beat(k, 1'b0, 1'b0, 1'b1, beat == 8, 2'(k), {small_sample(), small_sample()});
     if (expect_word) expected[k].push_back({tag, 1'b1, 1'b0, 41'd0});
+  endfunction
+
+  // ========================================================================
+  // Solve cycles
+  // ========================================================================
+
+  // A cell's count runs from its last beat on the cell_in ports of its
+  // instance to its final word on the res_out ports, as given in the
+  // Meshwork-OMP interface specification, section 6.3.
+  localparam int     PASS_CYCLES   = 2048 / LANES + LANES + LANE_STAGES + 3;
+  localparam int     INTAKE_CYCLES = 18;
+  localparam int     ENABLE_CYCLES = 6;
+  localparam int     HISTORY       = 8192;
+  localparam longint NEVER         = 64'd1 << 40;
+
+  localparam int     STOPS         = 4;
+  localparam int     STOP_ENERGY   = 0;
+  localparam int     STOP_ZERO     = 1;
+  localparam int     STOP_FLOOR    = 2;
+  localparam int     STOP_LIMIT    = 3;
+
+  // origin of the word on the east port, else an instance number
+  localparam int     FROM_WEST     = 4;
+  localparam int     FROM_NONE     = 5;
+  localparam int     FROM_UNKNOWN  = 6;
+
+  string       stop_names      [STOPS] = '{"energy", "zero score", "norm floor", "limit"};
+
+  longint      arrival         [logic [20:0]];
+  logic [20:0] sending_tag     = 21'd0;
+  logic [2:0]  origin          [HISTORY];
+  longint      idle_earliest   [INSTANCES];
+  longint      idle_latest     [INSTANCES];
+  longint      recent_earliest [INSTANCES][3];
+  longint      recent_latest   [INSTANCES][3];
+  int          recent_count    [INSTANCES];
+  longint      first_word      [INSTANCES];
+  longint      word_local      [INSTANCES][$];
+  int          cell_words      [INSTANCES];
+  longint      disabled_from   [INSTANCES][$];
+  longint      disabled_to     [INSTANCES][$];
+  int          cells_timed     = 0;
+  int          cells_exact     = 0;
+  int          cells_held      = 0;
+
+  initial begin
+    foreach (origin[i]) origin[i] = 3'(FROM_NONE);
+    for (int k = 0; k < INSTANCES; k++) begin
+      idle_earliest[k] = -NEVER;
+      idle_latest[k]   = -NEVER;
+      recent_count[k]  = 0;
+      first_word[k]    = 0;
+      cell_words[k]    = 0;
+    end
+  end
+
+  // Cycle at which the pass after K targets starts
+  function automatic int pass_start(int targets);
+    return 23 + targets * (PASS_CYCLES + 48) + 16 * targets * (targets - 1) +
+           ((targets > 0) ? targets - 1 : 0);
+  endfunction
+
+  // Back-substitution and result words
+  function automatic int hand_over(int targets);
+    if (targets == 0) return 4;
+    return 5 + targets + (targets - 1) * (targets + 8) / 2;
+  endfunction
+
+  function automatic int solve_count(int targets, int stop);
+    case (stop)
+      STOP_ENERGY: return pass_start(targets) + 17 + hand_over(targets);
+      STOP_ZERO:   return pass_start(targets) + PASS_CYCLES + 1 + hand_over(targets);
+      STOP_FLOOR:  return pass_start(targets) + PASS_CYCLES + 27 + 32 * targets +
+                          ((targets > 0) ? 1 : 0) + hand_over(targets);
+      default:     return pass_start(targets) - 5 + hand_over(targets);
+    endcase
+  endfunction
+
+  // The solver takes no cell while its enable is low. A window opens a cycle
+  // before a write that clears CTRL takes effect and closes once a write
+  // that sets it has passed the synchronizer.
+  function automatic void note_enable(int k, logic value);
+    bit open;
+    open = disabled_to[k].size() != 0 && disabled_to[k][$] == NEVER;
+    if (!value && !open) begin
+      disabled_from[k].push_back(cycle - 1);
+      disabled_to[k].push_back(NEVER);
+    end else if (value && open) begin
+      disabled_to[k][$] = cycle + ENABLE_CYCLES;
+    end
+  endfunction
+
+  always @(negedge hresetn)
+    for (int k = 0; k < INSTANCES; k++) note_enable(k, 1'b0);
+
+  // The cycle after the 16th queue write of a cell. A write waits while the
+  // solver reads the queue, in the 16 cycles after an earlier cell starts.
+  // With late set, every cycle that such a read may take counts as taken.
+  function automatic longint queue_ready(int k, longint first_write, bit late);
+    longint next;
+    int     writes;
+    bit     held;
+    next   = first_write;
+    writes = 0;
+    while (writes < 16) begin
+      held = 1'b0;
+      for (int r = 0; r < recent_count[k]; r++) begin
+        if (late && recent_latest[k][r] >= NEVER && next > recent_earliest[k][r]) return NEVER;
+        if (late ? (next > recent_earliest[k][r] && next <= recent_latest[k][r] + 16)
+                 : (next > recent_latest[k][r] && next <= recent_earliest[k][r] + 16))
+          held = 1'b1;
+      end
+      if (!held) writes++;
+      next++;
+    end
+    return next;
+  endfunction
+
+  function automatic bit upstream_or_own(int k, logic [2:0] from);
+    return int'(from) == FROM_WEST || int'(from) <= k;
+  endfunction
+
+  // An own word leaves in the first slot that holds no upstream word, so in
+  // every cycle in which a word was due and did not leave, the east port
+  // shows a word of this instance or of one west of it
+  function automatic bit slots_taken(int k, longint from_local, longint to_local);
+    longint shift;
+    shift = LINK_CYCLES * (INSTANCES - 1 - k);
+    if (to_local - from_local >= HISTORY - 16) begin
+      report_error($sformatf("instance %0d: final word %0d cycles after it was due, beyond the %0d kept",
+                             k, to_local - from_local, HISTORY - 16));
+      return 1'b0;
+    end
+    for (longint local_cycle = from_local; local_cycle < to_local; local_cycle++)
+      if (!upstream_or_own(k, origin[(local_cycle + shift) % HISTORY])) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Earlier words still in the result buffer after a cycle. The newest
+  // words belong to the cell being judged.
+  function automatic int buffered(int k, longint at, int newest);
+    int count;
+    count = 0;
+    for (int index = 0; index < word_local[k].size() - newest; index++)
+      if (word_local[k][index] > at) count++;
+    return count;
+  endfunction
+
+  // All words of a cell must fit into the result buffer before the first is
+  // pushed, so earlier words still there can hold back the push
+  function automatic longint buffer_due(int k, longint due, int words);
+    longint push;
+    if (due >= NEVER) return NEVER;
+    push = due - words - 2;
+    while (buffered(k, push, words) > BUFFER_WORDS - words) push++;
+    return push + words + 2;
+  endfunction
+
+  // The start of a cell is bounded by its arrival, by the cycle in which the
+  // previous cell left the solver and by the enable. A start known to the
+  // cycle makes the count exact, and otherwise only the bounds are checked.
+  function automatic void cell_finished(int k, logic [20:0] tag, int targets, int words);
+    longint final_local;
+    longint first_local;
+    longint beat_local;
+    longint start_earliest;
+    longint start_latest;
+    longint due_earliest;
+    longint due_latest;
+    longint soonest_due;
+    longint exact_due;
+    int     count;
+    int     shortest;
+    int     limit;
+    int     fitting;
+    int     fitting_stop;
+    bit     exact;
+    bit     left_free;
+    string  dues;
+
+    final_local = cycle - LINK_CYCLES * (INSTANCES - 1 - k);
+    first_local = first_word[k] - LINK_CYCLES * (INSTANCES - 1 - k);
+    if (!arrival.exists(tag) || !cell_limit.exists(tag) || !below_floor.exists(tag)) begin
+      report_error($sformatf("instance %0d: cell %06h finished with no last beat sent", k, tag));
+      return;
+    end
+    beat_local = arrival[tag] + LINK_CYCLES * k;
+    limit      = cell_limit[tag];
+
+    // start bounds
+    start_earliest = queue_ready(k, beat_local + 2, 1'b0);
+    start_latest   = queue_ready(k, beat_local + 2, 1'b1);
+    if (idle_earliest[k] > start_earliest) start_earliest = idle_earliest[k];
+    if (idle_latest[k] > start_latest) start_latest = idle_latest[k];
+    for (int w = 0; w < disabled_from[k].size(); w++)
+      if (start_latest >= disabled_from[k][w] && start_earliest <= disabled_to[k][w] &&
+          disabled_to[k][w] > start_latest)
+        start_latest = disabled_to[k][w];
+
+    // No word that could hold back the first word passed just before it
+    left_free = !upstream_or_own(k, origin[(first_word[k] - 1) % HISTORY]);
+
+    // stops that give this many targets
+    fitting      = 0;
+    fitting_stop = STOP_ENERGY;
+    soonest_due  = NEVER;
+    exact_due    = NEVER;
+    shortest     = 0;
+    dues         = "";
+    for (int stop = 0; stop < STOPS; stop++) begin
+      if (targets > limit || (stop == STOP_LIMIT) != (targets == limit)) continue;
+      if (targets == 0 && below_floor[tag] != (stop == STOP_ENERGY)) continue;
+      count        = solve_count(targets, stop);
+      due_earliest = buffer_due(k, start_earliest + count - INTAKE_CYCLES, words);
+      due_latest   = buffer_due(k, (start_latest >= NEVER) ? NEVER : start_latest + count - INTAKE_CYCLES,
+                                words);
+      dues = {dues, $sformatf(", %0d", due_earliest - beat_local),
+              (due_latest == due_earliest) ? "" :
+              (due_latest >= NEVER) ? " or later" : $sformatf(" to %0d", due_latest - beat_local),
+              $sformatf(" for %s", stop_names[stop])};
+      if (final_local < due_earliest) continue;
+      if (due_latest < NEVER && !slots_taken(k, due_latest, final_local)) continue;
+      fitting++;
+      fitting_stop = stop;
+      exact_due    = due_latest;
+      if (due_earliest < soonest_due) begin
+        soonest_due = due_earliest;
+        shortest    = count;
+      end
+    end
+
+    cells_timed++;
+    if (fitting == 0) begin
+      report_error($sformatf("instance %0d: cell %06h with %0d targets: final word %0d cycles after its last beat, due after %s, or later while other words take the slots",
+                             k, tag, targets, final_local - beat_local, dues.substr(2, dues.len() - 1)));
+      idle_earliest[k] = start_earliest;
+      idle_latest[k]   = final_local - 2;
+      return;
+    end
+    exact = start_earliest == start_latest && fitting == 1;
+    if (exact) begin
+      cells_exact++;
+      if (final_local != exact_due) cells_held++;
+    end
+
+    // The next cell can start in the cycle in which this one's final word is
+    // written into the result buffer, and the words go in on consecutive
+    // cycles.
+    if (exact) begin
+      idle_earliest[k] = exact_due - 2;
+      idle_latest[k]   = exact_due - 2;
+    end else if (left_free) begin
+      idle_earliest[k] = first_local + words - 3;
+      idle_latest[k]   = first_local + words - 3;
+    end else begin
+      idle_earliest[k] = soonest_due - 2;
+      idle_latest[k]   = final_local - 2;
+    end
+
+    // start of this cell, for the queue writes of later ones
+    if (left_free && fitting == 1) begin
+      start_earliest = first_local + words - 1 - solve_count(targets, fitting_stop) + INTAKE_CYCLES;
+      start_latest   = start_earliest;
+    end else if (start_latest > final_local - shortest + INTAKE_CYCLES) begin
+      start_latest = final_local - shortest + INTAKE_CYCLES;
+    end
+    for (int r = 2; r > 0; r--) begin
+      recent_earliest[k][r] = recent_earliest[k][r - 1];
+      recent_latest[k][r]   = recent_latest[k][r - 1];
+    end
+    recent_earliest[k][0] = start_earliest;
+    recent_latest[k][0]   = start_latest;
+    if (recent_count[k] < 3) recent_count[k]++;
+    while (word_local[k].size() > BUFFER_WORDS) void'(word_local[k].pop_front());
+  endfunction
+
+  // Whatever the instances held is lost with rst_n, and each is idle after it
+  function automatic void reset_solve_timing();
+    for (int k = 0; k < INSTANCES; k++) begin
+      idle_earliest[k] = -NEVER;
+      idle_latest[k]   = -NEVER;
+      recent_count[k]  = 0;
+      cell_words[k]    = 0;
+      word_local[k].delete();
+    end
+  endfunction
+
+  function automatic void report_solve_cycles();
+    $display("solve cycles: %0d cells, %0d timed exactly (%0d of them held on the result bus), %0d within bounds",
+             cells_timed, cells_exact, cells_held, cells_timed - cells_exact);
+    if (cells_timed != 0 && cells_exact == 0) report_error("no cell timed exactly");
   endfunction
 
   // ========================================================================
@@ -587,8 +898,12 @@ module omp_row_tb;
         if (beat.frame_start) begin
           frames_sent[frame_owner]++;
           plan_sent[frame_owner]++;
+          sending_tag = beat.data[20:0];
         end
-        if (beat.valid && beat.last) last_beat_edge = cycle + 1;
+        if (beat.valid && beat.last) begin
+          last_beat_edge       = cycle + 1;
+          arrival[sending_tag] = cycle + 1;
+        end
         if (beat_queue[frame_owner].size() == 0 || beat_queue[frame_owner][0].frame_start)
           frame_owner = -1;
       end
@@ -666,6 +981,9 @@ module omp_row_tb;
     end
     k = tag_owner[word[63:43]];
     words_seen[k]++;
+    if (cell_words[k] == 0) first_word[k] = cycle;
+    cell_words[k]++;
+    word_local[k].push_back(cycle - LINK_CYCLES * (INSTANCES - 1 - k));
     if (expected[k].size() == 0) begin
       report_error($sformatf("instance %0d: unexpected result word %s", k, describe(word)));
     end else begin
@@ -679,17 +997,24 @@ module omp_row_tb;
       plan_done[k]++;
       final_cycles[k].push_back(cycle);
       final_times[k].push_back($realtime);
+      cell_finished(k, word[63:43], word[41] ? cell_words[k] : 0, cell_words[k]);
+      cell_words[k] = 0;
     end
   endfunction
 
   function automatic void check_result(logic [64:0] due);
     if (due[64]) begin
+      origin[cycle % HISTORY] = 3'(FROM_WEST);
       if (res_out_valid !== 1'b1 || res_out_data !== due[63:0])
         report_error($sformatf("west word %016h not on the east port %0d cycles later, seen %b %016h",
                                due[63:0], ROW_CYCLES, res_out_valid, res_out_data));
       else
         west_words++;
     end else if (res_out_valid === 1'b1) begin
+      if (tag_owner.exists(res_out_data[63:43]))
+        origin[cycle % HISTORY] = 3'(tag_owner[res_out_data[63:43]]);
+      else
+        origin[cycle % HISTORY] = 3'(FROM_UNKNOWN);
       own_word(res_out_data);
     end else if (res_out_valid !== 1'b0) begin
       report_error("res_out_valid unknown");
@@ -739,10 +1064,12 @@ module omp_row_tb;
       cells_done[k]   = 0;
       drops_due[k]    = 0;
     end
+    reset_solve_timing();
   endfunction
 
   always @(posedge clk) begin : east_monitor
     cycle++;
+    origin[cycle % HISTORY] = 3'(FROM_NONE);
 
     // edges under rst_n
     if (rst_n) begin
@@ -946,6 +1273,10 @@ module omp_row_tb;
           response_error[k][data_index] = hresp[k];
           response_rdata[k][data_index] = hrdata[k];
           response_waits[k][data_index] = waits;
+          if (request_write[k][data_index] && request_select[k][data_index] &&
+              request_trans[k][data_index][1] && request_address[k][data_index] == CTRL &&
+              hresp[k] === 1'b0)
+            note_enable(k, request_wdata[k][data_index][0]);
           if (hresp[k] === 1'b1 && !error_started)
             report_error($sformatf("instance %0d: ERROR to %04h without its first cycle", k,
                                    request_address[k][data_index]));
@@ -2235,6 +2566,7 @@ module omp_row_tb;
       "ahb":      run_ahb();
       default:    abort_run($sformatf("unknown test '%s'", test_name));
     endcase
+    report_solve_cycles();
     repeat (10) @(posedge clk);
     finishing = 1'b1;
   end
