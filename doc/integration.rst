@@ -17,7 +17,8 @@ east and the credit chain east to west, by pins that touch across each join.
 The ports and transfers are specified in :doc:`interface`, and the
 structure, clocking and floorplan in :doc:`spec`.
 
-The hand-off views come from the routed layout of flow run 008. Each
+The hand-off views of release 1.1 come from the routed layout of flow run
+009. Each
 figure below names the run that made it, which is ``make check-block`` on
 that layout for the figures of the project's checks.
 
@@ -27,7 +28,7 @@ that layout for the figures of the project's checks.
 ``make views`` builds the hand-off views and copies them under the
 integrator's names into ``build/omp/release/``, with their SHA-256 sums in
 ``SHA256SUMS``. The views are listed in the following table. The abstract,
-the three models and the pin order of run 008 are also committed in
+the three models and the pin order of run 009 are also committed in
 ``views/`` by ``make handoff``, and the block's sign-off compares them with
 each build.
 
@@ -43,19 +44,19 @@ each build.
      - ``flow/merge_gds.py``, from the final DEF with the kit's cell and
        SRAM layouts
      - None
-     - Routed layout of flow run 008
+     - Routed layout of flow run 009
    * - ``omp.lef``
      - ``flow/abstract.tcl``, a plain abstract without bloated obstructions
      - None
-     - Routed layout of flow run 008
+     - Routed layout of flow run 009
    * - ``omp.v``
      - ``flow/finish.tcl``, with the scan chains stitched
      - None
-     - Routed layout of flow run 008
+     - Routed layout of flow run 009
    * - ``omp_slow.lib``
      - ``flow/views.tcl``
      - 1.08 V, 125 C
-     - Routed layout of flow run 008 and its SPEF, the kit's slow cell and
+     - Routed layout of flow run 009 and its SPEF, the kit's slow cell and
        SRAM models
    * - ``omp_typ.lib``
      - ``flow/views.tcl``
@@ -89,10 +90,10 @@ the port driving cell, which would otherwise count into every input arc. The
 model writer leaves out path exceptions that name an end point (``-to``),
 among them the bounds between ``clk`` and ``hclk``. Where such a bound
 applies, the models may be tighter than the block. Against routed timing of
-two abutted instances the models were within 51 ps at slow, 29 ps at typical
+two abutted instances the models were within 45 ps at slow, 25 ps at typical
 and 20 ps at fast, each time worst at ``u_omp3/ahb_hrdata[1]`` (output,
 falling), where the model is pessimistic (``make check-row`` on the views of
-flow run 008, in the call of ``make signoff`` that ran S11 and S12).
+flow run 009, in the call of ``make signoff`` that ran S14 and S15).
 
 The kit has one extraction rule set, nominal only. The three SPEF files are
 therefore the same extraction and have the same SHA-256 sum. The sign-off
@@ -136,7 +137,10 @@ Each west pin and its east counterpart have the same y offset, layer
 (Metal3) and width, with ``credit_out[i]`` opposite ``credit_in[i]``. The
 west and east edges carry no supply ring. ``scripts/abutment.py`` checks
 the abstract, the GDS with its pin labels, and the ports of the three
-models. It passed on the views of flow run 008 (137 of 137 pairs).
+models. It passed on the views of flow run 009 (137 of 137 pairs), and
+``scripts/pin_compare.py`` found the outline and all 387 pins of the abstract
+equal to those of release 1.0, so release 1.1 takes the place of 1.0 in the
+row unchanged.
 The wells of two abutted blocks stand 1.36 um apart at a join, and both are
 ``VDD``. ``make check-row`` runs the kit's DRC deck across each join and
 each end of the row.
@@ -158,21 +162,22 @@ for ``clk``, at the six SRAM ``A_CLK`` pins, with propagated clocks and the
 extracted SPEF. The slow corner uses the final SDC with its
 ``sg13g2_buf_4`` port driver, and typical and fast use an ideal edge at the
 pin. The cells and nets of the trees carry the late derate of 1.05, and
-without it the figures are the given ones divided by 1.05 (1.803 ns for the
+without it the figures are the given ones divided by 1.05 (2.145 ns for the
 latest ``clk`` sink at slow). All figures come from the ``clock_tree*``
-entries of ``make check-block`` on the layout of flow run 008.
+entries of ``make check-block`` on the layout of flow run 009.
 
 =======  ========================  ==========  ========================  ==========
 Corner   ``clk`` insertion (ns),   ``clk``     ``hclk`` insertion (ns),  ``hclk``
          earliest to latest        skew (ns)   earliest to latest        skew (ns)
 =======  ========================  ==========  ========================  ==========
-slow     1.496 to 1.893            0.397       0.874 to 0.935            0.062
-typ      0.911 to 1.169            0.258       0.510 to 0.554            0.043
-fast     0.621 to 0.787            0.166       0.350 to 0.378            0.028
+slow     1.917 to 2.252            0.335       0.833 to 0.882            0.049
+typ      1.184 to 1.395            0.210       0.438 to 0.476            0.038
+fast     0.795 to 0.930            0.136       0.304 to 0.325            0.022
 =======  ========================  ==========  ========================  ==========
 
-``clk`` reaches 7,849 sinks. The earliest is the queue SRAM's ``A_CLK`` and
-the latest a score register of lane 2. ``hclk`` reaches 151 sinks, the
+``clk`` reaches 7,417 sinks, most of them behind two clock gates in
+series (:doc:`spec`, section 6.1). The earliest is the ``A_CLK`` pin of
+bank 0 and the latest a read count register of lane 0. ``hclk`` reaches 151 sinks, the
 150 flops of the bus slave and the scan lockup latch, and no SRAM. The
 specification caps the ``clk`` tree at 2.7 ns insertion and 0.6 ns skew at
 the slow corner. It gives no cap for ``hclk``, whose figures are measured
@@ -261,9 +266,9 @@ and ``THRESHOLD`` read as their reset values (3 and 0) from the first
 ``hclk`` cycle and take them on the second ``hclk`` edge, unless a write
 lands on that edge. The dictionary survives a reset of ``rst_n`` alone,
 because no SRAM pin moves between ``clk`` edges when it falls. The
-assertion of the compute reset at the queue SRAM pins keeps 1.343 ns of
-setup and 2.367 ns of hold slack at slow, and 5.227 ns and 0.957 ns at fast
-(``reset_timing`` of ``make check-block`` on the layout of flow run 008).
+assertion of the compute reset at the queue SRAM pins keeps 1.707 ns of
+setup and 2.507 ns of hold slack at slow, and 5.381 ns and 1.011 ns at fast
+(``reset_timing`` of ``make check-block`` on the layout of flow run 009).
 
 In the row, ``rst_n`` and ``hresetn`` each reach the four blocks through a
 balanced tree of ``sg13g2_buf_16`` from a port buffer of the same size.
@@ -307,11 +312,11 @@ table.
 ==================  ======  ===================  ================================
 Level               Share   Measured             Run
 ==================  ======  ===================  ================================
-Block, ``VDD``      2.0%    0.272% (3.27 mV)     Sign-off run S11 on the layout
-                                                 of flow run 008
-Block, ``VSS``      2.0%    0.169% (2.03 mV)     As above
-Row                 1.0%    0.036% (0.43 mV),    Sign-off run S12 on the views of
-                            estimate             flow run 008
+Block, ``VDD``      2.0%    0.118% (1.41 mV)     Sign-off run S14 on the layout
+                                                 of flow run 009
+Block, ``VSS``      2.0%    0.116% (1.40 mV)     As above
+Row                 1.0%    0.047% (0.56 mV),    Sign-off run S15 on the views of
+                            estimate             flow run 009
 ==================  ======  ===================  ================================
 
 The block's drop is static, at the typical corner and the sign-off power of
@@ -340,38 +345,40 @@ are given in the following table.
    * - Four-target load, sign-off
      - typical
      - Standard cells and the six SRAMs, no glitch power
-     - 30.98 mW
-     - Sign-off run S11 on the layout of flow run 008
+     - 22.51 mW (30.98 mW in release 1.0)
+     - Sign-off run S14 on the layout of flow run 009
    * - Of which standard cells
      - typical
      - Standard cells
-     - 24.41 mW
+     - 15.93 mW
      - As above
    * - Of which SRAMs
      - typical
      - Six SRAMs
-     - 6.57 mW
+     - 6.58 mW
      - As above
    * - Four-target load, standard cells
      - slow
      - Standard cells
-     - 17.18 mW
-     - ``make check-block`` on the layout of flow run 008
+     - 11.45 mW
+     - ``make check-block`` on the layout of flow run 009
    * - Idle, standard cells
      - slow
      - Standard cells
-     - 2.08 mW
+     - 1.31 mW
      - As above
    * - Idle over load
      - slow
      - Standard cells
-     - 12.12% (limit 15%)
+     - 11.43% (limit 15%)
      - As above
 
 The idle check times the block at the slow corner, not at typical, and
 leaves the SRAMs out, because the specification's idle limit counts standard
-cells only. The SRAMs draw 5.34 mW under load and 0.004 mW at idle in the
-same run. No idle figure has been made at the typical corner.
+cells only. The SRAMs draw 5.35 mW under load and 0.004 mW at idle in the
+same run. No idle figure has been made at the typical corner. The power of
+release 1.1 was cut from that of 1.0 by the changes recorded in
+``runs/power-recovery.rst``.
 
 9 Scan
 ======
@@ -381,14 +388,14 @@ The block has eight scan chains between ``scan_in[i]`` and ``scan_out[i]``.
 a tester strap that the block does not read. Shift runs at 25 MHz with
 ``clk`` and ``hclk`` from one source (``constraints/omp_shift.sdc``). The
 chains and their lengths are given in the following table (``scan_shift``
-of ``make check-block`` on the layout of flow run 008).
+of ``make check-block`` on the layout of flow run 009).
 
 =======  =======  ==========================================================
 Chain    Flops    Content
 =======  =======  ==========================================================
-0        1,000    The 150 ``hclk`` flops of the bus slave, the lockup latch,
-                  then 850 ``clk`` flops
-1 to 7   999      ``clk`` flops
+0        946      The 150 ``hclk`` flops of the bus slave, the lockup latch,
+                  then 796 ``clk`` flops
+1 to 7   945      ``clk`` flops
 =======  =======  ==========================================================
 
 The lockup latch ``scan_lockup`` (``sg13g2_dllrq_1``) is open while ``hclk``
@@ -498,9 +505,9 @@ The row's items stand in ``signoff/pending``.
    * - Row port slack (sign-off)
      - Open as a fault of the command. The row has no registers, so its
        port budgets count from the bare clock edge while the blocks' models
-       carry their own clock insertion (setup -0.679 ns, hold -1.917 ns, run
-       S12). The flat row check passes in both modes at all corners
-       (+0.106 ns setup at slow, +0.102 ns hold at fast).
+       carry their own clock insertion (setup -1.221 ns, hold -2.183 ns, run
+       S15). The flat row check passes in both modes at all corners
+       (+0.043 ns setup at slow, +0.112 ns hold at fast).
    * - Row parasitics (sign-off)
      - Open as a fault of the command. The 411 bus nets between abutted
        blocks join by touching pins and carry no wire to extract. Routing

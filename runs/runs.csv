@@ -16,3 +16,9 @@ S10-block-signoff,2026-12-20,4e06fc3,sign-off PASS,+0.346,0,+0.089,0,0,1081569,0
 S11-block-signoff,2026-12-20,2919119,sign-off PASS,+0.346,0,+0.089,0,0,1081569,0.579
 S12-row-signoff,2026-12-20,2919119,sign-off OPEN,-0.679 (ideal edge; flat +0.106),-71.280,-1.917 (ideal edge; flat +0.102),0,0,14737,
 S13-block-release,2026-12-20,2919119,sign-off PASS (release),+0.346,0,+0.089,0,0,1081569,0.579
+T1-lane-registers,2026-12-20,f231305 lane change only,finish,+0.024,0,+0.103,0,0,1045769,0.564
+T2-refit-isolation,2026-12-20,f231305 without module gates,finish,+0.393,0,+0.099,0,0,,
+T3-module-gates,2026-12-20,f231305,finish,+0.459,0,+0.112,0,0,1040424,0.562
+009-power-recovery,2026-12-20,f231305,finish,+0.459,0,+0.112,0,0,1040424,0.562
+S14-block-signoff,2026-12-20,ebbb30f,sign-off PASS,+0.337,0,+0.098,0,0,1040424,0.562
+S15-row-signoff,2026-12-20,ebbb30f,sign-off OPEN,-1.221 (ideal edge; flat +0.043),-139.8,-2.183 (ideal edge; flat +0.112),0,0,14737,

@@ -1,41 +1,41 @@
 name,figure,value
-omp,bench_cell_cycles,2504
-omp,bench_cells_per_s,47923
+omp,bench_cell_cycles,2500
+omp,bench_cells_per_s,48000
 omp,bench_idle_end_ns,21588
 omp,bench_idle_start_ns,1588
 omp,bench_passthru_cycles,3
-omp,bench_steady_end_ns,1.04356e+06
-omp,bench_steady_start_ns,229698
-omp,cell_area_um2,1.08157e+06
+omp,bench_steady_end_ns,1.04223e+06
+omp,bench_steady_start_ns,229664
+omp,cell_area_um2,1.04042e+06
 omp,core_area_um2,2.40516e+06
 omp,die_area_um2,2.42196e+06
 omp,excepted_endpoints,336
 omp,exceptions,7
-omp,hold_slack_ns,0.088526
+omp,hold_slack_ns,0.098078
 omp,max_delays_ns,28.333
 omp,period_ns,8.333
-omp,power_mw,30.9849
-omp,setup_slack_ns,0.345945
-omp,synth_cells,55866
-omp,timed_endpoints,34556
-omp,wire_length_um,3.69843e+06
-omp_row,bench_cell_cycles,2506
-omp_row,bench_cells_per_s,47921
+omp,power_mw,22.5145
+omp,setup_slack_ns,0.337225
+omp,synth_cells,55212
+omp,timed_endpoints,32756
+omp,wire_length_um,3.51338e+06
+omp_row,bench_cell_cycles,2503
+omp_row,bench_cells_per_s,48000
 omp_row,bench_credit_cycles,12
 omp_row,bench_passthru_cycles,12
-omp_row,bench_row_cells_per_s,191686
-omp_row,bench_steady_end_ns,418354
-omp_row,bench_steady_start_ns,230564
+omp_row,bench_row_cells_per_s,192004
+omp_row,bench_steady_end_ns,418013
+omp_row,bench_steady_start_ns,230531
 omp_row,cell_area_um2,14736.6
 omp_row,core_area_um2,1.00094e+07
 omp_row,die_area_um2,1.00697e+07
 omp_row,excepted_endpoints,24
 omp_row,exceptions,7
-omp_row,hold_slack_ns,-1.91711
+omp_row,hold_slack_ns,-2.18288
 omp_row,max_delays_ns,28.333
 omp_row,period_ns,8.333
-omp_row,power_mw,124.573
-omp_row,setup_slack_ns,-0.679426
+omp_row,power_mw,90.6982
+omp_row,setup_slack_ns,-1.22111
 omp_row,synth_cells,2
 omp_row,timed_endpoints,2202
-omp_row,wire_length_um,68040.8
+omp_row,wire_length_um,68076.2
