@@ -255,6 +255,13 @@ JOIN_DRC_CHECK = python3 scripts/join_drc.py --gds $(ROW)/final.gds --top omp_ro
     --block omp --deck $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
     --mp 4 --work $(ROW_CHECK_DIR)/join_drc
 
+# The survivors of the row's mutant draw of release 1.1 (run S15) are proved
+# on one block, each against the RTL revision that its file names. A
+# survivor whose proof is undecided within the limit fails the check. About
+# 4 minutes on 4 processes.
+MUTANT_PROOF_CHECK = python3 scripts/mutant_proof.py tests/cases/mutants/row-1.1 \
+    --liberty $(SLOW_LIBS) --work $(ROW_CHECK_DIR)/mutant_proof --jobs 4 --limit 60
+
 check-row:
 	@mkdir -p $(ROW_CHECK_DIR)
 	@rm -f $(ROW_CHECK_DIR)/results
@@ -262,6 +269,8 @@ check-row:
 	$(call run_check,$(ROW_CHECK_DIR),liberty_vs_routed,$(LIBERTY_VS_ROUTED_CHECK))
 	$(call run_check,$(ROW_CHECK_DIR),abutment,$(ROW_ABUTMENT_CHECK))
 	$(call run_check,$(ROW_CHECK_DIR),join_drc,$(JOIN_DRC_CHECK))
+	$(call run_check,$(ROW_CHECK_DIR),mutant_proof,$(MUTANT_PROOF_CHECK))
+	@grep -q '^pass mutant_proof' $(ROW_CHECK_DIR)/results && tail -n 1 $(ROW_CHECK_DIR)/mutant_proof.log || true
 	$(call tally,$(ROW_CHECK_DIR))
 
 # ==========================================================================

@@ -10,7 +10,7 @@ groups=("$@")
 if [ ${#groups[@]} -eq 0 ]; then
     groups=(floorplan abutment join_drc pass_latency clock_tree reset_timing
             liberty_vs_routed flat_timing scan_shift reset_check idle_power
-            power_breakdown pin_compare)
+            power_breakdown pin_compare mutant_proof)
 fi
 
 work=build/checks/tests
@@ -732,6 +732,35 @@ if wants pin_compare; then
     expect_fail pins_wide "outline 1901.76 x 1273.86 um, was 1901.28 x 1273.86 um" \
         python3 $scripts/pin_compare.py --lef $work/pins_wide.lef \
         --reference views/omp.lef
+fi
+
+# --------------------------------------------------------------------------
+# Mutant proofs
+# --------------------------------------------------------------------------
+
+# Mutants 1 and 23 are caught by the bench, so neither proof may close.
+# Mutant 1 differs at a port within a few cycles and must give a
+# counterexample. Mutant 23 differs only after a dictionary pass, which no
+# bounded run reaches. Mutant 15 is proved in the same run, which shares
+# the model of release 1.0.
+if wants mutant_proof; then
+    mutants=tests/cases/mutants
+    mutant_proof() {
+        python3 $scripts/mutant_proof.py "$@" --work $work/mutant_proof --liberty $slow \
+            $sram/lib/RM_IHPSG13_1P_{512x16,512x32,64x64}_c2_bm_bist_slow_1p08V_125C.lib
+    }
+    expect_fail mutant_caught "mutant 1 \(d89257e, [^)]*\): FAILED in [0-9]+ s, counterexample: ahb_|mutant 15 \(d89257e, [^)]*\): PROVED in|mutant 23 \(d89257e, [^)]*\): [UF][A-Z]*ED in|mutant proofs: 1 of 3 proved" \
+        mutant_proof --jobs 3 --limit 45 $mutants/caught $mutants/row-1.0/15.json
+    expect_fail mutant_stale "line 265 of rtl/omp_lane.sv at d89257e reads" \
+        mutant_proof $mutants/bad/stale.json
+    expect_fail mutant_unchanged "leaves rtl/omp_lane.sv as it is" \
+        mutant_proof $mutants/bad/unchanged.json
+    expect_fail mutant_revision "cannot read designs/omp.json at revision v0.9" \
+        mutant_proof $mutants/bad/absent_revision.json
+    expect_fail mutant_garbled "cannot read .*garbled.json" \
+        mutant_proof $mutants/bad/garbled.json
+    expect_fail mutant_missing "mutant file not found" \
+        mutant_proof $mutants/absent.json
 fi
 
 echo "$passed passed, $failed failed"
