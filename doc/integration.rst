@@ -514,10 +514,10 @@ The row's items stand in ``signoff/pending``.
        finds no open, and LVS passes on them.
    * - Row mutants (sign-off)
      - Open. The row bench catches 23 of 30 mutants over all modules
-       (bar 26) and 17 of 20 in control logic. The seven survivors change
-       no output by reading of the RTL, but the command's proofs do not
-       finish on the flattened row. The block's bench catches 30 of 30 and
-       20 of 20.
+       (bar 26) and 17 of 20 in control logic (run S15). The project's own
+       proof on one block proves three of the survivors and leaves seven
+       undecided, and the command's proofs do not finish on the flattened
+       row. The block's bench catches 30 of 30 and 20 of 20.
    * - ``scan_en`` at a change of mode
      - Not timed. In the row it reaches the four blocks over one net from
        an ``sg13g2_buf_4`` and is held by case analysis in both modes.

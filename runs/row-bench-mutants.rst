@@ -177,3 +177,159 @@ proved by any own check. Every tag names an
 instance, so no beat crosses the whole row, and the cell pass-through is
 checked only through the intake of the instance further east. The row's
 power is now taken over the steady window of the workload run.
+
+6 The late solve and the survivors' proofs
+==========================================
+
+6.1 Solve cycles
+----------------
+
+Control survivor 110 of S12 starts a solve a cycle late and repeats it on
+the same data, and the bench bounded a cell's time only from above. The
+cycles of a solve are fixed by the design, and ``doc/interface.rst`` section
+6.3 now states them: the count from a cell's last beat to its final result
+word, by number of targets, by the test that ended the loop and by
+``LANES``, with the conditions under which it is exact. The row bench models
+the queue and the result buffer from the words that it sees and checks the
+count of every cell whose start it knows to the cycle (commit aefa3d5). Of
+the 530 cells of the seven runs, 512 are checked exactly and the rest, the
+first cell after an enable or ``hresetn`` and cells behind upstream words,
+are bounded.
+
+On the mutated row netlist of S12 (release 1.0), built as that run's
+``mutants/runs/110.log.cmd`` builds it, with the bench's lane depth set to
+release 1.0's, mutant 110 fails the workload (1 error), steering (6),
+randdict (4) and sparse (1) runs, and every run passes without the mutant.
+The credits, passthru and ahb runs carry no cell with a target, so the
+mutant cannot show there. The same bench built with the wrong lane depth
+for release 1.1 fails the workload run with 12 errors, the final words
+arriving four cycles early.
+
+6.2 Proofs on one block
+-----------------------
+
+The command's proofs never finish on the flattened row, so
+``scripts/mutant_proof.py`` proves each listed survivor on one ``omp``
+block instead: the RTL with the mutant against the RTL without it, every
+output compared in every step from the same start, by one-step induction
+over the registers paired by name or, where that fails, by ABC's PDR on
+the merged miter. Both are unbounded proofs. The model, its assumptions
+(registers start at zero, all inputs and both resets free, scan held off,
+SRAM macros cut with shared read data and compared pins) and the file
+format are given in ``tests/cases/mutants/README.rst``. The check fails
+while any listed mutant is unproved. In ``tests/checks/run.sh`` it fails
+on mutants 1 and 23 of S12, which the bench catches (a counterexample at
+``ahb_hrdata`` for mutant 1, no proof for mutant 23), and on five broken
+mutant files. The team's equivalence tool pairs registers of a netlist
+with the RTL and ended without an answer on mutants 10 and 20
+(``tools/README.rst``), so the proofs use Yosys and ABC.
+
+The survivors of S12 (release 1.0, commit d89257e) gave the following
+verdicts, with a limit of 60 s a mutant on four processes (``python3
+scripts/mutant_proof.py tests/cases/mutants/row-1.0``, 3 of 7 proved).
+
+======  ===========================================  ==========  ===============================
+Number  Change                                       Verdict     Prover
+======  ===========================================  ==========  ===============================
+2       Score registers of lane 2 load whenever      Undecided   induction fails at the lane's
+        the count reads 15                                       score registers, PDR leaves 57
+                                                                 properties open
+3       Residual entry 5 written whenever the write  Undecided   PDR leaves 32 open, also at
+        index is 5                                               900 s
+10      Sum gate of lane 2 always open               Undecided   the sums really differ, PDR
+                                                                 leaves 50 score properties open
+15      Bit 10 cleared in a saturation test          Proved      one-step induction, 5 s
+18      Bit 16 cleared in a saturation test          Proved      one-step induction, 4 s
+20      The refit clears its inner index in DRAIN    Proved      PDR, 10 s
+        instead of IDLE
+25      The broadcast runs on without end            Undecided   PDR leaves 60 open, also at
+                                                                 900 s
+======  ===========================================  ==========  ===============================
+
+6.3 Draws of release 1.1
+------------------------
+
+The RTL of release 1.1 (commit f231305) gives the command another draw.
+With the row bench of commit aefa3d5, ``signoff run signoff/omp_row.toml
+--only bench,mutants`` with its own output folder caught 23 of 30 and 17 of
+20, with survivors 2, 5, 10, 15, 18, 20 and 23 over all modules and 92, 98
+and 101 in control logic. S15, the row's whole run in ``make signoff`` with
+``--record``, set mutant 2 aside by its rule and drew mutant 30 in its
+place, and again caught 23 of 30 and 17 of 20::
+
+    fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent, 1 set aside)
+    pass control: 85 % (at least 70), 17 of 20 caught
+
+Mutant 110 is not in the draw of release 1.1. The survivors of S15 gave the
+following verdicts (``make check-row``'s set, ``tests/cases/mutants/row-1.1``,
+3 of 10 proved).
+
+======  ===========================================  ==========  ===============================
+Number  Change                                       Verdict     Prover
+======  ===========================================  ==========  ===============================
+5, 92   Control gate of lane 0 (lane 3) open         Undecided   PDR leaves 21 open at the lane's
+        whenever its module gate is                              count and port registers
+10      Sum gate of lane 2 always open               Undecided   PDR leaves 50 open
+15      Bit 10 cleared in a saturation test          Proved      one-step induction, 5 s
+18      Bit 16 cleared in a saturation test          Proved      one-step induction, 5 s
+20      The refit clears its inner index in DRAIN    Proved      PDR, 10 s
+23      The broadcast runs on without end            Undecided   PDR leaves 745 open
+30      ``cm_valid[1]`` left out of the refit's      Undecided   PDR leaves 3,063 open
+        module gate enable
+98      ``solve_done`` inverted in the refit's       Undecided   PDR leaves 3,063 open
+        module gate enable
+101     ``valid1`` of lane 3 reads 1                 Undecided   time limit in round 9
+======  ===========================================  ==========  ===============================
+
+6.4 Answers
+-----------
+
+The eight survivors of release 1.0 are answered as follows.
+
+* 110: caught by the exact solve cycles (section 6.1).
+* 15, 18 and 20: proved to change no output (section 6.2).
+* 2, 3, 10 and 25: still open. Their proofs are undecided, and no test was
+  added. By reading of the RTL none of them changes an output (section 3
+  gives the reason for each), and a test cannot catch a change that reaches
+  no output.
+
+The survivors of release 1.1 stand the same way: 15, 18 and 20 are proved,
+and 5, 10, 23, 30, 92, 98 and 101 are open with undecided proofs, with no
+test added. By reading of the RTL:
+
+* 5 and 92 open a lane's control gate whenever its module gate is open, so
+  the read counter and the bank port registers also load in the drain
+  cycles after a pass. The counter restarts at every pass, and the bank pins
+  move only while the bank is disabled.
+* 10 lets lane 2's sums load in every cycle, and 101 holds ``valid1`` of
+  lane 3 at 1, so that lane's sums also load outside a pass. Every atom's
+  sum restarts from its first product, the score registers load only at an
+  atom's last channel, and lane 3's score valid is not used.
+* 23 keeps the broadcast running, and the lanes take samples only in their
+  own read windows.
+* 30 leaves ``cm_valid[1]`` out of the refit's module gate enable, and 98
+  replaces ``solve_done`` there by its inverse. Each changes an output only
+  in a cycle in which that signal is the only active term of the enable,
+  and no run of either bench reached such a cycle. The proofs did not settle
+  whether one is reachable.
+
+``omp_row:mutants`` therefore stays a listed miss in ``signoff/pending``,
+at 23 of 30 over all modules (bar 26) and 17 of 20 in control logic. It is
+not stated as a fault of the command, because seven of its survivors are
+neither caught nor proved.
+
+6.5 Not done
+------------
+
+* The open proofs need invariants that tie counters across the lanes, the
+  argmax, the refit and the sequencer. PDR did not find them within 60 s,
+  nor within 900 s for mutants 3 and 25 of release 1.0.
+* The proof holds ``scan_en`` and ``test_mode`` at 0 and starts every
+  register at zero rather than at arbitrary equal values.
+* Mutant 23 of S12, which the bench catches, ends undecided rather than with
+  a counterexample, because its first output difference comes after a whole
+  dictionary pass, beyond the bounded search. The negative cases therefore
+  rest on mutant 1's counterexample.
+* The first cell after each enable or ``hresetn``, about four a run, is only
+  bounded, and for a cell with targets the bench accepts whichever of the
+  energy, zero-score and norm-floor counts fits.
