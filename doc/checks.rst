@@ -16,7 +16,8 @@ SRAM clock pins, the assertion of the compute reset at the SRAM pins, the
 abutment of east and west pins, the DRC of the joins between abutted
 blocks, the block models against routed timing of the row, flat timing
 across the row, scan shift, the reset state of the control outputs, idle
-power and the pass-through latency. Each script takes its inputs as
+power, the pass-through latency, the abstract's pins against an earlier
+release and the equivalence of the row's surviving mutants. Each script takes its inputs as
 explicit files, so the Makefile wires it to any stage of the flow, and
 ``--help`` prints its usage.
 
@@ -109,6 +110,24 @@ only on a pass.
      - ``FIGURE passthru_cycles`` in a bench log
      - Exactly 3 cycles
      - ``pass_latency.py LOG``
+   * - ``pin_compare``
+     - Outline, pin names and order, direction, use, layers and shapes of
+       the abstract against those of an earlier release (release 1.0,
+       commit d89257e, in ``make check-block``)
+     - No difference
+     - ``pin_compare.py --lef LEF --reference REVISION:PATH``
+   * - ``mutant_proof``
+     - Sequential equivalence of each listed mutant of the row's draw with
+       the RTL, on one block, by induction or PDR (in ``make check-row``)
+     - Every listed mutant proved within 60 s
+     - ``mutant_proof.py FOLDER --liberty LIB... --jobs N --limit S``
+   * - ``power_breakdown``
+     - Power under load and at idle by group and module at the typical
+       corner, with the share of clock cycles that the gates remove (``make
+       power-breakdown``, a measurement and not part of ``check-block``)
+     - Full activity annotation, every module group found
+     - ``power_breakdown.py --def DEF --lef LEF... --liberty LIB... --sdc
+       SDC --spef SPEF --verilog V --scope PATH --bench TB --sim CMD``
 
 In the row commands, ROW stands for ``--top-netlist V --top omp_row`` and
 BLOCK for ``--block-netlist V --block omp`` with ``--kit-lib``,
