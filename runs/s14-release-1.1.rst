@@ -127,7 +127,21 @@ fast                                0.049 / 0.038 / 0.022 ns skew
 ``join_drc``                        0 markers in 3 joins and 2 ends
 ==================================  ======================================
 
-5 Not run or left open
+5 After the records
+===================
+
+The mutant proofs were added to ``make check-row`` after S15. ``make
+check-row`` in the same clone, brought to commit ef0d9f1 without any stage
+being rebuilt, passed flat timing, the Liberty comparison, abutment and the
+join DRC again and failed the mutant proofs, as ``signoff/pending`` says::
+
+    mutant proofs: 3 of 10 proved
+    4 passed, 1 failed
+
+``.ci/run`` on a fresh clone of commit ef0d9f1 passed 9 of 9 steps, with
+``make ci`` taking 896 s. The commits after ef0d9f1 change documents only.
+
+6 Not run or left open
 ======================
 
 The row's three open items are listed above and in ``signoff/pending``. The
