@@ -22,3 +22,4 @@ T3-module-gates,2026-12-20,f231305,finish,+0.459,0,+0.112,0,0,1040424,0.562
 009-power-recovery,2026-12-20,f231305,finish,+0.459,0,+0.112,0,0,1040424,0.562
 S14-block-signoff,2026-12-20,ebbb30f,sign-off PASS,+0.337,0,+0.098,0,0,1040424,0.562
 S15-row-signoff,2026-12-20,ebbb30f,sign-off OPEN,-1.221 (ideal edge; flat +0.043),-139.8,-2.183 (ideal edge; flat +0.112),0,0,14737,
+S16-block-release,2026-12-20,ebbb30f,sign-off PASS (release),+0.337,0,+0.098,0,0,1040424,0.562
