@@ -323,7 +323,8 @@ neither caught nor proved.
 
 * The open proofs need invariants that tie counters across the lanes, the
   argmax, the refit and the sequencer. PDR did not find them within 60 s,
-  nor within 900 s for mutants 3 and 25 of release 1.0.
+  nor within 900 s for mutants 3 and 25 of release 1.0 and mutants 30 and
+  98 of release 1.1 (3,063 properties left open for each of the last two).
 * The proof holds ``scan_en`` and ``test_mode`` at 0 and starts every
   register at zero rather than at arbitrary equal values.
 * Mutant 23 of S12, which the bench catches, ends undecided rather than with
