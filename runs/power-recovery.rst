@@ -451,6 +451,13 @@ signoff/omp.toml --only lock,design,bench,coverage,mutants``) passed on
 commit f231305: bench 2,500 cycles a cell and 48,000 cells/s, coverage
 99.52% of lines and 98.86% of branches, mutants 30 of 30 and 20 of 20.
 
+The release layout is flow run 009 built again in a fresh clone, and the
+sign-off's power check gave 22.51 mW on it in S14 and S16, against the
+target of 26.3 mW (``runs/s14-release-1.1.rst``). All three changes were
+kept, because each lowered the power of its trial and T3 met setup and
+hold (+0.337 ns and +0.098 ns in S14, against +0.346 ns and +0.089 ns in
+S11).
+
 5 Tried and not paid, and not done
 ==================================
 

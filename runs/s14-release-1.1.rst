@@ -34,6 +34,18 @@ S14, so the report of S14 was replaced by that of S16. Both judged the same
 files, and the figures below are S16's where they are not in the log of
 S14.
 
+Before the clone was made, a whole ``signoff run signoff/omp.toml`` on flow
+run 009 in the working build, without ``--record``, passed every check but
+the record, whose figures were still those of release 1.0 (power, cell
+area, timed end points and wire length moved by more than 2%). The release
+was therefore recorded with ``--record`` in S14 rather than compared.
+
+The checkout of this work carried no tags, so tag ``v1.0`` was set again on
+commit d89257e, the release commit of 1.0, and tag ``v1.1`` marks the last
+commit of release 1.1's records. The files that name a revision (the mutant
+files and the pin comparison) name commits, not tags, so they work in a
+checkout without tags.
+
 Release 1.0 was built again from its tag in another fresh clone (``make all
 views`` at commit d89257e, 3 minutes). Its abstract, models, pin order,
 netlist, constraints and parasitics have the sums of the release 1.0 table
@@ -138,8 +150,13 @@ join DRC again and failed the mutant proofs, as ``signoff/pending`` says::
     mutant proofs: 3 of 10 proved
     4 passed, 1 failed
 
+``make check-row`` takes the survivors of the draw of release 1.1 (S15,
+``tests/cases/mutants/row-1.1``). Those of release 1.0 were proved once for
+``runs/row-bench-mutants.rst`` and are not rerun.
+
 ``.ci/run`` on a fresh clone of commit ef0d9f1 passed 9 of 9 steps, with
-``make ci`` taking 896 s. The commits after ef0d9f1 change documents only.
+``make ci`` taking 896 s. The commits after ef0d9f1 change documents and
+run records only.
 
 6 Not run or left open
 ======================
