@@ -3,7 +3,7 @@
 # ==========================================================================
 
 source flow/common.tcl
-open_stage gpl
+open_stage spares
 read_constraints func
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

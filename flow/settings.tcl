@@ -82,3 +82,55 @@ set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode_cell       sg13g2_antennanp
 set antenna_margin   30
 set antenna_rounds   3
+
+# --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+# Groups are set out on a grid of tiles over the standard-cell area, one at
+# the centre of the cells of each tile that holds at least spare_min_cells,
+# so that no cell stands much more than 100 um from a group. A group whose
+# centre falls in a kept band moves to the band's nearer edge. Further groups
+# then go to the farthest cells outside the kept bands until every such cell
+# is within spare_reach um of a group, at most spare_cover_limit of them. The
+# aim is below 100 um because the repairs after this stage add cells, hold
+# buffers at the SRAM pin bands among them.
+set spare_pitch       130.0
+set spare_min_cells   3
+set spare_reach       88.0
+set spare_cover_limit 40
+
+# A tile with at least spare_control_min control registers (registers of at
+# most spare_control_bits bits in the sequencer, the AHB slave, the refit
+# and the lanes) gets a second group at the centre of those registers.
+set spare_control_bits 10
+set spare_control_min  40
+set spare_control_modules {u_seq. u_ahb. u_refit. g_lane}
+
+# Every group holds these cells. Inverters and buffers come in two
+# strengths, and the two antenna diodes serve a long net that a fix adds.
+set spare_cells {
+    sg13g2_inv_1 sg13g2_inv_4 sg13g2_buf_2 sg13g2_buf_8
+    sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
+    sg13g2_and2_1 sg13g2_or2_1 sg13g2_a21oi_1 sg13g2_o21ai_1
+    sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_tiehi
+    sg13g2_antennanp sg13g2_antennanp
+}
+
+# Control groups, and every other grid group, also hold a scan flop and a
+# clock gate.
+set spare_sequential {sg13g2_sdfrbpq_1 sg13g2_slgcp_1}
+
+# Each tie-low cell of a group ties at most this many spare inputs, the
+# kit's fanout limit.
+set spare_tie_fanout  8
+
+# Groups keep clear of the bus channel (the rows between the lowest and the
+# highest west bus pin, widened by this margin) and of the band above each
+# south SRAM's pins and below the basis SRAM's pins, which the pin escapes
+# use (pin_halo + escape_band).
+set spare_bus_margin  0.0
+
+# A group moved out of a band stands this many rows clear of its edge, since
+# legalization spreads a group over a few rows.
+set spare_band_rows   5
