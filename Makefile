@@ -13,6 +13,7 @@ RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('design
 SDC    := constraints/omp_func.sdc constraints/omp_shift.sdc constraints/omp_electrical.sdc
 
 include tools/tools.mk
+include flow/eco/eco.mk
 include flow/row/row.mk
 include scripts/checks.mk
 
@@ -23,10 +24,11 @@ export NETLIST    := $(BUILD)/synth.v
 export FLOW_HOOKS
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan grid gpl place cts grt route eco finish gds picture \
+.PHONY: all synth floorplan scan grid gpl spares place cts grt route eco finish gds picture \
         views handoff signoff lanes2 ci-flow early clean FORCE
 
-all: $(BUILD)/final.gds $(BUILD)/layout.png $(BUILD)/final_shift.summary
+all: $(BUILD)/final.gds $(BUILD)/layout.png $(BUILD)/final_shift.summary \
+     $(ECO)/final.gds $(ECO)/layout.png $(ECO)/final_shift.summary
 
 $(BUILD)/gpl.v $(BUILD)/gpl.def: $(BUILD)/gpl.odb
 
@@ -58,7 +60,10 @@ $(BUILD)/grid.sum: $(BUILD)/scan.sum FORCE
 $(BUILD)/gpl.sum: $(BUILD)/grid.sum FORCE
 	$(call stamp,$< flow/gpl.tcl flow/scan_stitch.tcl $(COMMON))
 
-$(BUILD)/place.sum: $(BUILD)/gpl.sum FORCE
+$(BUILD)/spares.sum: $(BUILD)/gpl.sum FORCE
+	$(call stamp,$< flow/spares.tcl $(COMMON))
+
+$(BUILD)/place.sum: $(BUILD)/spares.sum FORCE
 	$(call stamp,$< flow/place.tcl $(COMMON))
 
 $(BUILD)/cts.sum: $(BUILD)/place.sum FORCE
@@ -78,18 +83,6 @@ $(BUILD)/eco.sum: $(BUILD)/route.sum FORCE
 
 $(BUILD)/final.sum: $(BUILD)/eco.sum FORCE
 	$(call stamp,$< flow/finish.tcl flow/clock_report.tcl $(COMMON))
-
-$(BUILD)/views.sum: $(BUILD)/final.sum FORCE
-	$(call stamp,$< flow/views.tcl flow/abstract.tcl scripts/pin_order.py constraints/omp_func.sdc constraints/omp_electrical.sdc flow/settings.tcl tools/tools.mk)
-
-$(BUILD)/shift.sum: $(BUILD)/final.sum FORCE
-	$(call stamp,$< flow/shift_report.tcl $(COMMON))
-
-$(BUILD)/gds.sum: $(BUILD)/final.sum FORCE
-	$(call stamp,$< flow/merge_gds.py)
-
-$(BUILD)/picture.sum: $(BUILD)/final.sum FORCE
-	$(call stamp,$< flow/picture.tcl)
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -119,7 +112,10 @@ $(BUILD)/grid.odb: $(BUILD)/grid.sum $(BUILD)/scan.odb
 $(BUILD)/gpl.odb: $(BUILD)/gpl.sum $(BUILD)/grid.odb
 	$(LAYOUT) flow/gpl.tcl 2>&1 | tee $(LOGS)/gpl.log
 
-$(BUILD)/place.odb: $(BUILD)/place.sum $(BUILD)/gpl.odb
+$(BUILD)/spares.odb: $(BUILD)/spares.sum $(BUILD)/gpl.odb
+	$(LAYOUT) flow/spares.tcl 2>&1 | tee $(LOGS)/spares.log
+
+$(BUILD)/place.odb: $(BUILD)/place.sum $(BUILD)/spares.odb
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sum $(BUILD)/place.odb
@@ -147,84 +143,111 @@ $(BUILD)/final.odb: $(BUILD)/final.sum $(BUILD)/eco.odb
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final.spef: $(BUILD)/final.odb
 
-$(BUILD)/final_shift.summary: $(BUILD)/shift.sum $(BUILD)/final.odb
-	$(LAYOUT) flow/shift_report.tcl 2>&1 | tee $(LOGS)/shift_report.log
-
-$(BUILD)/final.gds: $(BUILD)/gds.sum $(BUILD)/final.def
-	$(GDS_MERGE) -rd def_file=$(BUILD)/final.def -rd out_file=$@ \
-	    -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
-	    -rd lef_files="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach size,512x32 512x16 64x64,$(SRAM_DIR)/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)" \
-	    -rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach size,512x32 512x16 64x64,$(SRAM_DIR)/gds/RM_IHPSG13_1P_$(size)_c2_bm_bist.gds)" \
-	    -r flow/merge_gds.py 2>&1 | tee $(LOGS)/gds.log
-
-$(BUILD)/layout.png: $(BUILD)/picture.sum $(BUILD)/final.def
-	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
-
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 scan:      $(BUILD)/scan.odb
 grid:      $(BUILD)/grid.odb
 gpl:       $(BUILD)/gpl.odb
+spares:    $(BUILD)/spares.odb
 place:     $(BUILD)/place.odb
 cts:       $(BUILD)/cts.odb
 grt:       $(BUILD)/grt.odb
 route:     $(BUILD)/route.odb
 eco:       $(BUILD)/eco.odb
 finish:    $(BUILD)/final.odb
-gds:       $(BUILD)/final.gds
-picture:   $(BUILD)/layout.png
+gds:       $(BUILD)/final.gds $(ECO)/final.gds
+picture:   $(BUILD)/layout.png $(ECO)/layout.png
 
 # --------------------------------------------------------------------------
 # Hand-off views
 # --------------------------------------------------------------------------
 
 VIEW_CORNERS := slow typ fast
-VIEW_FILES   := $(BUILD)/omp.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/omp_$(corner).lib) $(BUILD)/omp.pins
+view_files    = $(1)/omp.lef $(foreach corner,$(VIEW_CORNERS),$(1)/omp_$(corner).lib) $(1)/omp.pins
+VIEW_FILES   := $(call view_files,$(ECO))
 
-# The tool's first comment line is taken off the views, so the committed
-# copies name no tool.
+# The stages after the routed layout are the same for the base and for its
+# metal-only change. Arguments: the layout's folder. Its final.sum stamps
+# the routed layout, and final.odb, final.def and final.spef are in it.
 #
-# The models are written from the functional constraints without the port
-# driving cell, which names the slow library and would count into every
-# input arc.
-$(BUILD)/views.sdc: $(BUILD)/views.sum
-	grep -v '^set_driving_cell' constraints/omp_electrical.sdc > $(BUILD)/views_electrical.sdc
-	sed -e 's|constraints/omp_electrical.sdc|$(BUILD)/views_electrical.sdc|' constraints/omp_func.sdc > $@
-	grep -q 'source $(BUILD)/views_electrical.sdc' $@
-	! grep -q 'set_driving_cell' $@ $(BUILD)/views_electrical.sdc
+# The tool's first comment line is taken off the views, so the committed
+# copies name no tool. The models are written from the functional
+# constraints without the port driving cell, which names the slow library
+# and would count into every input arc.
+define finished_layout
 
-$(BUILD)/omp_%.lib $(BUILD)/final_%.spef: $(BUILD)/views.sum $(BUILD)/final.odb $(BUILD)/views.sdc
-	VIEW_CORNER=$* VIEW_SDC=$(BUILD)/views.sdc $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
-	sed -i '1{/generated-by:/d}' $(BUILD)/omp_$*.lib
+$(1)/views.sum: $(1)/final.sum FORCE
+	$$(call stamp,$$< flow/views.tcl flow/abstract.tcl scripts/pin_order.py constraints/omp_func.sdc constraints/omp_electrical.sdc flow/settings.tcl tools/tools.mk)
 
-$(BUILD)/omp.lef: $(BUILD)/views.sum $(BUILD)/final.odb
-	$(LAYOUT) flow/abstract.tcl 2>&1 | tee $(LOGS)/abstract.log
-	sed -i '1{/generated-by:/d}' $@
+$(1)/shift.sum: $(1)/final.sum FORCE
+	$$(call stamp,$$< flow/shift_report.tcl $$(COMMON))
 
-$(BUILD)/omp.pins: $(BUILD)/omp.lef scripts/pin_order.py
-	python3 scripts/pin_order.py $(BUILD)/omp.lef $@
+$(1)/gds.sum: $(1)/final.sum FORCE
+	$$(call stamp,$$< flow/merge_gds.py)
 
-$(BUILD)/final_shift.sdc: $(BUILD)/final_shift.summary
+$(1)/picture.sum: $(1)/final.sum FORCE
+	$$(call stamp,$$< flow/picture.tcl)
 
-# The release folder holds every view under the name that the integrator
-# reads, with its SHA-256 sum. The tool's header lines are taken off the
-# constraints and the parasitics, so no view names a tool.
-RELEASE := $(BUILD)/release
+$(1)/final.def $(1)/final.v $(1)/final.sdc $(1)/final.spef: $(1)/final.odb
 
-views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final_$(corner).spef) \
-       $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final_shift.sdc $(BUILD)/final.gds
+$(1)/final_shift.summary: $(1)/shift.sum $(1)/final.odb
+	BUILD_DIR=$(1) $$(LAYOUT) flow/shift_report.tcl 2>&1 | tee $(1)/logs/shift_report.log
+
+$(1)/final_shift.sdc: $(1)/final_shift.summary
+
+$(1)/final.gds: $(1)/gds.sum $(1)/final.def
+	$$(GDS_MERGE) -rd def_file=$(1)/final.def -rd out_file=$$@ \
+	    -rd tech_file=$$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$$(PLATFORM_DIR)/sg13g2.map \
+	    -rd lef_files="$$(PLATFORM_DIR)/lef/sg13g2_tech.lef $$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $$(foreach size,512x32 512x16 64x64,$$(SRAM_DIR)/lef/RM_IHPSG13_1P_$$(size)_c2_bm_bist.lef)" \
+	    -rd gds_files="$$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $$(foreach size,512x32 512x16 64x64,$$(SRAM_DIR)/gds/RM_IHPSG13_1P_$$(size)_c2_bm_bist.gds)" \
+	    -r flow/merge_gds.py 2>&1 | tee $(1)/logs/gds.log
+
+$(1)/layout.png: $(1)/picture.sum $(1)/final.def
+	PICTURE_DEF=$(1)/final.def PICTURE_PNG=$$@ $$(PICTURE) flow/picture.tcl 2>&1 | tee $(1)/logs/picture.log
+
+$(1)/views.sdc: $(1)/views.sum
+	grep -v '^set_driving_cell' constraints/omp_electrical.sdc > $(1)/views_electrical.sdc
+	sed -e 's|constraints/omp_electrical.sdc|$(1)/views_electrical.sdc|' constraints/omp_func.sdc > $$@
+	grep -q 'source $(1)/views_electrical.sdc' $$@
+	! grep -q 'set_driving_cell' $$@ $(1)/views_electrical.sdc
+
+$(1)/omp_%.lib $(1)/final_%.spef: $(1)/views.sum $(1)/final.odb $(1)/views.sdc
+	BUILD_DIR=$(1) VIEW_CORNER=$$* VIEW_SDC=$(1)/views.sdc $$(LAYOUT) flow/views.tcl 2>&1 | tee $(1)/logs/views_$$*.log
+	sed -i '1{/generated-by:/d}' $(1)/omp_$$*.lib
+
+$(1)/omp.lef: $(1)/views.sum $(1)/final.odb
+	BUILD_DIR=$(1) $$(LAYOUT) flow/abstract.tcl 2>&1 | tee $(1)/logs/abstract.log
+	sed -i '1{/generated-by:/d}' $$@
+
+$(1)/omp.pins: $(1)/omp.lef scripts/pin_order.py
+	python3 scripts/pin_order.py $(1)/omp.lef $$@
+
+endef
+
+$(eval $(call finished_layout,$(BUILD)))
+$(eval $(call finished_layout,$(ECO)))
+
+# The release folder holds every view of the hand-off layout, the metal-only
+# change of the base, under the name that the integrator reads, with its
+# SHA-256 sum. The tool's header lines are taken off the constraints and the
+# parasitics, so no view names a tool.
+RELEASE := $(ECO)/release
+
+views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(ECO)/final_$(corner).spef) \
+       $(ECO)/final.v $(ECO)/final.sdc $(ECO)/final_shift.sdc $(ECO)/final.gds \
+       $(call view_files,$(BUILD))
 	@for view in $(VIEW_FILES); do \
 	    test $$(stat -c %s $$view) -lt 2097152 || { echo "$$view is 2 MB or larger"; exit 1; }; \
 	done
 	rm -rf $(RELEASE) && mkdir -p $(RELEASE)
-	cp $(BUILD)/final.gds $(RELEASE)/omp.gds
-	cp $(BUILD)/omp.lef $(BUILD)/omp.pins $(RELEASE)/
-	cp $(BUILD)/final.v $(RELEASE)/omp.v
-	cp $(BUILD)/final.sdc $(RELEASE)/omp_func.sdc
-	cp $(BUILD)/final_shift.sdc $(RELEASE)/omp_shift.sdc
+	cp $(ECO)/final.gds $(RELEASE)/omp.gds
+	cp $(ECO)/omp.lef $(ECO)/omp.pins $(RELEASE)/
+	cp $(ECO)/final.v $(RELEASE)/omp.v
+	cp $(ECO)/final.sdc $(RELEASE)/omp_func.sdc
+	cp $(ECO)/final_shift.sdc $(RELEASE)/omp_shift.sdc
 	for corner in $(VIEW_CORNERS); do \
-	    cp $(BUILD)/omp_$$corner.lib $(RELEASE)/ && \
-	    cp $(BUILD)/final_$$corner.spef $(RELEASE)/omp_$$corner.spef || exit 1; \
+	    cp $(ECO)/omp_$$corner.lib $(RELEASE)/ && \
+	    cp $(ECO)/final_$$corner.spef $(RELEASE)/omp_$$corner.spef || exit 1; \
 	done
 	sed -i '1{/generated-by:/d}' $(RELEASE)/omp_func.sdc $(RELEASE)/omp_shift.sdc
 	sed -i -e 's/^\*PROGRAM .*/*PROGRAM "omp layout flow"/' -e 's/^\*VERSION .*/*VERSION "final"/' \
@@ -243,17 +266,20 @@ handoff: views
 # Sign-off
 # --------------------------------------------------------------------------
 
-# Every level is built from the checkout first. The block and the row are
-# judged one after the other, then the project's own checks, and every part
-# runs even when an earlier one fails.
+# Every level is built from the checkout first: the base with its spare
+# cells, its metal-only change and the row on the change's views. The three
+# configurations are judged one after the other, then the project's own
+# checks of both block layouts and of the row, and every part runs even when
+# an earlier one fails.
 # SIGNOFF_ARGS takes the run's options, such as --record.
 SIGNOFF_ARGS ?= -j 8
 
-signoff: all views row-final
+signoff: all views row-final $(ECO)/synth.v
 	status=0; \
 	$(SIGNOFF) signoff/omp.toml $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) signoff/omp_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) signoff/omp_row.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) check-block check-row || status=1; \
+	$(MAKE) check-block check-block-eco check-row || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------

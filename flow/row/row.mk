@@ -9,10 +9,12 @@ ROW_SDC    := constraints/omp_row_func.sdc constraints/omp_row_shift.sdc
 ROW_COMMON := flow/row/common.tcl flow/row/settings.tcl tools/tools.mk
 
 # The block's hand-off views, one Liberty file per corner.
-BLOCK_LEF      ?= build/omp/omp.lef
-BLOCK_GDS      ?= build/omp/final.gds
-BLOCK_LIB_SLOW ?= build/omp/omp_slow.lib
-BLOCK_LIB_FAST ?= build/omp/omp_fast.lib
+ROW_BLOCK      ?= $(ECO)
+BLOCK_LEF      ?= $(ROW_BLOCK)/omp.lef
+BLOCK_GDS      ?= $(ROW_BLOCK)/final.gds
+BLOCK_LIB_SLOW ?= $(ROW_BLOCK)/omp_slow.lib
+BLOCK_LIB_TYP  ?= $(ROW_BLOCK)/omp_typ.lib
+BLOCK_LIB_FAST ?= $(ROW_BLOCK)/omp_fast.lib
 BLOCK_VIEWS    := $(BLOCK_LEF) $(BLOCK_LIB_SLOW) $(BLOCK_LIB_FAST)
 
 .PHONY: row-synth row-floorplan row-place row-route row-final row-clean
