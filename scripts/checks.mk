@@ -2,7 +2,7 @@
 # checks.mk   Targets of the project's own checks
 # ==========================================================================
 
-.PHONY: check-block check-row ci
+.PHONY: check-block check-block-eco check-row ci
 
 # --------------------------------------------------------------------------
 # Kit views
@@ -56,12 +56,14 @@ endef
 # Block
 # ==========================================================================
 
-CHECK_DIR  := build/checks/omp
+# The checks judge the layout in LAYOUT_DIR: the base by default, and the
+# metal-only change through check-block-eco.
+LAYOUT_DIR ?= $(BUILD)
+CHECK_DIR  ?= build/checks/omp
 BENCH_DIR  := $(CHECK_DIR)/bench
-FINAL_DEF  := $(BUILD)/final.def
-FINAL_V    := $(BUILD)/final.v
-FINAL_SDC  := $(BUILD)/final.sdc
-BLOCK_LIB_TYP ?= build/omp/omp_typ.lib
+FINAL_DEF  := $(LAYOUT_DIR)/final.def
+FINAL_V    := $(LAYOUT_DIR)/final.v
+FINAL_SDC  := $(LAYOUT_DIR)/final.sdc
 
 # --------------------------------------------------------------------------
 # Layout and clock tree
@@ -75,56 +77,80 @@ FLOORPLAN_CHECK = python3 scripts/floorplan.py --def $(FINAL_DEF) --lef $(KIT_LE
 # slow library in its drivers, so the other corners read the views' SDC,
 # which has none.
 clock_tree_check = python3 scripts/clock_tree.py --def $(FINAL_DEF) --lef $(KIT_LEFS) \
-    --liberty $(2) --sdc $(3) --spef $(call corner_spef,$(BUILD),$(1)) \
+    --liberty $(2) --sdc $(3) --spef $(call corner_spef,$(LAYOUT_DIR),$(1)) \
     --timer "$(CHECK_TIMER)" --work $(CHECK_DIR)/clock_tree_$(1)
 CLOCK_TREE_CHECK      = $(call clock_tree_check,slow,$(SLOW_LIBS),$(FINAL_SDC))
-CLOCK_TREE_TYP_CHECK  = $(call clock_tree_check,typ,$(TYP_LIBS),$(BUILD)/views.sdc)
-CLOCK_TREE_FAST_CHECK = $(call clock_tree_check,fast,$(FAST_LIBS),$(BUILD)/views.sdc)
+CLOCK_TREE_TYP_CHECK  = $(call clock_tree_check,typ,$(TYP_LIBS),$(LAYOUT_DIR)/views.sdc)
+CLOCK_TREE_FAST_CHECK = $(call clock_tree_check,fast,$(FAST_LIBS),$(LAYOUT_DIR)/views.sdc)
 
 # hclk has no insertion or skew limit of its own, so its trees are measured
 # for the integrator and fail only when the run does. hclk reaches no SRAM,
 # and the macro pattern is one that matches no pin. The script still names
 # its figures clk_insertion_ns and clk_skew_ns.
 hclk_tree_check = python3 scripts/clock_tree.py --def $(FINAL_DEF) --lef $(KIT_LEFS) \
-    --liberty $(2) --sdc $(3) --spef $(call corner_spef,$(BUILD),$(1)) \
+    --liberty $(2) --sdc $(3) --spef $(call corner_spef,$(LAYOUT_DIR),$(1)) \
     --clock hclk --macro-pin no_macro_clock --macro-sinks 0 \
     --max-insertion inf --max-skew inf \
     --timer "$(CHECK_TIMER)" --work $(CHECK_DIR)/clock_tree_hclk_$(1)
 HCLK_TREE_CHECK      = $(call hclk_tree_check,slow,$(SLOW_LIBS),$(FINAL_SDC))
-HCLK_TREE_TYP_CHECK  = $(call hclk_tree_check,typ,$(TYP_LIBS),$(BUILD)/views.sdc)
-HCLK_TREE_FAST_CHECK = $(call hclk_tree_check,fast,$(FAST_LIBS),$(BUILD)/views.sdc)
+HCLK_TREE_TYP_CHECK  = $(call hclk_tree_check,typ,$(TYP_LIBS),$(LAYOUT_DIR)/views.sdc)
+HCLK_TREE_FAST_CHECK = $(call hclk_tree_check,fast,$(FAST_LIBS),$(LAYOUT_DIR)/views.sdc)
 
 # The reset asserts at the fall of reset_seen just after a clk edge and
 # reaches the SRAM pins through the clear arcs of the registers. Setup and
 # hold are timed at slow and fast, each with the SDC of its clock tree check.
 RESET_TIMING_CHECK = python3 scripts/reset_timing.py --def $(FINAL_DEF) --lef $(KIT_LEFS) \
     $(addprefix --liberty slow=,$(SLOW_LIBS)) $(addprefix --liberty fast=,$(FAST_LIBS)) \
-    --sdc slow=$(FINAL_SDC) --sdc fast=$(BUILD)/views.sdc \
-    --spef slow=$(call corner_spef,$(BUILD),slow) --spef fast=$(call corner_spef,$(BUILD),fast) \
+    --sdc slow=$(FINAL_SDC) --sdc fast=$(LAYOUT_DIR)/views.sdc \
+    --spef slow=$(call corner_spef,$(LAYOUT_DIR),slow) --spef fast=$(call corner_spef,$(LAYOUT_DIR),fast) \
     --timer "$(CHECK_TIMER)" --work $(CHECK_DIR)/reset_timing
 
 # The abstract, its three models and the GDS are checked once they are
 # built, and the routed layout's own pins until then.
-ifneq ($(wildcard $(BLOCK_LEF)),)
-ABUTMENT_CHECK = python3 scripts/abutment.py --lef $(BLOCK_LEF) \
-    --liberty $(BLOCK_LIB_SLOW) $(BLOCK_LIB_TYP) $(BLOCK_LIB_FAST) \
-    --gds $(BLOCK_GDS) --top omp --map $(PLATFORM_DIR)/sg13g2.map
+ifneq ($(wildcard $(LAYOUT_DIR)/omp.lef),)
+ABUTMENT_CHECK = python3 scripts/abutment.py --lef $(LAYOUT_DIR)/omp.lef \
+    --liberty $(foreach corner,slow typ fast,$(LAYOUT_DIR)/omp_$(corner).lib) \
+    --gds $(LAYOUT_DIR)/final.gds --top omp --map $(PLATFORM_DIR)/sg13g2.map
 else
-ABUTMENT_CHECK = echo "no $(BLOCK_LEF) yet, so the pins of $(FINAL_DEF) are checked" && \
+ABUTMENT_CHECK = echo "no $(LAYOUT_DIR)/omp.lef yet, so the pins of $(FINAL_DEF) are checked" && \
     python3 scripts/abutment.py --def $(FINAL_DEF)
 endif
 
 # The abstract must keep the outline and every pin of release 1.0, so that
 # the row takes a new release in its place.
 PIN_REFERENCE     := d89257e:views/omp.lef
-PIN_COMPARE_CHECK = python3 scripts/pin_compare.py --lef $(BLOCK_LEF) --reference $(PIN_REFERENCE)
+PIN_COMPARE_CHECK = python3 scripts/pin_compare.py --lef $(LAYOUT_DIR)/omp.lef --reference $(PIN_REFERENCE)
+
+# --------------------------------------------------------------------------
+# Spare cells and the metal-only change
+# --------------------------------------------------------------------------
+
+# The types that every spare group holds (spare_cells in flow/settings.tcl,
+# with the group's tie-low cells). The map lists every spare with its group,
+# place, region and state for the next metal-only fix.
+SPARE_TYPES := sg13g2_inv_1 sg13g2_inv_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_nand2_1 \
+               sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
+               sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_tiehi sg13g2_tielo
+SPARE_MAP ?= $(CHECK_DIR)/omp_spares.csv
+
+SPARE_MAP_CHECK = python3 scripts/spare_map.py --def $(FINAL_DEF) --lef $(KIT_LEFS) \
+    --types $(SPARE_TYPES) --map $(SPARE_MAP) --work $(CHECK_DIR)/spare_map
+
+# A metal-only change may alter the signal metals and their vias. Every
+# other mask of its GDS, the top metal and every base layer among them, must
+# equal the base's.
+ECO_MASKS := Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 \
+             "Metal2 text" "Metal3 text" "Metal4 text" "Metal5 text"
+MASK_DIFF_CHECK = $(or $(PYTHON_EXE),python3) scripts/mask_diff.py --before $(BUILD)/final.gds \
+    --after $(ECO)/final.gds --top omp --map $(PLATFORM_DIR)/sg13g2.map \
+    --may-change $(ECO_MASKS)
 
 # --------------------------------------------------------------------------
 # Netlist simulations
 # --------------------------------------------------------------------------
 
 SCAN_SHIFT_CHECK = python3 scripts/scan_shift.py --netlist $(FINAL_V) --top omp \
-    --liberty $(SLOW_LIBS) --chains-file $(BUILD)/scan_chains.txt --sim "$(SIM)" \
+    --liberty $(SLOW_LIBS) --chains-file $(LAYOUT_DIR)/scan_chains.txt --sim "$(SIM)" \
     --work $(CHECK_DIR)/scan_shift
 
 RESET_CHECK = python3 scripts/reset_check.py --netlist $(FINAL_V) --top omp \
@@ -160,7 +186,7 @@ IDLE_POWER_CHECK = $(BENCH_LIST) && \
     $(call bench_test,workload) && $(call bench_test,idle) && \
     $(call bench_window,workload,load) && $(call bench_window,idle,idle) && \
     python3 scripts/idle_power.py --def $(FINAL_DEF) --lef $(KIT_LEFS) \
-        --liberty $(SLOW_LIBS) --sdc $(FINAL_SDC) --spef $(call corner_spef,$(BUILD),slow) \
+        --liberty $(SLOW_LIBS) --sdc $(FINAL_SDC) --spef $(call corner_spef,$(LAYOUT_DIR),slow) \
         --load $(BENCH_DIR)/load.vcd --idle $(BENCH_DIR)/idle.vcd --scope omp_tb/dut \
         --timer "$(CHECK_TIMER)" --work $(CHECK_DIR)/idle_power; \
     status=$$?; rm -f $(BENCH_DIR)/load.vcd $(BENCH_DIR)/idle.vcd; exit $$status
@@ -171,7 +197,7 @@ PASS_LATENCY_CHECK = $(BENCH_LIST) && $(call bench_test,passthru) && \
 # The breakdown reads the typical corner, as the sign-off's power check does.
 # It is a measurement for the run records and not part of check-block.
 POWER_BREAKDOWN = python3 scripts/power_breakdown.py --def $(FINAL_DEF) --lef $(KIT_LEFS) \
-    --liberty $(TYP_LIBS) --sdc $(FINAL_SDC) --spef $(call corner_spef,$(BUILD),typ) \
+    --liberty $(TYP_LIBS) --sdc $(FINAL_SDC) --spef $(call corner_spef,$(LAYOUT_DIR),typ) \
     --verilog $(FINAL_V) --scope omp_tb.dut --models $(BENCH_MODELS) --bench tb/omp_tb.sv \
     --sim "$(BREAKDOWN_SIM)" --sim-activity "$(BREAKDOWN_ACTIVITY)" --timer openroad \
     --work $(CHECK_DIR)/power_breakdown
@@ -198,11 +224,21 @@ check-block:
 	$(call run_check,$(CHECK_DIR),reset_timing,$(RESET_TIMING_CHECK))
 	$(call run_check,$(CHECK_DIR),abutment,$(ABUTMENT_CHECK))
 	$(call run_check,$(CHECK_DIR),pin_compare,$(PIN_COMPARE_CHECK))
+	$(call run_check,$(CHECK_DIR),spare_map,$(SPARE_MAP_CHECK))
+	$(if $(ECO_CHECKS),$(call run_check,$(CHECK_DIR),mask_diff,$(MASK_DIFF_CHECK)))
 	$(call run_check,$(CHECK_DIR),scan_shift,$(SCAN_SHIFT_CHECK))
 	$(call run_check,$(CHECK_DIR),reset_check,$(RESET_CHECK))
 	$(call run_check,$(CHECK_DIR),idle_power,$(IDLE_POWER_CHECK))
 	$(call run_check,$(CHECK_DIR),pass_latency,$(PASS_LATENCY_CHECK))
 	$(call tally,$(CHECK_DIR))
+
+# The same checks on the metal-only change, with its own spare map, mask
+# comparison and record of what the change touched.
+ECO_CHECK_DIR := build/checks/omp_eco
+
+check-block-eco:
+	$(MAKE) --no-print-directory check-block LAYOUT_DIR=$(ECO) CHECK_DIR=$(ECO_CHECK_DIR) \
+	    SPARE_MAP=$(ECO_CHECK_DIR)/omp_spares.csv ECO_CHECKS=1
 
 # ==========================================================================
 # Row
@@ -220,11 +256,12 @@ corner_libs_typ  = $(TYP_LIBS)
 corner_libs_fast = $(FAST_LIBS)
 
 # Each instance is the block's routed netlist with its own SPEF, joined to
-# the row's nets at the ports.
+# the row's nets at the ports. The row holds the hand-off layout, the
+# metal-only change of the base.
 ROW_TIMING_ARGS = --top-netlist $(ROW)/final.v --top omp_row \
-    --block-netlist $(FINAL_V) --block omp \
+    --block-netlist $(ROW_BLOCK)/final.v --block omp \
     $(foreach corner,$(CORNERS),$(addprefix --kit-lib $(corner)=,$(corner_libs_$(corner))) \
-        --block-spef $(corner)=$(call corner_spef,$(BUILD),$(corner)) \
+        --block-spef $(corner)=$(call corner_spef,$(ROW_BLOCK),$(corner)) \
         --row-spef $(corner)=$(call corner_spef,$(ROW),$(corner))) \
     --lef $(KIT_LEFS) --timer "$(ROW_TIMER)" --hier
 
@@ -290,6 +327,13 @@ CI_SIGNOFF = $(SIGNOFF) signoff/omp.toml --only lock,design,bench,coverage,mutan
 CI_CHECK_TESTS = CHECK_TIMER='$(CHECK_TIMER)' ROW_TIMER='$(ROW_TIMER)' SIM='$(SIM)' \
     tests/checks/run.sh
 
+# The locked bench on the RTL with the patches of eco/ applied (release 1.2).
+CI_ECO_BENCH = $(MAKE) --no-print-directory eco-rtl && \
+    $(SIGNOFF) signoff/omp_eco.toml --only lock,design,bench \
+    -j 4 --out build/signoff/ci.eco > $(CI_DIR)/eco_bench.out 2>&1; status=$$?; \
+    cat $(CI_DIR)/eco_bench.out; test $$status -eq 0 && \
+    $(call signoff_verdict,PARTIAL|OPEN,$(CI_DIR)/eco_bench.out)
+
 CI_FLOORPLAN = python3 scripts/floorplan.py --def $(BUILD)/gpl.def --lef $(KIT_LEFS) \
     --scan --work $(CI_DIR)/floorplan
 
@@ -317,6 +361,7 @@ ci:
 	$(call run_check,$(CI_DIR),model_cases,python3 model/gen_cases.py --check)
 	$(call run_check,$(CI_DIR),check_tests,$(CI_CHECK_TESTS))
 	$(call run_check,$(CI_DIR),signoff_function,$(CI_SIGNOFF))
+	$(call run_check,$(CI_DIR),eco_bench,$(CI_ECO_BENCH))
 	$(call run_check,$(CI_DIR),flow,$(MAKE) --no-print-directory ci-flow)
 	$(call run_check,$(CI_DIR),floorplan,$(CI_FLOORPLAN))
 	$(call run_check,$(CI_DIR),equivalence,$(MAKE) --no-print-directory $(EQUIVALENCE_TARGET))

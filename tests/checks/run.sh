@@ -10,7 +10,7 @@ groups=("$@")
 if [ ${#groups[@]} -eq 0 ]; then
     groups=(floorplan abutment join_drc pass_latency clock_tree reset_timing
             liberty_vs_routed flat_timing scan_shift reset_check idle_power
-            power_breakdown pin_compare mutant_proof)
+            power_breakdown pin_compare spare_map mask_diff mutant_proof)
 fi
 
 work=build/checks/tests
@@ -732,6 +732,73 @@ if wants pin_compare; then
     expect_fail pins_wide "outline 1901.76 x 1273.86 um, was 1901.28 x 1273.86 um" \
         python3 $scripts/pin_compare.py --lef $work/pins_wide.lef \
         --reference views/omp.lef
+fi
+
+# --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+if wants spare_map; then
+    for variant in good missing_type open_input stray_input bus_channel pin_band far_cell; do
+        python3 $cases/spare_def.py $variant $work/spare_$variant.def
+    done
+    spare_map() {
+        local variant=$1
+        shift
+        python3 $scripts/spare_map.py --def $work/spare_$variant.def \
+            --lef "${lefs[@]}" --types sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 \
+            sg13g2_tielo --map $work/spare_$variant.csv \
+            --work $work/spare_$variant "$@"
+    }
+    expect_pass spare_good spare_map good
+    expect_pass spare_map_used grep -q ",spare_g001_inv_1,sg13g2_inv_1,.*,used" \
+        $work/spare_good.csv
+    expect_fail spare_missing_type "1 groups lack base types: g002 lacks sg13g2_nor2_1" \
+        spare_map missing_type
+    expect_fail spare_open_input "1 spares neither free nor used: spare_g001_nand2_0 inputs B unconnected" \
+        spare_map open_input
+    expect_fail spare_stray_input "spare_g002_nand2_0 has its output open and A=spare_g001_low_0 off its group's tie nets" \
+        spare_map stray_input
+    expect_fail spare_bus_channel "bus channel from y 299.9 to 309.1 um|1 spares in a kept band: spare_g003_inv_0$" \
+        spare_map bus_channel
+    expect_fail spare_pin_band "1 spares in a kept band: spare_g002_tiehi_0$" \
+        spare_map pin_band
+    expect_fail spare_far_cell "outside the kept bands is 155.5 um from the nearest group of a base type \(at most 100.0\)|587,250$" \
+        spare_map far_cell
+    expect_fail spare_kept_reach "a standard cell in a kept band is 119.1 um" \
+        spare_map good --max-distance-kept 100
+    expect_fail spare_no_bus "no bus pin found" spare_map good --bus-prefix ahb_
+    expect_fail spare_missing "file not found: .*spare_absent.def" spare_map absent
+fi
+
+# --------------------------------------------------------------------------
+# Masks of a metal-only change
+# --------------------------------------------------------------------------
+
+# Activ (1/0) is not in the kit's layer map, so it is reported by its
+# stream number.
+if wants mask_diff; then
+    python3 $cases/mask_gds.py base $work/mask_base.gds
+    python3 $cases/mask_gds.py base $work/mask_same.gds
+    python3 $cases/mask_gds.py metal2 $work/mask_metal2.gds
+    python3 $cases/mask_gds.py activ $work/mask_activ.gds
+    python3 $cases/mask_gds.py label $work/mask_label.gds
+    mask_diff() {
+        python3 $scripts/mask_diff.py --before $work/mask_base.gds --top tiny_block \
+            --map $layer_map "$@"
+    }
+    expect_pass mask_same mask_diff --after $work/mask_same.gds
+    expect_pass mask_metal2 mask_diff --after $work/mask_metal2.gds \
+        --may-change Via1 Metal2 "Metal2 text"
+    expect_fail mask_metal2_held "masks that must stay differ: Metal2$" \
+        mask_diff --after $work/mask_metal2.gds
+    expect_fail mask_label "Metal2 text +10/25 +0.000 +2 +differs|masks that must stay differ: Metal2 text$" \
+        mask_diff --after $work/mask_label.gds --may-change Via1 Metal2
+    expect_fail mask_activ "1/0 +1/0 +1.080 +0 +differs|masks that must stay differ: 1/0$" \
+        mask_diff --after $work/mask_activ.gds --may-change Via1 Metal2 "Metal2 text"
+    expect_fail mask_top "has no cell other_block" \
+        mask_diff --after $work/mask_same.gds --top other_block
+    expect_fail mask_missing "GDS not found" mask_diff --after $work/absent.gds
 fi
 
 # --------------------------------------------------------------------------
