@@ -1,10 +1,14 @@
 # ==========================================================================
-# omp.toml   Sign-off configuration of the omp block
+# omp.toml   Sign-off configuration of the omp block's base layout
 # ==========================================================================
 
 include = "signoff/omp.limits.toml"
 design = "designs/omp.json"
 patience = 3
+
+# The base of release 1.2: the frozen RTL laid out with its spare cells. The
+# hand-off layout is its metal-only change, judged by signoff/omp_eco.toml,
+# which also compares the committed views.
 
 [files]
 synth = "build/omp/synth.v"
@@ -120,18 +124,3 @@ reason = "lockup latch where a scan chain passes from the clk flops to the hclk 
 what = "unread_input"
 names = ["ahb_htrans[0]", "test_mode"]
 reason = "bursts are taken as single transfers, so only htrans[1] is decoded; test_mode is a test strap that the block does not use"
-# --------------------------------------------------------------------------
-# Hand-off views
-# --------------------------------------------------------------------------
-
-[[rebuilt]]
-committed = "views/omp.lef"
-built = "build/omp/omp.lef"
-
-[[rebuilt]]
-committed = "views/omp_*.lib"
-built = "build/omp/omp_*.lib"
-
-[[rebuilt]]
-committed = "views/omp.pins"
-built = "build/omp/omp.pins"
