@@ -10,7 +10,7 @@
 # to each instance's SPEF without partly annotated drivers.
 CHECK_TIMER := laypnr
 ROW_TIMER   := laypnr
-MODEL_TIMER := sta
+MODEL_TIMER := laypnr
 
 # --------------------------------------------------------------------------
 # Simulators
