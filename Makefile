@@ -269,8 +269,8 @@ handoff: views
 # Every level is built from the checkout first: the base with its spare
 # cells, its metal-only change and the row on the change's views. The three
 # configurations are judged one after the other, then the project's own
-# checks of both block layouts and of the row, and every part runs even when
-# an earlier one fails.
+# checks of both block layouts and of the row side by side, and every part
+# runs even when an earlier one fails.
 # SIGNOFF_ARGS takes the run's options, such as --record.
 SIGNOFF_ARGS ?= -j 8
 
@@ -279,7 +279,7 @@ signoff: all views row-final $(ECO)/synth.v
 	$(SIGNOFF) signoff/omp.toml $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) signoff/omp_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) signoff/omp_row.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) check-block check-block-eco check-row || status=1; \
+	$(MAKE) --output-sync=target -j 3 check-block check-block-eco check-row || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------
