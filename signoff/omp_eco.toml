@@ -23,9 +23,11 @@ gds = "build/omp_eco/final.gds"
 # the base layers, every placed cell, the clock tree, the pins and the
 # outline stay as they are. The netlist and logic differ by the change
 # itself. The top metal, which holds the supply columns and no signal
-# wire, is held with its vias.
+# wire, is held with its vias. The start is the DEF written from the base's
+# routed database, which the command's OpenROAD cannot read (schema 0.139
+# against 0.129).
 [frozen]
-start = "build/omp/final.odb"
+start = "build/omp/final.def"
 keep = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
 reason = "release 1.2 changes the module gates' reset term on metal alone (eco/module-gate-reset.patch, flow/metal_eco.tcl)"
