@@ -122,6 +122,28 @@ proc clear_point {x y} {
     error "spares: no free place north or south of $x $y"
 }
 
+# A point just outside a band moves away from it to the same margin as a
+# group moved out of one.
+proc clear_margin {x y} {
+    set margin [expr {$::spare_band_rows * $::row_height}]
+    for {set round 0} {$round < 4} {incr round} {
+        set moved 0
+        foreach box $::keepouts {
+            lassign $box x0 y0 x1 y1
+            if {$x < $x0 || $x > $x1} continue
+            if {$y > $y1 && $y < $y1 + $margin} {
+                set y [expr {$y1 + $margin}]
+                set moved 1
+            } elseif {$y < $y0 && $y > $y0 - $margin} {
+                set y [expr {$y0 - $margin}]
+                set moved 1
+            }
+        }
+        if {!$moved} break
+    }
+    list $x $y
+}
+
 proc hit_box {x y} {
     foreach box $::keepouts {
         if {[inside $x $y $box]} { return $box }
@@ -264,6 +286,7 @@ for {set added 0} {$added < $spare_cover_limit} {incr added} {
     if {$worst <= $spare_reach} break
     set x [lindex $free_cells [expr {2 * $at}]]
     set y [lindex $free_cells [expr {2 * $at + 1}]]
+    lassign [clear_margin $x $y] x y
     lappend sites [list cover $x $y [expr {$added % 2 == 0}]]
     set updated {}
     foreach {cx cy} $free_cells distance $nearest {
