@@ -12,7 +12,8 @@ Design review
 The plan was reviewed against the requirements before design work started.
 Each fault R1 to R18 below was shown with a failing case and fixed in the
 plan. A second review of the plan gave R19 to R21, which were checked
-against the design as built. The
+against the design as built. R22 was found in the flat timing of the row of
+release 1.1 and is covered by a metal-only change in release 1.2. The
 last column names the bench run (``+test=NAME`` of ``tb/omp_tb.sv``), the
 run record or the script that covers it. Severity is Serious where a
 customer requirement or a locked goal fails, and Minor where only a budget
@@ -134,3 +135,8 @@ The findings are listed in the following table.
      - Serious
      - Limit and threshold keep their values through hresetn and take their defaults on the second hclk edge after it, from a flop that hresetn only clears, so no enable or select of theirs moves when hresetn falls. Reads in between return the defaults.
      - ``hreset``: hresetn falls at each of nine clk cycles across the load of a queued cell, at two phases of hclk, with a non-default limit and threshold, and each result must use the old configuration or the cell must not start. The sweep failed on the first fix (10 errors, cells that ran with the defaults).
+   * - R22
+     - The SoC releases rst_n just before a clk edge. The release passes the compute reset's OR gate and the row's reset tree straight to the enables of the lanes' and refit's module clock gates, whose clock pins sit early in the tree, so the flat row met setup there by only 43 ps at slow (release 1.1, the module gates being new).
+     - Minor
+     - The module gates open during reset on reset_seen, a register that is low whenever the compute reset is, so rst_n no longer reaches their enables. Made on metal alone with spare cells (``eco/module-gate-reset.patch``, ``flow/metal_eco.tcl``).
+     - ``flat_timing`` of ``make check-row`` on the row of release 1.2, and the locked bench, equivalence and frozen checks of ``signoff/omp_eco.toml``.

@@ -246,7 +246,12 @@ when idle. Each lane, the refit, the residual file and the intake also have
 one module gate ahead of their group gates. Its enable is the union of the
 enables behind it, so it never removes an edge that a group gate would pass,
 and the trunk of the tree stops at it while the unit is idle. No register
-sits behind more than two gates in series.
+sits behind more than two gates in series. The module gates of the lanes and
+the refit open during reset on ``reset_seen``, the second stage of the
+``rst_n`` synchronizer (section 6.2), which is low whenever the compute
+reset is low. ``rst_n`` therefore reaches no module gate's enable. The
+change is made on metal alone in release 1.2 (``eco/module-gate-reset.patch``),
+and the frozen RTL in ``rtl/`` still takes the compute reset there.
 
 The ``clk`` tree has at most 2.7 ns insertion delay and 0.6 ns skew over all
 sinks, SRAM clock pins included, at the slow corner. Each SRAM clock pin is
