@@ -227,6 +227,13 @@ endef
 $(eval $(call finished_layout,$(BUILD)))
 $(eval $(call finished_layout,$(ECO)))
 
+# The spare map of the hand-off layout, for the next metal-only change,
+# written by the spare map check.
+$(ECO)/omp_spares.csv: $(ECO)/final.def scripts/spare_map.py
+	python3 scripts/spare_map.py --def $(ECO)/final.def --lef $(KIT_LEFS) --types $(SPARE_TYPES) \
+	    $(SPARE_BOUNDS) --map $@ --work $(ECO)/spare_map \
+	    > $(ECO_LOGS)/spare_map.log 2>&1 || { tail -n 20 $(ECO_LOGS)/spare_map.log; exit 1; }
+
 # The release folder holds every view of the hand-off layout, the metal-only
 # change of the base, under the name that the integrator reads, with its
 # SHA-256 sum. The tool's header lines are taken off the constraints and the
@@ -235,13 +242,13 @@ RELEASE := $(ECO)/release
 
 views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(ECO)/final_$(corner).spef) \
        $(ECO)/final.v $(ECO)/final.sdc $(ECO)/final_shift.sdc $(ECO)/final.gds \
-       $(call view_files,$(BUILD))
+       $(ECO)/omp_spares.csv $(call view_files,$(BUILD))
 	@for view in $(VIEW_FILES); do \
 	    test $$(stat -c %s $$view) -lt 2097152 || { echo "$$view is 2 MB or larger"; exit 1; }; \
 	done
 	rm -rf $(RELEASE) && mkdir -p $(RELEASE)
 	cp $(ECO)/final.gds $(RELEASE)/omp.gds
-	cp $(ECO)/omp.lef $(ECO)/omp.pins $(RELEASE)/
+	cp $(ECO)/omp.lef $(ECO)/omp.pins $(ECO)/omp_spares.csv $(RELEASE)/
 	cp $(ECO)/final.v $(RELEASE)/omp.v
 	cp $(ECO)/final.sdc $(RELEASE)/omp_func.sdc
 	cp $(ECO)/final_shift.sdc $(RELEASE)/omp_shift.sdc
@@ -260,7 +267,7 @@ views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(ECO)/final_$(corner).spe
 # compare them with the views of the last build.
 handoff: views
 	mkdir -p views
-	cp $(VIEW_FILES) views/
+	cp $(VIEW_FILES) $(ECO)/omp_spares.csv views/
 
 # --------------------------------------------------------------------------
 # Sign-off

@@ -136,9 +136,10 @@ SPARE_MAP ?= $(CHECK_DIR)/omp_spares.csv
 # Groups keep clear of the bus channel, which is 229 um tall, and stand five
 # rows outside it, so a cell in its middle is up to about 170 um from the
 # nearest group. Every other cell is held to 100 um.
+SPARE_BOUNDS := --max-distance 100 --max-distance-kept 180
+
 SPARE_MAP_CHECK = python3 scripts/spare_map.py --def $(FINAL_DEF) --lef $(KIT_LEFS) \
-    --types $(SPARE_TYPES) --max-distance 100 --max-distance-kept 180 \
-    --map $(SPARE_MAP) --work $(CHECK_DIR)/spare_map
+    --types $(SPARE_TYPES) $(SPARE_BOUNDS) --map $(SPARE_MAP) --work $(CHECK_DIR)/spare_map
 
 # A metal-only change may alter the signal metals and their vias. Every
 # other mask of its GDS, the top metal and every base layer among them, must

@@ -181,3 +181,7 @@ built = "build/omp_eco/omp_*.lib"
 [[rebuilt]]
 committed = "views/omp.pins"
 built = "build/omp_eco/omp.pins"
+
+[[rebuilt]]
+committed = "views/omp_spares.csv"
+built = "build/omp_eco/omp_spares.csv"
