@@ -18,7 +18,9 @@
 #    or, where no cell on the path is shared, its reset input to reset_seen.
 # 3. reset_seen reaches the new inputs through a spare buffer beside the
 #    register and a spare buffer or inverter beside each input.
-# 4. The touched nets lose their wires and are routed again; antennas on
+# 4. The farthest clear pins of the compute reset get a branch of spare
+#    buffers of their own.
+# 5. The touched nets lose their wires and are routed again; antennas on
 #    them get spare diodes of the nearest group.
 
 source flow/common.tcl
@@ -422,7 +424,73 @@ foreach entry $reset_inputs {
 puts "eco: $changed_gates module gates changed, [llength $reset_inputs] reset inputs, [llength $used_spares] spares used"
 
 # --------------------------------------------------------------------------
-# 4 Routing
+# 4 The farthest reset pins
+# --------------------------------------------------------------------------
+
+# The compute reset reaches its farthest clear pins through a chain of
+# some twenty small repair buffers, so once the module gates are off the
+# port's path, the release of rst_n at the read register of bank 3 sets the
+# row's margin (+0.062 ns in the flat row on the base of flow run 010,
+# against +0.195 ns in release 1.1). The clear pins within reset_window of
+# the worst recovery slack from rst_n take a branch of their own: a spare
+# buffer at the compute reset's OR gate and one beside the pins.
+set reset_window 0.2
+set recoveries {}
+foreach path_end [find_timing_paths -from [get_ports rst_n] -path_delay max \
+                      -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+    set pin [get_full_name [get_property $path_end endpoint]]
+    if {![string match */RESET_B $pin]} continue
+    lappend recoveries [list $pin [get_property $path_end slack]]
+}
+if {[llength $recoveries] == 0} {
+    error "eco: no recovery path from rst_n found"
+}
+set worst_recovery [lindex $recoveries 0 1]
+set far_pins {}
+foreach entry $recoveries {
+    lassign $entry pin slack
+    if {$slack > $worst_recovery + $reset_window} break
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
+    }
+    if {$inst eq "NULL"} {
+        error "eco: no instance for $pin"
+    }
+    set iterm [$inst findITerm RESET_B]
+    if {![dict exists $polarity [[$iterm getNet] getName]]} continue
+    lappend far_pins $iterm
+    puts "eco: clear pin $pin, recovery slack [format %.3f $slack] ns"
+}
+if {[llength $far_pins] == 0} {
+    error "eco: the worst recovery paths from rst_n end on no compute reset pin"
+}
+
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $far_pins {
+    lassign [centre [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set far_x [expr {$sum_x / [llength $far_pins]}]
+set far_y [expr {$sum_y / [llength $far_pins]}]
+lassign [centre $or_gate] or_x or_y
+set reset_trunk [new_net compute_reset]
+set near [take_spare sg13g2_buf_8 $or_x $or_y]
+attach $near A [[output_iterm $or_gate] getNet]
+attach $near X $reset_trunk
+set reset_leaf [new_net compute_reset]
+set far [take_spare sg13g2_buf_8 $far_x $far_y]
+attach $far A $reset_trunk
+attach $far X $reset_leaf
+foreach iterm $far_pins {
+    attach [$iterm getInst] RESET_B $reset_leaf
+}
+puts "eco: [llength $far_pins] clear pins on a branch of their own"
+
+# --------------------------------------------------------------------------
+# 5 Routing
 # --------------------------------------------------------------------------
 
 set touched [lsort -unique $touched]
