@@ -263,54 +263,72 @@ def main():
                    f"{len(inside)} spares in a kept band: "
                    f"{', '.join(sorted(inside)[:5])}")
 
-    # Reach: the farthest standard cell from a group of each type, apart for
-    # the cells in the kept bands, where no group may stand.
+    # Reach: the farthest standard cell from a group that holds each type,
+    # apart for the cells in the kept bands, where no group may stand. The
+    # bounds hold the groups as placed; the reach of the spares still free
+    # is given beside it, since a fix takes spares out of the map.
     if not logic:
         raise CheckError("the layout holds no standard cell but spares")
     cells = numpy.array(logic)
     classes = numpy.array([kept(x, y) or "elsewhere" for x, y in logic])
+    labels = ("elsewhere", "bus channel", "SRAM pin band")
+    chosen = {label: numpy.nonzero(classes == label)[0] for label in labels}
+
+    def reach(points):
+        nearest = numpy.full(len(cells), numpy.inf)
+        for px, py in points:
+            nearest = numpy.minimum(nearest, numpy.hypot(cells[:, 0] - px,
+                                                         cells[:, 1] - py))
+        return nearest
+
     reach_rows = []
     all_types = sorted({component.master for _, component in spares.values()})
     worst = {"elsewhere": 0.0, "kept": 0.0}
+    exhausted = []
     for master in all_types:
         holders = [centres[group] for group, members in groups.items()
-                   if any(member.master == master and
-                          states[member.name] == "free" for member in members)]
-        if not holders:
-            reach_rows.append([master, 0, "none free", "", "", ""])
-            if master in args.types:
-                worst["elsewhere"] = math.inf
-                worst["kept"] = math.inf
-            continue
-        nearest = numpy.full(len(cells), numpy.inf)
-        for px, py in holders:
-            nearest = numpy.minimum(nearest, numpy.hypot(cells[:, 0] - px,
-                                                         cells[:, 1] - py))
-        row = [master, len(holders)]
+                   if any(member.master == master for member in members)]
+        free_holders = [centres[group] for group, members in groups.items()
+                        if any(member.master == master and
+                               states[member.name] == "free"
+                               for member in members)]
+        nearest = reach(holders)
+        row = [master, len(holders), len(free_holders)]
         where = ""
-        for label in ("elsewhere", "bus channel", "SRAM pin band"):
-            chosen = numpy.nonzero(classes == label)[0]
-            farthest = float(nearest[chosen].max()) if len(chosen) else 0.0
+        for label in labels:
+            index = chosen[label]
+            farthest = float(nearest[index].max()) if len(index) else 0.0
             row.append(f"{farthest:.1f}")
-            if label == "elsewhere" and len(chosen):
-                at = cells[chosen[int(nearest[chosen].argmax())]]
+            if label == "elsewhere" and len(index):
+                at = cells[index[int(nearest[index].argmax())]]
                 where = f"{at[0]:.0f},{at[1]:.0f}"
             if master in args.types:
                 key = "elsewhere" if label == "elsewhere" else "kept"
                 worst[key] = max(worst[key], farthest)
+        row.append(where)
         key = master.replace("sg13g2_", "")
-        verdict.figure(f"spare_reach_{key}_um", float(row[2]), 1)
-        reach_rows.append(row + [where])
+        if free_holders:
+            free_nearest = reach(free_holders)[chosen["elsewhere"]]
+            free_reach = float(free_nearest.max()) if len(free_nearest) else 0.0
+            row.append(f"{free_reach:.1f}")
+            verdict.figure(f"spare_reach_{key}_um", free_reach, 1)
+        else:
+            row.append("none free")
+            if master in args.types:
+                exhausted.append(master)
+        reach_rows.append(row)
     counts = Counter(classes.tolist())
-    verdict.table("farthest standard cell from a group with a free spare of "
-                  "each type, in um (cells: "
-                  + ", ".join(f"{counts[label]} {label}" for label in
-                              ("elsewhere", "bus channel", "SRAM pin band"))
-                  + ")",
-                  ["type", "groups", "elsewhere", "bus_channel",
-                   "pin_band", "farthest_elsewhere_at_um"], reach_rows)
+    verdict.table("farthest standard cell from a group with each type, in um "
+                  "(cells: " + ", ".join(f"{counts[label]} {label}"
+                                          for label in labels)
+                  + "), and outside the bands from a free spare of the type",
+                  ["type", "groups", "free_in", "elsewhere", "bus_channel",
+                   "pin_band", "farthest_elsewhere_at_um", "free_elsewhere"],
+                  reach_rows)
     verdict.figure("spare_reach_base_um", worst["elsewhere"], 1)
     verdict.figure("spare_reach_kept_um", worst["kept"], 1)
+    verdict.expect(not exhausted, "every base type has a free spare left",
+                   f"no free spare left of {', '.join(exhausted)}")
     verdict.expect(worst["elsewhere"] <= args.max_distance,
                    f"every standard cell outside the kept bands within "
                    f"{worst['elsewhere']:.1f} um of a group of each base "

@@ -739,7 +739,7 @@ fi
 # --------------------------------------------------------------------------
 
 if wants spare_map; then
-    for variant in good missing_type open_input stray_input bus_channel pin_band far_cell; do
+    for variant in good missing_type open_input stray_input exhausted bus_channel pin_band far_cell; do
         python3 $cases/spare_def.py $variant $work/spare_$variant.def
     done
     spare_map() {
@@ -759,11 +759,13 @@ if wants spare_map; then
         spare_map open_input
     expect_fail spare_stray_input "spare_g002_nand2_0 has its output open and A=spare_g001_low_0 off its group's tie nets" \
         spare_map stray_input
+    expect_fail spare_exhausted "no free spare left of sg13g2_nor2_1$" \
+        spare_map exhausted
     expect_fail spare_bus_channel "bus channel from y 299.9 to 309.1 um|1 spares in a kept band: spare_g003_inv_0$" \
         spare_map bus_channel
     expect_fail spare_pin_band "1 spares in a kept band: spare_g002_tiehi_0$" \
         spare_map pin_band
-    expect_fail spare_far_cell "outside the kept bands is 155.5 um from the nearest group of a base type \(at most 100.0\)|587,250$" \
+    expect_fail spare_far_cell "outside the kept bands is 155.5 um from the nearest group of a base type \(at most 100.0\)|587,250 " \
         spare_map far_cell
     expect_fail spare_kept_reach "a standard cell in a kept band is 119.1 um" \
         spare_map good --max-distance-kept 100

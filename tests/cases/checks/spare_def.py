@@ -53,7 +53,7 @@ LOGIC = [
 ]
 FAR_CELL = ("u_result.head_reg", "sg13g2_dfrbp_1", 580.0, 250.0)
 
-VARIANTS = ["good", "missing_type", "open_input", "stray_input", "bus_channel", "pin_band",
+VARIANTS = ["good", "missing_type", "open_input", "stray_input", "exhausted", "bus_channel", "pin_band",
             "far_cell"]
 
 
@@ -179,6 +179,11 @@ def build(variant):
     nets["u_seq.fix_n"] = [("u_seq.next_0", "Y"), ("spare_g001_inv_1", "A")]
     nets["u_intake.fix_d"] = [("spare_g001_inv_1", "Y"),
                               ("u_intake.data_reg_1", "D")]
+    # Every NOR2 spare has been taken by a fix.
+    if variant == "exhausted":
+        for name, master, _ in spares:
+            if master == "sg13g2_nor2_1":
+                nets[f"u_seq.fix_{name}"] = [(name, "Y")]
     registers = [name for name, master, _, _ in logic
                  if master == "sg13g2_dfrbp_1"]
     nets["clk"] = [("PIN", "clk")] + [(name, "CLK") for name in registers]
