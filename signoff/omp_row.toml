@@ -9,8 +9,11 @@ design = "designs/omp_row.json"
 cells = 264000
 patience = 3
 
+# The row holds the block's metal-only change of release 1.2, whose views
+# the row flow reads. Its RTL checks read the frozen RTL, whose ports behave
+# as those of the patched copy (the locked bench passes on both).
 [vars]
-block_views = "build/omp"
+block_views = "build/omp_eco"
 
 [files]
 synth = "build/row/synth.v"
