@@ -17,7 +17,8 @@ abutment of east and west pins, the DRC of the joins between abutted
 blocks, the block models against routed timing of the row, flat timing
 across the row, scan shift, the reset state of the control outputs, idle
 power, the pass-through latency, the abstract's pins against an earlier
-release and the equivalence of the row's surviving mutants. Each script takes its inputs as
+release, the equivalence of the row's surviving mutants, the spare cells
+and the masks that a metal-only change alters. Each script takes its inputs as
 explicit files, so the Makefile wires it to any stage of the flow, and
 ``--help`` prints its usage.
 
@@ -121,6 +122,21 @@ only on a pass.
        the RTL, on one block, by induction or PDR (in ``make check-row``)
      - Every listed mutant proved within 60 s
      - ``mutant_proof.py FOLDER --liberty LIB... --jobs N --limit S``
+   * - ``spare_map``
+     - Spare groups (cells named ``spare_gNNN_*``) of a layout: each group's
+       types, tie nets and kept bands, and the distance from every standard
+       cell to the nearest group of each type. Writes the spare map, one
+       line per spare with its group, place, region and state
+     - Every group holds the base types, every spare free or used, none in
+       the bus channel or an SRAM pin band, a free spare of each base type
+       left, 100 um outside the bands and 180 um inside them
+     - ``spare_map.py --def DEF --lef LEF... --types MASTER... --map CSV``
+   * - ``mask_diff``
+     - Shapes and labels of two GDS files of one block, mask by mask (``make
+       check-block-eco``, the base against its metal-only change)
+     - Only the masks given as ``--may-change`` differ
+     - ``mask_diff.py --before GDS --after GDS --top omp --map MAP
+       --may-change MASK...``
    * - ``power_breakdown``
      - Power under load and at idle by group and module at the typical
        corner, with the share of clock cycles that the gates remove (``make
@@ -171,6 +187,17 @@ The timing checks write a short Tcl driver into their work folder and run
 the timer given by ``--timer`` on ``scripts/*.tcl``, which use OpenROAD's
 commands. The clock check reads the arrival of the rising edge at each sink,
 so its skew is the spread of latencies over all ``clk`` sinks.
+
+``make check-block-eco`` runs the block checks on the metal-only change of
+release 1.2 (``build/omp_eco/``) into ``build/checks/omp_eco/``, with the
+spare map and the mask comparison against the base added. The spare map
+classes a spare as free when its inputs are on its own group's tie nets and
+its outputs are open, and as used when an output is connected. It bounds
+the reach of the groups as placed and gives the reach of the free spares
+beside it, because every fix takes spares out of the map. The mask
+comparison folds the pin, fill and label layers of a metal into its mask
+by the kit's layer map, and compares labels by text and place, since they
+have no area.
 
 The compute reset asserts when ``reset_seen`` falls just after a ``clk``
 edge, and the registers that it clears change their outputs at once. The

@@ -17,20 +17,21 @@ east and the credit chain east to west, by pins that touch across each join.
 The ports and transfers are specified in :doc:`interface`, and the
 structure, clocking and floorplan in :doc:`spec`.
 
-The hand-off views of release 1.1 come from the routed layout of flow run
-009. Each
-figure below names the run that made it, which is ``make check-block`` on
-that layout for the figures of the project's checks.
+The hand-off views of release 1.2 come from flow run 011, the metal-only
+change of the base layout of flow run 010, which holds spare cells (section
+11). Each figure below names the run that made it, which is ``make
+check-block-eco`` on that layout for the figures of the project's checks,
+in the call of ``make signoff`` that ran S17 to S19.
 
 2 Views
 =======
 
 ``make views`` builds the hand-off views and copies them under the
-integrator's names into ``build/omp/release/``, with their SHA-256 sums in
-``SHA256SUMS``. The views are listed in the following table. The abstract,
-the three models and the pin order of run 009 are also committed in
-``views/`` by ``make handoff``, and the block's sign-off compares them with
-each build.
+integrator's names into ``build/omp_eco/release/``, with their SHA-256 sums
+in ``SHA256SUMS``. The views are listed in the following table. The
+abstract, the three models, the pin order and the spare map of run 011 are
+also committed in ``views/`` by ``make handoff``, and the changed block's
+sign-off compares them with each build.
 
 .. list-table::
    :header-rows: 1
@@ -44,19 +45,19 @@ each build.
      - ``flow/merge_gds.py``, from the final DEF with the kit's cell and
        SRAM layouts
      - None
-     - Routed layout of flow run 009
+     - Routed layout of flow run 011
    * - ``omp.lef``
      - ``flow/abstract.tcl``, a plain abstract without bloated obstructions
      - None
-     - Routed layout of flow run 009
+     - Routed layout of flow run 011
    * - ``omp.v``
      - ``flow/finish.tcl``, with the scan chains stitched
      - None
-     - Routed layout of flow run 009
+     - Routed layout of flow run 011
    * - ``omp_slow.lib``
      - ``flow/views.tcl``
      - 1.08 V, 125 C
-     - Routed layout of flow run 009 and its SPEF, the kit's slow cell and
+     - Routed layout of flow run 011 and its SPEF, the kit's slow cell and
        SRAM models
    * - ``omp_typ.lib``
      - ``flow/views.tcl``
@@ -83,6 +84,10 @@ each build.
      - ``scripts/pin_order.py``
      - None
      - ``omp.lef``
+   * - ``omp_spares.csv``
+     - ``scripts/spare_map.py``
+     - None
+     - Final DEF of flow run 011
 
 Each Liberty model is written in a separate session with only its
 corner's libraries loaded. Its constraints are the functional ones without
@@ -90,10 +95,10 @@ the port driving cell, which would otherwise count into every input arc. The
 model writer leaves out path exceptions that name an end point (``-to``),
 among them the bounds between ``clk`` and ``hclk``. Where such a bound
 applies, the models may be tighter than the block. Against routed timing of
-two abutted instances the models were within 45 ps at slow, 25 ps at typical
-and 20 ps at fast, each time worst at ``u_omp3/ahb_hrdata[1]`` (output,
-falling), where the model is pessimistic (``make check-row`` on the views of
-flow run 009, in the call of ``make signoff`` that ran S14 and S15).
+two abutted instances the models were within 23 ps at slow, 13 ps at typical
+and 10 ps at fast, each time worst at ``u_omp3/credit_in[2]`` (input, hold),
+where the model is pessimistic (``make check-row`` on the views of flow run
+011, in the call of ``make signoff`` that ran S17 to S19).
 
 The kit has one extraction rule set, nominal only. The three SPEF files are
 therefore the same extraction and have the same SHA-256 sum. The sign-off
@@ -137,10 +142,10 @@ Each west pin and its east counterpart have the same y offset, layer
 (Metal3) and width, with ``credit_out[i]`` opposite ``credit_in[i]``. The
 west and east edges carry no supply ring. ``scripts/abutment.py`` checks
 the abstract, the GDS with its pin labels, and the ports of the three
-models. It passed on the views of flow run 009 (137 of 137 pairs), and
+models. It passed on the views of flow run 011 (137 of 137 pairs), and
 ``scripts/pin_compare.py`` found the outline and all 387 pins of the abstract
-equal to those of release 1.0, so release 1.1 takes the place of 1.0 in the
-row unchanged.
+equal to those of release 1.0, so release 1.2 takes the place of 1.0 or 1.1
+in the row unchanged.
 The wells of two abutted blocks stand 1.36 um apart at a join, and both are
 ``VDD``. ``make check-row`` runs the kit's DRC deck across each join and
 each end of the row.
@@ -162,22 +167,22 @@ for ``clk``, at the six SRAM ``A_CLK`` pins, with propagated clocks and the
 extracted SPEF. The slow corner uses the final SDC with its
 ``sg13g2_buf_4`` port driver, and typical and fast use an ideal edge at the
 pin. The cells and nets of the trees carry the late derate of 1.05, and
-without it the figures are the given ones divided by 1.05 (2.145 ns for the
+without it the figures are the given ones divided by 1.05 (2.036 ns for the
 latest ``clk`` sink at slow). All figures come from the ``clock_tree*``
-entries of ``make check-block`` on the layout of flow run 009.
+entries of ``make check-block-eco`` on the layout of flow run 011.
 
 =======  ========================  ==========  ========================  ==========
 Corner   ``clk`` insertion (ns),   ``clk``     ``hclk`` insertion (ns),  ``hclk``
          earliest to latest        skew (ns)   earliest to latest        skew (ns)
 =======  ========================  ==========  ========================  ==========
-slow     1.917 to 2.252            0.335       0.833 to 0.882            0.049
-typ      1.184 to 1.395            0.210       0.438 to 0.476            0.038
-fast     0.795 to 0.930            0.136       0.304 to 0.325            0.022
+slow     1.810 to 2.138            0.328       0.859 to 0.892            0.033
+typ      1.106 to 1.326            0.220       0.452 to 0.478            0.026
+fast     0.751 to 0.898            0.147       0.313 to 0.326            0.013
 =======  ========================  ==========  ========================  ==========
 
 ``clk`` reaches 7,417 sinks, most of them behind two clock gates in
-series (:doc:`spec`, section 6.1). The earliest is the ``A_CLK`` pin of
-bank 0 and the latest a read count register of lane 0. ``hclk`` reaches 151 sinks, the
+series (:doc:`spec`, section 6.1). The earliest is the register
+``reset_meta`` and the latest an accumulator register of lane 3. ``hclk`` reaches 151 sinks, the
 150 flops of the bus slave and the scan lockup latch, and no SRAM. The
 specification caps the ``clk`` tree at 2.7 ns insertion and 0.6 ns skew at
 the slow corner. It gives no cap for ``hclk``, whose figures are measured
@@ -266,9 +271,10 @@ and ``THRESHOLD`` read as their reset values (3 and 0) from the first
 ``hclk`` cycle and take them on the second ``hclk`` edge, unless a write
 lands on that edge. The dictionary survives a reset of ``rst_n`` alone,
 because no SRAM pin moves between ``clk`` edges when it falls. The
-assertion of the compute reset at the queue SRAM pins keeps 1.707 ns of
-setup and 2.507 ns of hold slack at slow, and 5.381 ns and 1.011 ns at fast
-(``reset_timing`` of ``make check-block`` on the layout of flow run 009).
+assertion of the compute reset at the queue SRAM pins keeps 0.797 ns of
+setup and 2.888 ns of hold slack at slow, and 5.016 ns and 1.181 ns at fast
+(``reset_timing`` of ``make check-block-eco`` on the layout of flow run
+011).
 
 In the row, ``rst_n`` and ``hresetn`` each reach the four blocks through a
 balanced tree of ``sg13g2_buf_16`` from a port buffer of the same size.
@@ -312,11 +318,11 @@ table.
 ==================  ======  ===================  ================================
 Level               Share   Measured             Run
 ==================  ======  ===================  ================================
-Block, ``VDD``      2.0%    0.118% (1.41 mV)     Sign-off run S14 on the layout
-                                                 of flow run 009
-Block, ``VSS``      2.0%    0.116% (1.40 mV)     As above
-Row                 1.0%    0.047% (0.56 mV),    Sign-off run S15 on the views of
-                            estimate             flow run 009
+Block, ``VDD``      2.0%    0.138% (1.66 mV)     Sign-off run S18 on the layout
+                                                 of flow run 011
+Block, ``VSS``      2.0%    0.109% (1.31 mV)     As above
+Row                 1.0%    0.040%, estimate     Sign-off run S19 on the views of
+                                                 flow run 011
 ==================  ======  ===================  ================================
 
 The block's drop is static, at the typical corner and the sign-off power of
@@ -345,32 +351,32 @@ are given in the following table.
    * - Four-target load, sign-off
      - typical
      - Standard cells and the six SRAMs, no glitch power
-     - 22.51 mW (30.98 mW in release 1.0)
-     - Sign-off run S14 on the layout of flow run 009
+     - 22.80 mW (22.51 mW in release 1.1, 30.98 mW in 1.0)
+     - Sign-off run S18 on the layout of flow run 011
    * - Of which standard cells
      - typical
      - Standard cells
-     - 15.93 mW
+     - 16.22 mW
      - As above
    * - Of which SRAMs
      - typical
      - Six SRAMs
-     - 6.58 mW
+     - 6.59 mW
      - As above
    * - Four-target load, standard cells
      - slow
      - Standard cells
-     - 11.45 mW
-     - ``make check-block`` on the layout of flow run 009
+     - 11.68 mW
+     - ``make check-block-eco`` on the layout of flow run 011
    * - Idle, standard cells
      - slow
      - Standard cells
-     - 1.31 mW
+     - 1.32 mW
      - As above
    * - Idle over load
      - slow
      - Standard cells
-     - 11.43% (limit 15%)
+     - 11.32% (limit 15%)
      - As above
 
 The idle check times the block at the slow corner, not at typical, and
@@ -378,7 +384,8 @@ leaves the SRAMs out, because the specification's idle limit counts standard
 cells only. The SRAMs draw 5.35 mW under load and 0.004 mW at idle in the
 same run. No idle figure has been made at the typical corner. The power of
 release 1.1 was cut from that of 1.0 by the changes recorded in
-``runs/power-recovery.rst``.
+``runs/power-recovery.rst``, and the spare cells and the new layout of
+release 1.2 add 0.29 mW (1.3%) to it.
 
 9 Scan
 ======
@@ -388,7 +395,8 @@ The block has eight scan chains between ``scan_in[i]`` and ``scan_out[i]``.
 a tester strap that the block does not read. Shift runs at 25 MHz with
 ``clk`` and ``hclk`` from one source (``constraints/omp_shift.sdc``). The
 chains and their lengths are given in the following table (``scan_shift``
-of ``make check-block`` on the layout of flow run 009).
+of ``make check-block-eco`` on the layout of flow run 011). No spare flop
+is in a chain.
 
 =======  =======  ==========================================================
 Chain    Flops    Content
@@ -462,7 +470,71 @@ edge, and a gap of two sites did not keep a neighbour's wells on another
 net 1.8 um away (NW.b1). The clearance of one row keeps a neighbour's
 rails off the block's Metal1 obstruction, which reaches the block's edges.
 
-11 Simulation
+11 Spare cells and metal-only changes
+=====================================
+
+The base layout holds 144 groups of spare cells, 3,252 cells and 35,678
+um2 (3.3% of the standard-cell area), so that a fix after the base layers
+are made needs new metal only. Every group holds the cells of the following
+table, and 76 groups also hold a scan flop (``sg13g2_sdfrbpq_1``) and a
+clock gate (``sg13g2_slgcp_1``).
+
+==================================  ========  ===============================
+Cells                               In group  Use
+==================================  ========  ===============================
+``inv_1``, ``inv_4``                1 each    Inversion, drive
+``buf_2``, ``buf_8``                1 each    Long nets, added load
+``nand2_1``, ``nor2_1``             2 each    Any gate, wide OR and AND
+``and2_1``, ``or2_1``               1 each    Gating terms
+``a21oi_1``, ``o21ai_1``            1 each    Select and enable terms
+``mux2_1``, ``xor2_1``              1 each    Selection, parity
+``tiehi``                           1         A constant one
+``antennanp``                       2         Antenna on a new long net
+``tielo``                           1 per 8   Ties the group's inputs
+                                    inputs
+==================================  ========  ===============================
+
+Every spare input is tied low by its group's tie cells, outputs are open, no
+spare is in a scan chain, and the clock pins of the spare flops and gates
+are tied, so none is a sink of the clock tree. Groups stand at the centre
+of the cells of each 130 um tile, with a second group where the control
+registers are dense, and keep clear of the bus channel (y 523.0 to 751.7
+um), the 70 um band beside each SRAM's pins and the strip above the lane
+fences. Every standard cell outside these bands lies within 91.4 um of a
+group, cells in the bus channel within 165.8 um and cells in a pin band
+within 100.7 um, and every cell within 155.8 um of a spare flop and clock
+gate (``spare_map`` of ``make check-block`` on flow run 010).
+
+The spare map ``views/omp_spares.csv`` lists every spare of the hand-off
+layout with its group, place, region and state (free, or used by a fix),
+and is written by ``scripts/spare_map.py``. Release 1.2 used 24 spares.
+
+A later metal-only fix follows the change of release 1.2.
+
+1. The RTL change is a patch under ``eco/`` against ``rtl/``, which stays
+   frozen. ``make eco-rtl`` applies the patches in name order to a copy in
+   ``build/omp_eco/rtl/``, and ``make eco-synth`` synthesizes the copy.
+2. The layout change is a script stage on the base's routed database
+   (``build/omp/final.odb``), as ``flow/metal_eco.tcl``. It takes free
+   spares from the groups nearest to the cells that it changes, unties
+   their inputs, connects them, removes the wires of every net whose pins
+   changed and routes those nets again. It adds, moves, resizes and removes
+   no cell, and a spare diode of the nearest group takes an antenna on a
+   new net. Each release adds its change to the same stage.
+3. ``signoff/omp_eco.toml`` judges the change with the block's limits. Its
+   ``[frozen]`` table starts from the base's final DEF and keeps ports,
+   base layers, placement, clock tree, pins, pin order, outline and the top
+   metal, and its goals hold the cells added, removed, moved and resized at
+   zero. equiv compares the changed layout with the patched RTL
+   synthesized.
+4. ``make check-block-eco`` runs the block checks on the change, with the
+   spare map and the comparison of its masks with the base's.
+
+Such a change alters the masks of Metal2 to Metal5 and Via1 to Via4 at
+most. Release 1.2 altered all eight, and left Metal1, TopMetal1, TopVia1
+and every base layer as they were.
+
+12 Simulation
 =============
 
 Most registers sit behind clock gates. A testbench that drives inputs with
@@ -474,7 +546,7 @@ read, so a behavioural latch model of ``sg13g2_slgcp_1`` is needed there.
 The SRAMs of ``omp.v`` are the kit's macros, whose functional models come
 with the kit.
 
-12 Known limits
+13 Known limits
 ===============
 
 The following behaviours are part of the design and must be respected by
@@ -490,7 +562,7 @@ the SoC.
   take up to three stray writes. The dictionary must be loaded after
   power-up, as it is unknown anyway.
 
-13 Open items
+14 Open items
 =============
 
 The items that are open for integration are listed in the following table.
@@ -505,19 +577,20 @@ The row's items stand in ``signoff/pending``.
    * - Row port slack (sign-off)
      - Open as a fault of the command. The row has no registers, so its
        port budgets count from the bare clock edge while the blocks' models
-       carry their own clock insertion (setup -1.221 ns, hold -2.183 ns, run
-       S15). The flat row check passes in both modes at all corners
-       (+0.043 ns setup at slow, +0.112 ns hold at fast).
+       carry their own clock insertion (setup -1.118 ns, hold -2.250 ns, run
+       S19). The flat row check passes in both modes at all corners
+       (+0.104 ns setup at slow, +0.103 ns hold at fast).
    * - Row parasitics (sign-off)
      - Open as a fault of the command. The 411 bus nets between abutted
        blocks join by touching pins and carry no wire to extract. Routing
        finds no open, and LVS passes on them.
    * - Row mutants (sign-off)
      - Open. The row bench catches 23 of 30 mutants over all modules
-       (bar 26) and 17 of 20 in control logic (run S15). The project's own
-       proof on one block proves three of the survivors and leaves seven
-       undecided, and the command's proofs do not finish on the flattened
-       row. The block's bench catches 30 of 30 and 20 of 20.
+       (bar 26) and 17 of 20 in control logic (run S19). The project's own
+       proof on one block proves three of S15's survivors and leaves seven
+       undecided, survivor 2 of S19 is undecided too, and the command's
+       proofs do not finish on the flattened row. The block's bench catches
+       30 of 30 and 20 of 20.
    * - ``scan_en`` at a change of mode
      - Not timed. In the row it reaches the four blocks over one net from
        an ``sg13g2_buf_4`` and is held by case analysis in both modes.

@@ -23,3 +23,13 @@ T3-module-gates,2026-12-20,f231305,finish,+0.459,0,+0.112,0,0,1040424,0.562
 S14-block-signoff,2026-12-20,ebbb30f,sign-off PASS,+0.337,0,+0.098,0,0,1040424,0.562
 S15-row-signoff,2026-12-20,ebbb30f,sign-off OPEN,-1.221 (ideal edge; flat +0.043),-139.8,-2.183 (ideal edge; flat +0.112),0,0,14737,
 S16-block-release,2026-12-20,ebbb30f,sign-off PASS (release),+0.337,0,+0.098,0,0,1040424,0.562
+B1-spare-grid,2026-12-20,87ef584+,finish,+0.584,0,+0.112,0,0,1088627,0.582
+B2-spare-tiles,2026-12-20,87ef584+,finish,+0.424,0,+0.104,0,0,1084559,0.580
+B3-spare-reach,2026-12-20,87ef584+,finish,+0.537,0,+0.100,0,0,1080544,0.579
+B4-spare-reach-80,2026-12-20,87ef584+,finish,+0.458,0,+0.104,1,0,,
+B5-spare-pin-bands,2026-12-20,87ef584+,finish,-0.054,-0.054,+0.101,1,0,1084512,0.580
+B6-spare-read-strip,2026-12-20,87ef584+,finish,+0.601,0,+0.101,2,0,,
+B7-spare-centred,2026-12-20,87ef584+,finish,+0.310,0,+0.100,0,0,,
+010-spare-cells,2026-12-20,c79e5a9,finish,+0.099,0,+0.108,0,0,1080753,0.579
+B8-read-fence,2026-12-20,c79e5a9+,finish,+0.587,0,+0.110,0,0,1084068,0.580
+011-metal-only-change,2026-12-20,ab70b3b,metal-only change,+0.104,0,+0.103,incremental,0,1080753,0.579
