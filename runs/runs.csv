@@ -33,3 +33,7 @@ B7-spare-centred,2026-12-20,87ef584+,finish,+0.310,0,+0.100,0,0,,
 010-spare-cells,2026-12-20,c79e5a9,finish,+0.099,0,+0.108,0,0,1080753,0.579
 B8-read-fence,2026-12-20,c79e5a9+,finish,+0.587,0,+0.110,0,0,1084068,0.580
 011-metal-only-change,2026-12-20,ab70b3b,metal-only change,+0.104,0,+0.103,incremental,0,1080753,0.579
+S17-block-base-signoff,2026-12-20,269a393,sign-off PASS,+0.027,0,+0.090,0,0,1080753,0.579
+S18-block-eco-signoff,2026-12-20,269a393,sign-off PASS,+0.033,0,+0.091,0,0,1080753,0.579
+S19-row-signoff,2026-12-20,269a393,sign-off OPEN,-1.118 (ideal edge; flat +0.104),-130.7,-2.250 (ideal edge; flat +0.103),0,0,14737,
+S20-block-eco-release,2026-12-21,269a393,sign-off PASS (release),+0.033,0,+0.091,0,0,1080753,0.579
