@@ -9,8 +9,10 @@ Flow run 010: spare cells
 Release 1.1 had no spare cells, so no later change could be made on metal
 alone. Flow run 010 lays out the frozen RTL of release 1.1 again with groups
 of spare cells, placed by ``flow/spares.tcl`` between global placement and
-repair. It is the base of release 1.2 (commit c79e5a9 for the flow, built
-again unchanged by ``make signoff`` for S17).
+repair. It is the base of release 1.2 (commit c79e5a9 for the flow). The
+call of ``make signoff`` for S17 built it again at commit 269a393 with the
+same figures at every stage (placement +0.403 ns, global route +0.095 ns,
+final +0.099 ns, 1,080,753 um2), and the same views.
 
 1 Groups
 ========

@@ -161,3 +161,31 @@ The locked bench passed on the patched RTL and on the synthesized and
 final netlists (bench and gatesim of S18), equiv proved the change's
 netlist equal to the patched RTL synthesized, and the mutants of the
 patched RTL were caught 30 of 30 and 20 of 20.
+
+5 Decisions
+===========
+
+- The ``[frozen]`` table of ``signoff/omp_eco.toml`` starts from the base's
+  final DEF, not its database: the command's OpenROAD stopped on the
+  router's database (schema revision 0.139 against 0.129, a ``--only
+  frozen`` run in the working build). From the DEF the check passed 11 of
+  11.
+- The spare map bounds the reach of the groups as placed and gives the
+  reach of the free spares beside it. On the changed layout the taken
+  spares left a cell 128.9 um from the nearest free ``buf_8`` while every
+  group still stood within 91.4 um, and the check would have failed on the
+  use of spares itself. It now also fails when a base type has no free
+  spare left.
+- The second part of the change (the branch for the clear pin of bank 3)
+  was added after the flat row of the first part gave +0.062 ns, below the
+  +0.106 ns target. A stronger fix of the compute reset's repair chain in
+  the base would have changed the base, which is frozen once signed off.
+- All eight signal masks were accepted. The new ``reset_seen`` branch runs
+  across the core, and no routing of the change on fewer layers was tried.
+- ``signoff/omp_row.toml`` reads the change's views (``block_views``), since
+  the row is laid out on them. Its RTL checks keep the frozen RTL.
+
+The run 011 of ``runs/runs.csv`` was built at commit ab70b3b, and the call
+of S17 to S19 built it again at 269a393 with the same figures (setup
++0.104 ns, hold +0.103 ns at the flow's timer).
+
