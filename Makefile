@@ -7,6 +7,10 @@ SHELL         := /bin/bash
 .DEFAULT_GOAL := all
 
 BUILD  := build/omp
+# The layout handed off. Release 1.2 handed off its metal-only change
+# (build/omp_eco); from release 2.0 it is the base again, and the metal-only
+# stage stays in flow/eco/eco.mk for the next fix.
+HANDOFF := $(BUILD)
 LOGS   := $(BUILD)/logs
 LANES  ?= 4
 RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/omp.json'))['files']))")
@@ -27,8 +31,7 @@ export FLOW_HOOKS
 .PHONY: all synth floorplan scan grid gpl spares place cts grt route eco finish gds picture \
         views handoff signoff lanes2 ci-flow early clean FORCE
 
-all: $(BUILD)/final.gds $(BUILD)/layout.png $(BUILD)/final_shift.summary \
-     $(ECO)/final.gds $(ECO)/layout.png $(ECO)/final_shift.summary
+all: $(BUILD)/final.gds $(BUILD)/layout.png $(BUILD)/final_shift.summary
 
 $(BUILD)/gpl.v $(BUILD)/gpl.def: $(BUILD)/gpl.odb
 
@@ -155,8 +158,8 @@ grt:       $(BUILD)/grt.odb
 route:     $(BUILD)/route.odb
 eco:       $(BUILD)/eco.odb
 finish:    $(BUILD)/final.odb
-gds:       $(BUILD)/final.gds $(ECO)/final.gds
-picture:   $(BUILD)/layout.png $(ECO)/layout.png
+gds:       $(BUILD)/final.gds
+picture:   $(BUILD)/layout.png
 
 # --------------------------------------------------------------------------
 # Hand-off views
@@ -164,7 +167,7 @@ picture:   $(BUILD)/layout.png $(ECO)/layout.png
 
 VIEW_CORNERS := slow typ fast
 view_files    = $(1)/omp.lef $(foreach corner,$(VIEW_CORNERS),$(1)/omp_$(corner).lib) $(1)/omp.pins
-VIEW_FILES   := $(call view_files,$(ECO))
+VIEW_FILES   := $(call view_files,$(HANDOFF))
 
 # The stages after the routed layout are the same for the base and for its
 # metal-only change. Arguments: the layout's folder. Its final.sum stamps
@@ -227,34 +230,38 @@ endef
 $(eval $(call finished_layout,$(BUILD)))
 $(eval $(call finished_layout,$(ECO)))
 
-# The spare map of the hand-off layout, for the next metal-only change,
+# The spare map of a finished layout, for the next metal-only change,
 # written by the spare map check.
-$(ECO)/omp_spares.csv: $(ECO)/final.def scripts/spare_map.py
-	python3 scripts/spare_map.py --def $(ECO)/final.def --lef $(KIT_LEFS) --types $(SPARE_TYPES) \
-	    $(SPARE_BOUNDS) --map $@ --work $(ECO)/spare_map \
-	    > $(ECO_LOGS)/spare_map.log 2>&1 || { tail -n 20 $(ECO_LOGS)/spare_map.log; exit 1; }
+define spare_map
+$(1)/omp_spares.csv: $(1)/final.def scripts/spare_map.py
+	python3 scripts/spare_map.py --def $(1)/final.def --lef $$(KIT_LEFS) --types $$(SPARE_TYPES) \
+	    $$(SPARE_BOUNDS) --map $$@ --work $(1)/spare_map \
+	    > $(1)/logs/spare_map.log 2>&1 || { tail -n 20 $(1)/logs/spare_map.log; exit 1; }
+endef
 
-# The release folder holds every view of the hand-off layout, the metal-only
-# change of the base, under the name that the integrator reads, with its
+$(eval $(call spare_map,$(BUILD)))
+$(eval $(call spare_map,$(ECO)))
+
+# The release folder holds every view of the hand-off layout under the name that the integrator reads, with its
 # SHA-256 sum. The tool's header lines are taken off the constraints and the
 # parasitics, so no view names a tool.
-RELEASE := $(ECO)/release
+RELEASE := $(HANDOFF)/release
 
-views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(ECO)/final_$(corner).spef) \
-       $(ECO)/final.v $(ECO)/final.sdc $(ECO)/final_shift.sdc $(ECO)/final.gds \
-       $(ECO)/omp_spares.csv $(call view_files,$(BUILD))
+views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/final_$(corner).spef) \
+       $(HANDOFF)/final.v $(HANDOFF)/final.sdc $(HANDOFF)/final_shift.sdc $(HANDOFF)/final.gds \
+       $(HANDOFF)/omp_spares.csv
 	@for view in $(VIEW_FILES); do \
 	    test $$(stat -c %s $$view) -lt 2097152 || { echo "$$view is 2 MB or larger"; exit 1; }; \
 	done
 	rm -rf $(RELEASE) && mkdir -p $(RELEASE)
-	cp $(ECO)/final.gds $(RELEASE)/omp.gds
-	cp $(ECO)/omp.lef $(ECO)/omp.pins $(ECO)/omp_spares.csv $(RELEASE)/
-	cp $(ECO)/final.v $(RELEASE)/omp.v
-	cp $(ECO)/final.sdc $(RELEASE)/omp_func.sdc
-	cp $(ECO)/final_shift.sdc $(RELEASE)/omp_shift.sdc
+	cp $(HANDOFF)/final.gds $(RELEASE)/omp.gds
+	cp $(HANDOFF)/omp.lef $(HANDOFF)/omp.pins $(HANDOFF)/omp_spares.csv $(RELEASE)/
+	cp $(HANDOFF)/final.v $(RELEASE)/omp.v
+	cp $(HANDOFF)/final.sdc $(RELEASE)/omp_func.sdc
+	cp $(HANDOFF)/final_shift.sdc $(RELEASE)/omp_shift.sdc
 	for corner in $(VIEW_CORNERS); do \
-	    cp $(ECO)/omp_$$corner.lib $(RELEASE)/ && \
-	    cp $(ECO)/final_$$corner.spef $(RELEASE)/omp_$$corner.spef || exit 1; \
+	    cp $(HANDOFF)/omp_$$corner.lib $(RELEASE)/ && \
+	    cp $(HANDOFF)/final_$$corner.spef $(RELEASE)/omp_$$corner.spef || exit 1; \
 	done
 	sed -i '1{/generated-by:/d}' $(RELEASE)/omp_func.sdc $(RELEASE)/omp_shift.sdc
 	sed -i -e 's/^\*PROGRAM .*/*PROGRAM "omp layout flow"/' -e 's/^\*VERSION .*/*VERSION "final"/' \
@@ -267,26 +274,24 @@ views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(ECO)/final_$(corner).spe
 # compare them with the views of the last build.
 handoff: views
 	mkdir -p views
-	cp $(VIEW_FILES) $(ECO)/omp_spares.csv views/
+	cp $(VIEW_FILES) $(HANDOFF)/omp_spares.csv views/
 
 # --------------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------------
 
-# Every level is built from the checkout first: the base with its spare
-# cells, its metal-only change and the row on the change's views. The three
-# configurations are judged one after the other, then the project's own
-# checks of both block layouts and of the row side by side, and every part
-# runs even when an earlier one fails.
+# Every level is built from the checkout first: the block with its spare
+# cells and the row on its views. The two configurations are judged one
+# after the other, then the project's own checks of the block and of the
+# row side by side, and every part runs even when an earlier one fails.
 # SIGNOFF_ARGS takes the run's options, such as --record.
 SIGNOFF_ARGS ?= -j 8
 
-signoff: all views row-final $(ECO)/synth.v
+signoff: all views row-final
 	status=0; \
 	$(SIGNOFF) signoff/omp.toml $(SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF) signoff/omp_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) signoff/omp_row.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --output-sync=target -j 3 check-block check-block-eco check-row || status=1; \
+	$(MAKE) --output-sync=target -j 2 check-block check-row || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------

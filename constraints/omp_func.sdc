@@ -6,7 +6,7 @@
 # Clocks
 # --------------------------------------------------------------------------
 
-create_clock -name clk  -period 8.333 [get_ports clk]
+create_clock -name clk  -period 7.5   [get_ports clk]
 create_clock -name hclk -period 20.0  [get_ports hclk]
 
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
@@ -39,10 +39,11 @@ set neighbour_in  [get_ports {cell_in_* res_in_* credit_in*}]
 set neighbour_out [get_ports {cell_out_* res_out_* credit_out*}]
 set compute_edge  [at_mean_arrival clk]
 
-# 8.333 - 0.25 - 3.0: each abutted side keeps 3.0 ns of the period.
-set_input_delay  {*}$compute_edge -max 5.08 $neighbour_in
+# 7.5 - 0.25 - 3.0: each abutted side keeps 3.0 ns of the period (speed
+# grade of 133.3 MHz).
+set_input_delay  {*}$compute_edge -max 4.25 $neighbour_in
 set_input_delay  {*}$compute_edge -min 0.0  $neighbour_in
-set_output_delay {*}$compute_edge -max 5.08 $neighbour_out
+set_output_delay {*}$compute_edge -max 4.25 $neighbour_out
 set_output_delay {*}$compute_edge -min 0.0  $neighbour_out
 
 # --------------------------------------------------------------------------
@@ -81,7 +82,7 @@ set_output_delay {*}$compute_edge -min 0.0 [get_ports scan_out*]
 # Values from hclk reach clk through two-stage synchronizers or as held
 # registers sampled after a synchronized request, so one clk period bounds
 # their skew, and hold is meaningless between asynchronous clocks.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # No hold relation exists between the asynchronous hclk and clk.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 

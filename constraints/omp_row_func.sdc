@@ -6,7 +6,7 @@
 # Clocks
 # --------------------------------------------------------------------------
 
-create_clock -name clk  -period 8.333 [get_ports clk]
+create_clock -name clk  -period 7.5   [get_ports clk]
 create_clock -name hclk -period 20.0  [get_ports hclk]
 
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
@@ -55,14 +55,14 @@ source /opt/signoff/sdc.tcl
 set compute_edge [at_mean_arrival clk]
 set fabric_edge  [at_mean_arrival hclk]
 
-# The row's bus ports keep the block's budget, 8.333 - 0.25 - 3.0 = 5.08 ns
+# The row's bus ports keep the block's budget, 7.5 - 0.25 - 3.0 = 4.25 ns
 # outside, so that the dispatcher keeps 3.0 ns of the period.
 set neighbour_in  [get_ports {cell_in_* res_in_* credit_in*}]
 set neighbour_out [get_ports {cell_out_* res_out_* credit_out*}]
 
-set_input_delay  {*}$compute_edge -max 5.08 $neighbour_in
+set_input_delay  {*}$compute_edge -max 4.25 $neighbour_in
 set_input_delay  {*}$compute_edge -min 0.0  $neighbour_in
-set_output_delay {*}$compute_edge -max 5.08 $neighbour_out
+set_output_delay {*}$compute_edge -max 4.25 $neighbour_out
 set_output_delay {*}$compute_edge -min 0.0  $neighbour_out
 
 # --------------------------------------------------------------------------
@@ -94,7 +94,7 @@ set_output_delay {*}$compute_edge -min 0.0 [get_ports scan_out*]
 
 # Each reset also reaches the other clock's synchronizer inside every
 # instance, so one period of the receiving clock bounds that path.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # The two clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 

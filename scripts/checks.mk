@@ -56,8 +56,8 @@ endef
 # Block
 # ==========================================================================
 
-# The checks judge the layout in LAYOUT_DIR: the base by default, and the
-# metal-only change through check-block-eco.
+# The checks judge the layout in LAYOUT_DIR: the base by default, and a
+# metal-only change (build/omp_eco) through check-block-eco.
 LAYOUT_DIR ?= $(BUILD)
 CHECK_DIR  ?= build/checks/omp
 BENCH_DIR  := $(CHECK_DIR)/bench
@@ -332,13 +332,6 @@ CI_SIGNOFF = $(SIGNOFF) signoff/omp.toml --only lock,design,bench,coverage,mutan
 CI_CHECK_TESTS = CHECK_TIMER='$(CHECK_TIMER)' ROW_TIMER='$(ROW_TIMER)' SIM='$(SIM)' \
     tests/checks/run.sh
 
-# The locked bench on the RTL with the patches of eco/ applied (release 1.2).
-CI_ECO_BENCH = $(MAKE) --no-print-directory eco-rtl && \
-    $(SIGNOFF) signoff/omp_eco.toml --only lock,design,bench \
-    -j 4 --out build/signoff/ci.eco > $(CI_DIR)/eco_bench.out 2>&1; status=$$?; \
-    cat $(CI_DIR)/eco_bench.out; test $$status -eq 0 && \
-    $(call signoff_verdict,PARTIAL|OPEN,$(CI_DIR)/eco_bench.out)
-
 CI_FLOORPLAN = python3 scripts/floorplan.py --def $(BUILD)/gpl.def --lef $(KIT_LEFS) \
     --scan --work $(CI_DIR)/floorplan
 
@@ -366,7 +359,6 @@ ci:
 	$(call run_check,$(CI_DIR),model_cases,python3 model/gen_cases.py --check)
 	$(call run_check,$(CI_DIR),check_tests,$(CI_CHECK_TESTS))
 	$(call run_check,$(CI_DIR),signoff_function,$(CI_SIGNOFF))
-	$(call run_check,$(CI_DIR),eco_bench,$(CI_ECO_BENCH))
 	$(call run_check,$(CI_DIR),flow,$(MAKE) --no-print-directory ci-flow)
 	$(call run_check,$(CI_DIR),floorplan,$(CI_FLOORPLAN))
 	$(call run_check,$(CI_DIR),equivalence,$(MAKE) --no-print-directory $(EQUIVALENCE_TARGET))

@@ -9,11 +9,10 @@ design = "designs/omp_row.json"
 cells = 264000
 patience = 3
 
-# The row holds the block's metal-only change of release 1.2, whose views
-# the row flow reads. Its RTL checks read the frozen RTL, whose ports behave
-# as those of the patched copy (the locked bench passes on both).
+# The row holds the block's hand-off layout, whose views the row flow reads,
+# and its RTL checks read the same RTL.
 [vars]
-block_views = "build/omp_eco"
+block_views = "build/omp"
 
 [files]
 synth = "build/row/synth.v"

@@ -9,7 +9,7 @@ ROW_SDC    := constraints/omp_row_func.sdc constraints/omp_row_shift.sdc
 ROW_COMMON := flow/row/common.tcl flow/row/settings.tcl tools/tools.mk
 
 # The block's hand-off views, one Liberty file per corner.
-ROW_BLOCK      ?= $(ECO)
+ROW_BLOCK      ?= $(HANDOFF)
 BLOCK_LEF      ?= $(ROW_BLOCK)/omp.lef
 BLOCK_GDS      ?= $(ROW_BLOCK)/final.gds
 BLOCK_LIB_SLOW ?= $(ROW_BLOCK)/omp_slow.lib
