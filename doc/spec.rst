@@ -461,3 +461,173 @@ writes the vector sets in ``tests/cases``. The self-checking testbench
 throughput figures and the activity for power, and its ``idle`` run gives the
 idle window for the idle-power figure. The review findings and the run that
 covers each are listed in :doc:`design_review`.
+
+11 Speed grade of 133 MHz
+=========================
+
+11.1 Grade
+----------
+
+Release 2.0 runs ``clk`` at 7.5 ns (133.3 MHz) at the slow corner in the
+block and in the row. Every other limit of the 120 MHz design stays: ``hclk``
+at 20 ns, shift at 40 ns, the uncertainties, 3.0 ns outside on the neighbour
+ports and 11 ns on the bus ports, 2,600 cycles for a four-target cell,
+exactly three cycles west to east, the outline, every pin and the pin order
+of release 1.0, 2.7 ns insertion and 0.6 ns skew, the IR drop shares, full
+scan in eight chains and the spare cells of release 1.2. The block stays a
+drop-in replacement for release 1.2 in the row and in the SoC. The bench
+counts cells per second at 120 MHz, so the grade's rate is that figure
+times 10/9 and must reach 51,111 (46,000 scaled to the grade).
+
+11.2 SRAM budget
+----------------
+
+The slow clock-to-output of each macro at 0.19 ns clock slew and 5 fF, with
+the 5% late derate, and what remains of a period after 0.25 ns setup
+uncertainty and about 0.33 ns setup of a scan flop, are given in the
+following table.
+
+================  =============  ========  ===============  ================
+Macro             Clock to out   Derated   Left at 7.5 ns   Left at 7.14 ns
+================  =============  ========  ===============  ================
+512x16 (banks)    6.31 ns        6.63 ns   0.29 ns          -0.07 ns
+512x32 (queue)    6.45 ns        6.77 ns   0.15 ns          -0.21 ns
+64x64 (basis)     5.23 ns        5.49 ns   1.43 ns          1.07 ns
+================  =============  ========  ===============  ================
+
+For example, the banks leave 7.5 - 6.63 - 0.25 - 0.33 = 0.29 ns. At 140 MHz
+(7.14 ns) the banks and the queue fail before any wire, so 133 MHz is the
+fastest grade at which these macros are read in one cycle.
+
+The remainder must pay for three things. The wire from the output pins to the
+capture register costs about 0.02 ns over 40 um, which sets the capture
+register against the pins. Every clock branch that the macro and its
+capture register do not share is derated 5% on both sides, about 0.1 ns per
+nanosecond of unshared branch. A macro clock that arrives after its capture
+register's is lost in full. In release 1.2 at 8.333 ns, the bank 0 read lost
+about 0.95 ns on a 330 um route to a capture register above the lane fence
+and 0.14 ns on a macro clock that arrived late, which left +0.033 ns.
+
+The clock is therefore scheduled for the reads. Each macro clock pin
+branches from the net on its capture gate's clock input, which is the
+latest point that the macro and its capture registers share, since the
+capture registers sit behind the gate that opens only after a read. Delay
+buffers in front of the macro pin bring its arrival to between 0 and
+0.2 ns before the earliest capture register, and the project's clock
+script checks that window for every macro at slow, typical and fast. The
+unshared branches are then the delay buffers and the gate with its leaf
+buffers, together under 1 ns, or about 0.05 ns of derate. A macro 0.1 ns
+early gives that time back to the read. The expected bank read slack is
+therefore 0.29 + 0.1 - 0.05 - 0.02 = 0.32 ns, and the queue read slack
+0.15 + 0.1 - 0.05 - 0.02 = 0.18 ns.
+
+Each capture register, with its gate and the read strobe flop, is fenced in
+a region directly in front of its macro's output pins, which the floorplan
+script finds from the placed macro. The strip of release 1.2's read
+registers above the lane fences is gone, and the spare groups keep out of
+the capture regions.
+
+11.3 Queue read
+---------------
+
+The queue read stays single-cycle with the clock schedule of section 11.2,
+at an expected 0.18 ns. A two-cycle read would cost 16 cycles of each
+cell's residual load and a multicycle exception on the macro-to-capture
+path. Such a read is safe only with the memory and read enables high in the
+first cycle alone, the address held and no queue write in the second cycle,
+because enables held high start a second access at the second edge, which
+launches the captured word one cycle before capture and leaves the path a
+single-cycle path under a two-cycle constraint (design review G1). It is the
+fallback if the single-cycle read misses at sign-off.
+
+11.4 Changed paths
+------------------
+
+The paths that change for the grade, with their slack at 7.5 ns before the
+change and the cycles each change adds to a four-target cell, are listed in
+the following table. The slacks before are those of release 1.2's layout
+timed at 7.5 ns at the slow corner.
+
+=============================================  ============  ==========================================  ==============
+Path                                           Before        Change                                      Cycles added
+=============================================  ============  ==========================================  ==============
+Bank read into the capture register            -0.73 ns      Capture region and clock schedule           0
+                                                             (section 11.2), a second register stage
+                                                             in the lane ahead of the multipliers
+Queue read into the capture register           -0.17 ns      Capture region and clock schedule           0
+Basis read into the capture register           Met           Capture region and clock schedule           0
+Broadcast ``held_i`` to the lane sums          -0.41 ns      One register stage of the broadcast         4
+                                                             sample in each lane, in step with the
+                                                             bank's second stage
+Refit products and sums                        -0.35 ns      One more stage in each multiplier, and      About 32
+                                                             more where the first placement needs it
+Residual squares and energy                    -0.14 ns      One more stage if the placement needs it    Up to 8
+Release of ``rst_n``, block and flat row       See 11.6      Regional release                            0
+=============================================  ============  ==========================================  ==============
+
+A pass keeps 512 cycles of broadcast. The second bank stage and the lane's
+broadcast stage delay each score by one cycle, so each of the four pass
+drains grows by one cycle. Each refit change adds its stages to every
+refit on the loop.
+
+11.5 Cycle budget
+-----------------
+
+The worst-case budget of a four-target cell at 7.5 ns is shown in the
+following table. It is the budget of section 5 with the changes of section
+11.4.
+
+=======================================  ============  ========
+Step                                     120 MHz       133 MHz
+=======================================  ============  ========
+Residual load from the queue             20            20
+Dictionary passes                        2,048         2,048
+Pass drains and argmax                   44            48
+Refits on the loop                       160           About 192
+Projection sweeps                        216           216
+Residual energy                          0             Up to 8
+Amplitude solve and hand-over            24            24
+Total                                    2,512         About 2,556
+=======================================  ============  ========
+
+The bench measured 2,500 cycles at 120 MHz, so about 2,544 are expected
+against the 2,600 allowed.
+
+11.6 Reset release
+------------------
+
+At 8.333 ns the release of ``rst_n`` met recovery by +0.750 ns in the block
+and +0.226 ns in the flat row, so about -0.08 and -0.61 ns at 7.5 ns. Moving
+an end point from a clock gate to its registers does not shorten the path
+(design review G2), so the release itself is restructured.
+
+Only the registers that must take a transfer in the first cycle after
+``rst_n`` rises take the compute reset directly. These are the link's
+stages, which carry every beat, result and credit, and the intake, whose
+framing takes a header in that cycle and whose staging slot returns the
+credit. Every other unit (sequencer, residual file, argmax, each lane with
+its banks, the refit with the basis, and the result buffer) takes a release
+register of its own, which the compute reset clears asynchronously and which
+releases its unit one edge after the compute reset rises. Assertion stays
+asynchronous through that clear. The release of ``rst_n`` then reaches the
+link, the intake and seven release registers, and each unit's release is a
+register-to-register path inside its own region. No unit but the link and
+the intake can see a transfer in the first cycle, since a cell needs nine
+beats before it reaches the queue and the result buffer is empty after
+reset. The module gates of the lanes and the refit open during reset on
+``reset_seen``, as in release 1.2. During scan shift ``scan_en`` holds every
+region out of reset, because the release registers stand in the chains.
+
+Recovery and removal are timed at every register of the block by sign-off
+and at every register of the four blocks in the flat row by the project's
+row timing check. The bench's reset tests put an access in the first cycle
+after each reset ends.
+
+11.7 Power
+----------
+
+Power scales with the clock at the same energy per cycle. The bound at the
+typical corner on the sustained workload is release 1.2's 22.80 mW times
+10/9, or 25.33 mW, and it must hold the registers that the grade adds. The
+added registers are about 200 flops of data behind gates that open only in
+the cycles in which their units work. Idle stays at most 15% of the load.
