@@ -13,7 +13,11 @@ The plan was reviewed against the requirements before design work started.
 Each fault R1 to R18 below was shown with a failing case and fixed in the
 plan. A second review of the plan gave R19 to R21, which were checked
 against the design as built. R22 was found in the flat timing of the row of
-release 1.1 and is covered by a metal-only change in release 1.2. The
+release 1.1 and is covered by a metal-only change in release 1.2. The plan
+of the 133 MHz grade (release 2.0) was reviewed by reading against the
+requirements, which gave G1 to G4, and the timing plan of
+:doc:`spec` section 11 was reviewed a second time, against the requirements
+alone, before its RTL changed, which gave G5 to G12. The
 last column names the bench run (``+test=NAME`` of ``tb/omp_tb.sv``), the
 run record or the script that covers it. Severity is Serious where a
 customer requirement or a locked goal fails, and Minor where only a budget
@@ -139,4 +143,64 @@ The findings are listed in the following table.
      - The SoC releases rst_n just before a clk edge. The release passes the compute reset's OR gate and the row's reset tree straight to the enables of the lanes' and refit's module clock gates, whose clock pins sit early in the tree, so the flat row met setup there by only 43 ps at slow (release 1.1, the module gates being new).
      - Minor
      - The module gates open during reset on reset_seen, a register that is low whenever the compute reset is, so rst_n no longer reaches their enables. Made on metal alone with spare cells (``eco/module-gate-reset.patch``, ``flow/metal_eco.tcl``).
-     - ``flat_timing`` of ``make check-row`` on the row of release 1.2, and the locked bench, equivalence and frozen checks of ``signoff/omp_eco.toml``.
+     - ``flat_timing`` of ``make check-row`` on the row of release 1.2, and the locked bench, equivalence and frozen checks of that release's change. From release 2.0 the change is in the RTL.
+   * - G1
+     - A two-cycle queue read holds the memory and read enables high for both cycles. The macro starts a second access at the second edge, so the captured word is launched one cycle before capture and the path is the 0.15 ns single-cycle path, while a multicycle constraint reports 7.5 ns more slack than exists.
+     - Serious
+     - The queue read stays single-cycle with the clock schedule (:doc:`spec` section 11.3), so no multicycle exception exists. A two-cycle read, if ever needed, takes the enables high in the first cycle only, holds the address, writes nothing in the second cycle, asserts that pattern in the RTL and constrains the macro-to-capture path alone.
+     - Sign-off timing of the queue read as a single-cycle path, and ``exceptions`` of sign-off, which finds no multicycle path.
+   * - G2
+     - The release of ``rst_n`` met recovery by +0.750 ns in the block and +0.226 ns in the flat row at 8.333 ns, so -0.08 and -0.61 ns at 7.5 ns. Moving the end point from a clock gate to its registers does not shorten the path.
+     - Serious
+     - Only the link and the intake take the compute reset directly. Every other unit takes a release register in its own region (:doc:`spec` section 11.6), assertion asynchronous.
+     - Recovery and removal at every register in the block's sign-off and in the flat row (``flat_timing`` of ``make check-row``), and the bench's ``rreset``, ``hreset`` and ``ahb`` runs with an access in the first cycle after each reset.
+   * - G3
+     - The loss on the bank read in release 1.2 (1.09 ns used of 1.12 ns) is mostly the macro's clock arriving after its register's and the route to a distant capture register, and the budget leaves out the derate of unshared clock branches.
+     - Minor
+     - Each macro clock pin branches from its capture gate's clock input and arrives 0 to 0.2 ns before its capture registers, which are fenced against the output pins.
+     - ``clock_tree`` of ``make check-block`` reports every macro's arrival against its capture registers' at slow, typical and fast, and fails outside the window.
+   * - G4
+     - 25.33 mW was called the energy per cell of release 1.2, but at 2,552 cycles that energy gives 24.82 mW.
+     - Minor
+     - The bound is stated as the same energy per cycle, the new registers included.
+     - Sign-off power on the sustained workload at 7.5 ns.
+   * - G5
+     - The clock schedule places each macro clock against its capture registers only. Nothing bounds its arrival against the registers that drive the macro's address, enable and data pins, so a late macro clock could cost setup at slow, or hold at fast on short paths from the intake or a lane.
+     - Minor
+     - The window ties each macro clock to its capture registers, which are ordinary sinks of the balanced tree, so every macro clock stays within the tree's skew of the registers that drive its inputs. Setup and hold at every macro input pin are repaired by the flow and judged by sign-off.
+     - Sign-off slack in ``func`` and ``shift`` at slow, typical and fast, which times every macro input pin, and the 0.6 ns skew bound of ``clock_tree``, SRAM clock pins included.
+   * - G6
+     - The expected read slacks count the macro clock 0.1 ns early, while the window accepts 0 ns, so only 0.22 ns (banks) and 0.08 ns (queue) are assured, before a slow edge at the macro clock pin or a load above 5 fF. The queue read is also decided only at sign-off.
+     - Minor
+     - The budget is judged at 0 ns early. The read slack of each macro and its clock arrival are read at the first placement with the schedule and at every layout after it, and the two-cycle queue read is chosen there if the single-cycle read cannot close.
+     - The run record of the grade tables each SRAM read's slack at slow with the macro's arrival, and ``clock_tree`` reports the window.
+   * - G7
+     - The cycle budget charges the refit's extra stages to the refits on the loop alone, while the projection sweeps and the amplitude solve use the same multipliers, so the cell could exceed 2,600 cycles.
+     - Serious
+     - Every row of the budget is recounted from the RTL as built (:doc:`spec` section 11.5, :doc:`interface` section 6.3). A stage is added only where a path misses, and the measured count is held against 2,600 at each change.
+     - The locked bench's ``cell_cycles`` (largest over the workload's four-target cells), and the row bench's exact solve counts from :doc:`interface` section 6.3.
+   * - G8
+     - A unit released one edge after the link could miss a transfer. A dictionary write could reach a lane still held by its release register, or the result buffer's release register could sit behind a gate that first opens with a hand-over.
+     - Serious
+     - The release registers run on the ungated ``clk``. The sequencer takes bus requests only through its synchronizer, and the bus side sees the compute reset end only after its own two-flop ``hclk`` synchronizer, so no request reaches a unit before its release. A reset of ``hresetn`` alone behaves as before (R18, R21).
+     - The bench's ``ahb``, ``hreset`` and ``rreset`` runs, with a bus access and a cell beat in the first cycle after each reset.
+   * - G9
+     - The release registers stand in the scan chains. A pattern that loads 0 into one would clear its whole unit when ``scan_en`` falls for capture, so a scan cell drives almost every clear in the block.
+     - Serious
+     - Under ``test_mode`` every unit takes the compute reset from ``rst_n`` directly, so the clears are controlled from the port during test, as in release 1.2.
+     - ``scan_shift`` of ``make check-block`` shifts every chain with ``test_mode`` high, and sign-off times the ``shift`` mode with ``test_mode`` free. No ATPG rule check was run.
+   * - G10
+     - The release regions do not show that recovery closes in the flat row, where about 0.52 ns was lost between the block and the row in release 1.2, and the link stages of every block still take ``rst_n`` directly.
+     - Serious
+     - The release reaches only the link, the intake and nine release registers in each block. The flat row's release is timed to every register of the four blocks and named with its slack.
+     - ``flat_timing`` of ``make check-row`` (release of ``rst_n`` at least +0.106 ns at slow), and the row bench's first-cycle beats after ``rst_n``.
+   * - G11
+     - The power bound leaves no room for the registers that the grade adds, since leakage does not scale with the clock and the lanes' new stages work in most cycles of a pass.
+     - Minor
+     - The bound stays 25.33 mW as the requirements' energy per cycle. The added registers are counted from the synthesized netlist and their share is named by ``make power-breakdown``.
+     - Sign-off power on the sustained workload at typical, and ``idle_power`` of ``make check-block``.
+   * - G12
+     - Static IR drop rises with the current at the faster clock inside a frozen outline.
+     - Minor
+     - Release 1.2 dropped 0.138% against the block's share of 2.0%, so 10/9 of that leaves ample margin. The grid is unchanged.
+     - Sign-off ``ir`` on the sustained workload at 7.5 ns.

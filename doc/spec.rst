@@ -18,9 +18,10 @@ digital edge of the die. The ports, registers and transfers are specified in
 :doc:`interface`. This document gives the structure, the arithmetic, the
 clocking and the floorplan.
 
-The block is built in IHP SG13G2. The compute clock ``clk`` runs at 120 MHz
-at the slow corner (1.08 V, 125 C), the fabric clock ``hclk`` at 50 MHz, and
-scan shift at 25 MHz on both.
+The block is built in IHP SG13G2. The compute clock ``clk`` runs at 133.3 MHz
+(7.5 ns) at the slow corner (1.08 V, 125 C), the speed grade of release 2.0
+(section 11), the fabric clock ``hclk`` at 50 MHz, and scan shift at 25 MHz
+on both. Releases 1.0 to 1.2 ran ``clk`` at 120 MHz.
 
 2 Units
 =======
@@ -72,8 +73,9 @@ Instance        Macro                             Content and word
 ==============  ================================  ===============================
 
 Each SRAM output goes straight into a capture register with no logic
-between. The slow clock-to-output of about 6.5 ns leaves under 1 ns of the
-8.333 ns period for wire and skew.
+between, fenced against the output pins. The slow clock-to-output of 5.2 to
+6.5 ns leaves 0.15 to 1.43 ns of the 7.5 ns period for wire and skew
+(section 11.2).
 
 The read enable of an SRAM is high only for a read. A write never reads
 the written word back through the macro's write-through path, and the
@@ -228,7 +230,7 @@ The clocks are listed in the following table.
 =========  ==========  =============================  ===========================
 Clock      Period      Uncertainty, setup and hold    Sinks
 =========  ==========  =============================  ===========================
-``clk``    8.333 ns    0.25 ns and 0.05 ns            Everything but ``omp_ahb``,
+``clk``    7.5 ns      0.25 ns and 0.05 ns            Everything but ``omp_ahb``,
                                                       SRAM clock pins included
 ``hclk``   20 ns       0.6 ns and 0.05 ns             ``omp_ahb``
 shift      40 ns       0.6 ns and 0.05 ns             Both, from one tester source
@@ -249,14 +251,14 @@ and the trunk of the tree stops at it while the unit is idle. No register
 sits behind more than two gates in series. The module gates of the lanes and
 the refit open during reset on ``reset_seen``, the second stage of the
 ``rst_n`` synchronizer (section 6.2), which is low whenever the compute
-reset is low. ``rst_n`` therefore reaches no module gate's enable. The
-change is made on metal alone in release 1.2 (``eco/module-gate-reset.patch``),
-and the frozen RTL in ``rtl/`` still takes the compute reset there.
+reset is low. ``rst_n`` therefore reaches no module gate's enable. Release
+1.2 made this change on metal alone, and from release 2.0 it is in the RTL.
 
 The ``clk`` tree has at most 2.7 ns insertion delay and 0.6 ns skew over all
 sinks, SRAM clock pins included, at the slow corner. Each SRAM clock pin is
 balanced with its capture register rather than given part of the skew
-allowance. The ``clk`` pin is on the north edge next to the centre line,
+allowance: it branches from its capture gate's clock input and arrives
+0 to 0.2 ns before its capture registers (section 11.2). The ``clk`` pin is on the north edge next to the centre line,
 which bounds the longest branch to about 1.6 mm.
 
 6.2 Resets
@@ -271,7 +273,10 @@ reset that it gives clears the ``clk`` domain just after the second rising
 straight through, so no port holds off a transfer in the first cycle after
 either reset rises, and recovery and removal are timed from the ports.
 ``clk`` must run for at least three cycles while ``rst_n`` is low, at
-power-up too, because the compute reset needs two edges to assert.
+power-up too, because the compute reset needs two edges to assert. The link
+and the intake take the compute reset directly, and every other unit is
+released one edge later by a release register in its own region (section
+11.6).
 
 The registers that drive the enable, write, address and data pins of the
 four dictionary banks and of the basis SRAM have no asynchronous clear. They
@@ -421,10 +426,10 @@ unit that has no cell.
 
 Each neighbour port has 3.0 ns outside the block. Between two abutted
 instances the outside of one is the inside of the other, so each side keeps
-its own part within 3.0 ns. Otherwise the composed path could take 5.08 +
-5.08 ns against 8.08 ns. The constraints therefore set
+its own part within 3.0 ns. Otherwise the composed path could take 4.25 +
+4.25 ns against 7.25 ns. The constraints therefore set
 
-    8.333 - 0.25 - 3.0 = 5.08 ns
+    7.5 - 0.25 - 3.0 = 4.25 ns
 
 as input and output delay on the ``cell_*``, ``res_*`` and ``credit_*``
 ports. The link registers stand against the pins, so either side needs well
@@ -439,11 +444,11 @@ slave registers its inputs and drives its outputs from registers.
 9.3 SRAM reads
 --------------
 
-At 10 fF load and 0.19 ns clock slew the slow clock-to-output of the bank
-SRAMs is about 6.46 ns, or 6.78 ns with the 5% derate. With 0.25 ns
-uncertainty and about 0.33 ns setup of a scan flop, about 0.95 ns of the
-8.333 ns period is left for wire and clock skew. Every SRAM output therefore
-goes straight into its capture register.
+Section 11.2 derives the SRAM budget at 7.5 ns: 0.29 ns for the banks,
+0.15 ns for the queue and 1.43 ns for the basis are left for wire and clock
+skew. Every SRAM output therefore goes straight into its capture register,
+which is fenced against the output pins, and each macro clock is scheduled
+0 to 0.2 ns ahead of its capture registers.
 
 9.4 Pass-through
 ----------------
@@ -516,10 +521,10 @@ buffers in front of the macro pin bring its arrival to between 0 and
 0.2 ns before the earliest capture register, and the project's clock
 script checks that window for every macro at slow, typical and fast. The
 unshared branches are then the delay buffers and the gate with its leaf
-buffers, together under 1 ns, or about 0.05 ns of derate. A macro 0.1 ns
-early gives that time back to the read. The expected bank read slack is
-therefore 0.29 + 0.1 - 0.05 - 0.02 = 0.32 ns, and the queue read slack
-0.15 + 0.1 - 0.05 - 0.02 = 0.18 ns.
+buffers, together under 1 ns, or about 0.05 ns of derate. The assured bank
+read slack, with the macro at the window's late end, is therefore
+0.29 - 0.05 - 0.02 = 0.22 ns, and the queue read slack
+0.15 - 0.05 - 0.02 = 0.08 ns. A macro 0.1 ns early adds 0.1 ns to each.
 
 Each capture register, with its gate and the read strobe flop, is fenced in
 a region directly in front of its macro's output pins, which the floorplan
@@ -531,7 +536,8 @@ the capture regions.
 ---------------
 
 The queue read stays single-cycle with the clock schedule of section 11.2,
-at an expected 0.18 ns. A two-cycle read would cost 16 cycles of each
+at an assured 0.08 ns and an expected 0.18 ns. The read slack is read at
+the first placement with the schedule and at every layout after it. A two-cycle read would cost 16 cycles of each
 cell's residual load and a multicycle exception on the macro-to-capture
 path. Such a read is safe only with the memory and read enables high in the
 first cycle alone, the address held and no queue write in the second cycle,
@@ -545,8 +551,10 @@ fallback if the single-cycle read misses at sign-off.
 
 The paths that change for the grade, with their slack at 7.5 ns before the
 change and the cycles each change adds to a four-target cell, are listed in
-the following table. The slacks before are those of release 1.2's layout
-timed at 7.5 ns at the slow corner.
+the following table. The slacks before are those of release 1.2's base layout
+(flow run 010) timed at 7.5 ns at the slow corner by the router's timer
+with the layout's own extraction, which differs by a few tens of
+picoseconds from sign-off's.
 
 =============================================  ============  ==========================================  ==============
 Path                                           Before        Change                                      Cycles added
@@ -607,16 +615,17 @@ stages, which carry every beat, result and credit, and the intake, whose
 framing takes a header in that cycle and whose staging slot returns the
 credit. Every other unit (sequencer, residual file, argmax, each lane with
 its banks, the refit with the basis, and the result buffer) takes a release
-register of its own, which the compute reset clears asynchronously and which
-releases its unit one edge after the compute reset rises. Assertion stays
-asynchronous through that clear. The release of ``rst_n`` then reaches the
-link, the intake and seven release registers, and each unit's release is a
-register-to-register path inside its own region. No unit but the link and
+register of its own on the ungated ``clk``, which the compute reset clears
+asynchronously and which releases its unit one edge after the compute reset
+rises. Assertion stays asynchronous through that clear. The release of
+``rst_n`` then reaches the link, the intake and nine release registers, and
+each unit's release is a register-to-register path inside its own region. No unit but the link and
 the intake can see a transfer in the first cycle, since a cell needs nine
 beats before it reaches the queue and the result buffer is empty after
 reset. The module gates of the lanes and the refit open during reset on
-``reset_seen``, as in release 1.2. During scan shift ``scan_en`` holds every
-region out of reset, because the release registers stand in the chains.
+``reset_seen``, as in release 1.2. The release registers stand in the scan
+chains, so under ``test_mode`` every unit takes the compute reset directly
+and no scan cell drives a clear during capture.
 
 Recovery and removal are timed at every register of the block by sign-off
 and at every register of the four blocks in the flat row by the project's
