@@ -391,8 +391,9 @@ release 1.2 add 0.29 mW (1.3%) to it.
 ======
 
 The block has eight scan chains between ``scan_in[i]`` and ``scan_out[i]``.
-``scan_en`` high selects shift and opens the clock gates. ``test_mode`` is
-a tester strap that the block does not read. Shift runs at 25 MHz with
+``scan_en`` high selects shift and opens the clock gates. ``test_mode`` must
+be high throughout scan test, so that every unit takes its clear from
+``rst_n`` rather than from a release register in a chain. Shift runs at 25 MHz with
 ``clk`` and ``hclk`` from one source (``constraints/omp_shift.sdc``). The
 chains and their lengths are given in the following table (``scan_shift``
 of ``make check-block-eco`` on the layout of flow run 011). No spare flop

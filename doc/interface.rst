@@ -67,7 +67,10 @@ Port                          Dir    Bits   Edge   Function
 ``scan_out``                  out    8      north  Scan chain outputs
 ============================  =====  =====  =====  ==================================
 
-``scan_en`` and ``test_mode`` must be low in functional operation. The scan
+``scan_en`` and ``test_mode`` must be low in functional operation. During
+scan test ``test_mode`` must be high: every unit then takes the compute
+reset from ``rst_n`` directly rather than from its release register, so no
+scan cell drives a clear during capture. The scan
 chains are stitched after synthesis, so in the RTL ``scan_out`` is tied low
 and ``scan_in`` is unused.
 

@@ -122,5 +122,5 @@ reason = "lockup latch where a scan chain passes from the clk flops to the hclk 
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_htrans[0]", "test_mode"]
-reason = "bursts are taken as single transfers, so only htrans[1] is decoded; test_mode is a test strap that the block does not use"
+names = ["ahb_htrans[0]"]
+reason = "bursts are taken as single transfers, so only htrans[1] is decoded"
