@@ -48,9 +48,11 @@ only on a pass.
      - ``floorplan.py --def DEF --lef LEF... [--scan] [--routed]``
    * - ``clock_tree``
      - Arrival of ``clk`` at every register clock pin, gated or not, and at
-       every SRAM ``A_CLK`` pin, with propagated clocks and SPEF at the slow
-       corner
-     - Insertion 2.7 ns, skew 0.6 ns
+       every SRAM ``A_CLK`` pin, with propagated clocks and SPEF at the slow,
+       typical and fast corners. The lead of each SRAM clock pin over the
+       earliest of its capture registers (``rdata_q*`` beside ``u_mem`` in
+       the SRAM wrapper)
+     - Insertion 2.7 ns, skew 0.6 ns, lead 0 to 0.2 ns
      - ``clock_tree.py --def DEF --lef LEF... --liberty LIB... --sdc SDC
        --spef SPEF``
    * - ``clock_tree_hclk``
@@ -188,6 +190,22 @@ the timer given by ``--timer`` on ``scripts/*.tcl``, which use OpenROAD's
 commands. The clock check reads the arrival of the rising edge at each sink,
 so its skew is the spread of latencies over all ``clk`` sinks.
 
+An SRAM's read data go straight into its capture registers, and the read
+path leaves under a nanosecond of the period for wire and clock skew
+(:doc:`spec` section 9.3). The SRAM clock must therefore arrive no later
+than its capture registers, and no more than 0.2 ns before the earliest of
+them, because the lead comes off the address and write paths into the SRAM.
+The clock check finds, for each SRAM clock pin, the registers whose names
+match ``--capture-register`` (``rdata_q*``) in the instance that holds the
+SRAM, for example ``u_bank0.rdata_q[3]`` beside ``u_bank0.u_mem``. The lead
+is the arrival of the earliest of them less the arrival at the SRAM pin,
+both late arrivals of the rising edge with the derates of the constraints.
+Each run prints a table of every SRAM's arrival, the earliest and latest
+capture register, the lead and the register count, and the figures
+``clk_capture_lead_min_ns`` and ``clk_capture_lead_max_ns``. The limits are
+the same at every corner, since the lead shrinks with the cell delays. The
+check with ``--clock hclk`` finds no SRAM pin and so no lead.
+
 ``make check-block-eco`` runs the block checks on the metal-only change of
 release 1.2 (``build/omp_eco/``) into ``build/checks/omp_eco/``, with the
 spare map and the mask comparison against the base added. The spare map
@@ -239,7 +257,9 @@ show an unknown.
 
 A check fails on a missing file, tool, report section or unread line, on a
 crash and on a time-out, as well as on a missed limit. The timing checks
-fail when the timer leaves any driver without parasitics. The row checks
+fail when the timer leaves any driver without parasitics. The clock check
+also fails when an SRAM clock pin has no capture register beside it, or when
+fewer SRAM clock pins are found than ``--macro-sinks`` (6). The row checks
 also fail when a run reports a port without both its setup and hold path, or
 without its worst path of either kind. The reset timing check also fails
 when a corner finds no path of either kind, when no pin matches its start
@@ -335,6 +355,15 @@ set. The join DRC tests run the kit's deck twice on a
 small row and take about two minutes.
 
 A test of a bad input passes only when the check fails with the messages
-that name the input's faults. ``tests/cases/checks/edit_timer.sh`` passes
-the timer's report through a ``sed`` script, so that the tests can cut a
-report section or garble a line.
+that name the input's faults. The clock tests include a small SRAM read
+(``tests/cases/checks/capture_clock.py``) in three forms: the SRAM clock
+taken from the capture gate's clock net behind two buffers, which passes
+with a lead of about 0.09 ns, a branch of its own that arrives 0.26 ns after
+the capture registers, and the gate's clock net itself, which leads them by
+0.31 ns. The last two must fail, as must a capture pattern that matches no
+register. The first two run again in the project's timer when
+``CHECK_TIMER`` holds its command. The small clock block of the other tests
+has no SRAM wrapper, so they take its registers as capture registers at any
+lead. ``tests/cases/checks/edit_timer.sh`` passes the timer's report through
+a ``sed`` script, so that the tests can cut a report section or garble a
+line.

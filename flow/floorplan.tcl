@@ -118,11 +118,6 @@ foreach left [lrange $south_row 0 end-1] right [lrange $south_row 1 end] {
     create_blockage -region [list [lindex $left 1] $core_y0 [lindex $right 0] [expr {[lindex $left 2] + $pin_halo}]]
 }
 
-# A thinner band of cells along the bank tops leaves the corners of each
-# bank room for the pin escapes, which global routing found congested.
-set band_y0 [expr {($core_y0 + $queue_height) + $pin_halo}]
-create_blockage -region [list $core_x0 $band_y0 $core_x1 [expr {$band_y0 + $escape_band}]] -max_density $escape_density
-
 # --------------------------------------------------------------------------
 # Bus pins
 # --------------------------------------------------------------------------
@@ -174,6 +169,8 @@ foreach name $north_pins {
 # Fences
 # --------------------------------------------------------------------------
 
+set fences {}
+
 # Registers whose names start with one of the prefixes, and the clock gates
 # that drive them.
 proc fence_members {prefixes} {
@@ -201,18 +198,140 @@ proc fence_members {prefixes} {
     concat $members $gates
 }
 
-proc make_fence {name x0 y0 x1 y1 members} {
+# A fence is a list of boxes {x0 y0 x1 y1} in um.
+proc make_fence {name boxes members} {
     if {![llength $members]} {
         error "fence $name holds no cell"
     }
     set region [odb::dbRegion_create [ord::get_db_block] $name]
-    odb::dbBox_create $region [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
-        [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+            [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]
+    }
     set group [odb::dbGroup_create $region $name]
     foreach inst $members {
         $group addInst $inst
     }
-    puts "fence $name: [llength $members] cells"
+    lappend ::fences $name $boxes
+    puts "fence $name: [llength $members] cells in [llength $boxes] boxes"
+}
+
+# The parts of a box that lie outside every hole. Parts less than a row
+# tall or ten sites wide hold no cell and are dropped.
+proc box_minus {box holes} {
+    set parts [list $box]
+    foreach hole $holes {
+        lassign $hole hx0 hy0 hx1 hy1
+        set kept {}
+        foreach part $parts {
+            lassign $part x0 y0 x1 y1
+            if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} {
+                lappend kept $part
+                continue
+            }
+            set middle_y0 [expr {max($y0, $hy0)}]
+            set middle_y1 [expr {min($y1, $hy1)}]
+            lappend kept [list $x0 $y0 $x1 $hy0] [list $x0 $hy1 $x1 $y1] \
+                [list $x0 $middle_y0 $hx0 $middle_y1] [list $hx1 $middle_y0 $x1 $middle_y1]
+        }
+        set parts {}
+        foreach part $kept {
+            lassign $part x0 y0 x1 y1
+            if {$y1 - $y0 >= $::row_height && $x1 - $x0 >= 10 * $::site_width} {
+                lappend parts $part
+            }
+        }
+    }
+    return $parts
+}
+
+proc boxes_overlap {first second} {
+    lassign $first ax0 ay0 ax1 ay1
+    lassign $second bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+# Area of a cell in its scan form
+proc scan_area {inst} {
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+        set scan [[ord::get_db] findMaster [regsub {^sg13g2_} [$master getName] sg13g2_s]]
+        if {$scan ne "NULL"} {
+            set master $scan
+        }
+    }
+    expr {[$master getWidth] * double([$master getHeight]) / $::dbu / $::dbu}
+}
+
+# Each SRAM's capture register, its clock gate and the read strobe stand in
+# a region just outside the pin halo, across the A_DOUT pins that are read,
+# so the read path gets no more wire than the halo. The height follows from
+# the cells' area after the scan swap at capture_utilization.
+set captures {}
+foreach inst $placed {
+    set macro [string map {\\ {}} [$inst getName]]
+    if {![regexp {^(.*\.)u_mem$} $macro -> wrapper]} {
+        error "SRAM $macro is not the u_mem of a wrapper"
+    }
+
+    set pins_x0 inf
+    set pins_x1 -inf
+    set pins_y0 inf
+    set pins_y1 -inf
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {![string match A_DOUT* [$mterm getName]]} continue
+        set iterm [$inst findITerm [$mterm getName]]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
+        set box [$iterm getBBox]
+        set pins_x0 [expr {min($pins_x0, [$box xMin] / double($dbu))}]
+        set pins_x1 [expr {max($pins_x1, [$box xMax] / double($dbu))}]
+        set pins_y0 [expr {min($pins_y0, [$box yMin] / double($dbu))}]
+        set pins_y1 [expr {max($pins_y1, [$box yMax] / double($dbu))}]
+    }
+    if {$pins_x0 == inf} {
+        error "SRAM $macro has no A_DOUT pin with a load"
+    }
+
+    set members [fence_members [list ${wrapper}rdata_q ${wrapper}read_q]]
+    set names [lmap member $members { string map {\\ {}} [$member getName] }]
+    foreach pattern [list ${wrapper}rdata_q* ${wrapper}read_q* ${wrapper}u_capture_gate.* ${wrapper}u_strobe_gate.*] {
+        if {![llength [lsearch -all -glob $names $pattern]]} {
+            error "capture region of $macro: no cell matches $pattern"
+        }
+    }
+    set area 0.0
+    foreach member $members {
+        set area [expr {$area + [scan_area $member]}]
+    }
+
+    set x0 [expr {$core_x0 + floor(($pins_x0 - $core_x0) / $site_width) * $site_width}]
+    set x1 [expr {$core_x0 + ceil(($pins_x1 - $core_x0) / $site_width) * $site_width}]
+    set rows [expr {max($capture_min_rows, int(ceil($area / ($capture_utilization * ($x1 - $x0) * $row_height))))}]
+    set macro_y0 [expr {[[$inst getBBox] yMin] / double($dbu)}]
+    set macro_y1 [expr {[[$inst getBBox] yMax] / double($dbu)}]
+    if {$macro_y1 - $pins_y1 < $pins_y0 - $macro_y0} {
+        set y0 [expr {$core_y0 + ceil(($macro_y1 + $pin_halo - $core_y0) / $row_height) * $row_height}]
+        set y1 [expr {$y0 + $rows * $row_height}]
+    } else {
+        set y1 [expr {$core_y0 + floor(($macro_y0 - $pin_halo - $core_y0) / $row_height) * $row_height}]
+        set y0 [expr {$y1 - $rows * $row_height}]
+    }
+
+    set name capture_[string map {. _} [string trimright $wrapper .]]
+    make_fence $name [list [list $x0 $y0 $x1 $y1]] $members
+    puts [format "fence %s: (%.2f %.2f) to (%.2f %.2f) um, %d rows, %.0f%% full after the scan swap" \
+        $name $x0 $y0 $x1 $y1 $rows [expr {100.0 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
+    lappend captures [list $x0 $y0 $x1 $y1]
+}
+
+# A thinner band of cells along the bank tops leaves the corners of each
+# bank room for the pin escapes, which global routing found congested.
+set band_y0 [expr {($core_y0 + $queue_height) + $pin_halo}]
+set band [list $core_x0 $band_y0 $core_x1 [expr {$band_y0 + $escape_band}]]
+foreach part [box_minus $band $captures] {
+    create_blockage -region $part -max_density $escape_density
 }
 
 # Link stage 1 at the west pins, stage 2 at the centre and stage 3 at the
@@ -222,24 +341,49 @@ set link_height 300.0
 set link_y0 [snap [expr {($core_y0 + $core_y1 - $link_height) / 2}] $row_height]
 set link_y1 [expr {$link_y0 + $link_height}]
 set centre_x0 [snap [expr {($core_x0 + $core_x1 - $link_width) / 2}] $site_width]
-make_fence link_west $core_x0 $link_y0 [expr {$core_x0 + $link_width}] $link_y1 \
+make_fence link_west [list [list $core_x0 $link_y0 [expr {$core_x0 + $link_width}] $link_y1]] \
     [fence_members {u_link.s1_ u_link.c3_}]
-make_fence link_centre $centre_x0 $link_y0 [expr {$centre_x0 + $link_width}] $link_y1 \
+make_fence link_centre [list [list $centre_x0 $link_y0 [expr {$centre_x0 + $link_width}] $link_y1]] \
     [fence_members {u_link.s2_ u_link.c2_}]
-make_fence link_east [expr {$core_x1 - $link_width}] $link_y0 $core_x1 $link_y1 \
+make_fence link_east [list [list [expr {$core_x1 - $link_width}] $link_y0 $core_x1 $link_y1]] \
     [fence_members {u_link.s3_ u_link.c1_}]
 
 # Each lane's registers stand in a column directly north of its own bank,
-# as wide as the bank and half of each gap beside it.
+# as wide as the bank and half of each gap beside it, around the bank's
+# capture region. Neighbouring lanes stop halfway between their banks.
 set lane_height 260.0
 foreach entry $banks {
     lassign $entry lane inst
     set box [$inst getBBox]
-    set x0 [expr {max($core_x0, [$box xMin] / double($dbu) - $bank_gap / 2)}]
-    set x1 [expr {min($core_x1, [$box xMax] / double($dbu) + $bank_gap / 2)}]
+    set bank_x0 [expr {[$box xMin] / double($dbu)}]
+    set bank_x1 [expr {[$box xMax] / double($dbu)}]
+    set x0 [expr {max($core_x0, $bank_x0 - $bank_gap / 2)}]
+    set x1 [expr {min($core_x1, $bank_x1 + $bank_gap / 2)}]
+    foreach neighbour $south_row {
+        lassign $neighbour other_x0 other_x1
+        if {$other_x1 <= $bank_x0} {
+            set x0 [expr {max($x0, ($other_x1 + $bank_x0) / 2)}]
+        } elseif {$other_x0 >= $bank_x1} {
+            set x1 [expr {min($x1, ($bank_x1 + $other_x0) / 2)}]
+        }
+    }
     set y0 [expr {[$box yMax] / double($dbu) + $pin_halo}]
-    make_fence lane_$lane $x0 $y0 $x1 [expr {$y0 + $lane_height}] \
+    make_fence lane_$lane [box_minus [list $x0 $y0 $x1 [expr {$y0 + $lane_height}]] $captures] \
         [fence_members [list g_lane\[$lane\].u_lane.]]
+}
+
+# No two fences may share ground.
+foreach {name boxes} $fences {
+    foreach {other other_boxes} $fences {
+        if {[string compare $name $other] >= 0} continue
+        foreach box $boxes {
+            foreach other_box $other_boxes {
+                if {[boxes_overlap $box $other_box]} {
+                    error "fences $name and $other overlap"
+                }
+            }
+        }
+    }
 }
 
 run_hook floorplan

@@ -13,6 +13,7 @@ set site_name        CoreSite
 set site_width       0.48
 set row_height       3.78
 set thread_count     8
+set fanout_limit     8
 
 # --------------------------------------------------------------------------
 # Floorplan
@@ -31,6 +32,12 @@ set bus_layer        Metal3
 set bus_pitch        1.68
 set north_layer      Metal2
 set north_pitch      3.84
+
+# Each SRAM's capture registers stand in a region at half density, which
+# leaves room for the clock buffers behind their gate and the SRAM's clock
+# delay cells, since no other cell can stand near them.
+set capture_utilization 0.5
+set capture_min_rows    2
 
 # --------------------------------------------------------------------------
 # Power grid
@@ -55,10 +62,25 @@ set place_density     0.58
 set cluster_size      8
 set cluster_diameter  60
 set max_skew          0.3
-set sram_clock_skew   0.30
-set sram_clock_buffer sg13g2_buf_2
 set hold_margin       0.1
 set setup_margin      0.0
+
+# Each SRAM clock pin leads the earliest of its capture registers by about
+# sram_clock_lead at the slow corner, and never by less or more than the
+# window. The delay is a buffer at the pin and up to sram_clock_cells cells
+# in all.
+set sram_clock_lead   0.1
+set sram_clock_window {0.0 0.2}
+set sram_clock_buffer sg13g2_buf_2
+set sram_clock_delays {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set sram_clock_cells  6
+
+# Sinks more than clock_lift_skew ahead of the latest are delayed by a
+# buffer in each of up to clock_lift_passes passes. The builder leaves about
+# 0.6 ns over all clk sinks, which is the cap, and routing adds to it.
+set clock_lift_skew   0.45
+set clock_lift_buffer sg13g2_buf_2
+set clock_lift_passes 3
 
 # The ECO repairs setup to 0.6 ns. Sign-off extracts the slow corner with
 # 12 % more capacitance and read the bank 0 read path 0.29 ns worse than the
@@ -126,11 +148,11 @@ set spare_sequential {sg13g2_sdfrbpq_1 sg13g2_slgcp_1}
 set spare_tie_fanout  8
 
 # Groups keep clear of the bus channel (the rows between the lowest and the
-# highest west bus pin, widened by this margin) and of the band above each
+# highest west bus pin, widened by this margin), of the band above each
 # south SRAM's pins and below the basis SRAM's pins, which the pin escapes
-# use (pin_halo + escape_band).
+# use (pin_halo + escape_band), and of the capture regions.
 set spare_bus_margin  0.0
 
 # A group moved out of a band stands this many rows clear of its edge, since
 # legalization spreads a group over a few rows.
-set spare_band_rows   5
+set spare_band_rows   8

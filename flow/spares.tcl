@@ -71,25 +71,21 @@ foreach inst [$block getInsts] {
 }
 set keepouts [concat $keepouts $macros]
 
-# The strip between the tops of the lane fences and the bus channel holds
-# the banks' read registers, whose path from the SRAM is the block's worst,
-# so it gets no group either.
-set fence_top -inf
-set fence_x0 inf
-set fence_x1 -inf
+# The capture regions in front of the SRAM read pins hold the read paths
+# that bind the clock, so they get no group either.
+set captures {}
 foreach region [$block getRegions] {
-    if {![string match lane_* [$region getName]]} continue
+    if {![string match capture_* [$region getName]]} continue
     foreach box [$region getBoundaries] {
-        set fence_top [expr {max($fence_top, [um [$box yMax]])}]
-        set fence_x0 [expr {min($fence_x0, [um [$box xMin]])}]
-        set fence_x1 [expr {max($fence_x1, [um [$box xMax]])}]
+        set capture [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        lappend captures $capture
+        lappend keepouts $capture
+        puts [format "spares: %s kept clear, (%.1f %.1f) to (%.1f %.1f) um" [$region getName] {*}$capture]
     }
 }
-if {$fence_top == -inf} {
-    error "spares: no lane fence found"
+if {[llength $captures] != [llength $macros]} {
+    error "spares: [llength $captures] capture regions for [llength $macros] SRAMs"
 }
-lappend keepouts [list $fence_x0 $fence_top $fence_x1 [lindex $bus_band 1]]
-puts "spares: read register strip from y [format %.1f $fence_top] to [format %.1f [lindex $bus_band 1]] um"
 
 proc inside {x y box} {
     lassign $box x0 y0 x1 y1
@@ -234,14 +230,14 @@ foreach key [lsort -dictionary [dict keys $tiles]] {
     lassign $key column row
     set sequential [expr {($column + $row) % 2 == 0}]
     lassign [centre $points] x y
-    lassign [clear_point $x $y] x y
+    lassign [clear_margin {*}[clear_point $x $y]] x y
     lappend sites [list grid $x $y $sequential]
     if {[dict exists $controls $key] && [llength [dict get $controls $key]] >= $spare_control_min} {
-        lassign [clear_point {*}[centre [dict get $controls $key]]] cx cy
+        lassign [clear_margin {*}[clear_point {*}[centre [dict get $controls $key]]]] cx cy
         # The second group keeps some distance from the first.
         if {hypot($cx - $x, $cy - $y) < 20.0} {
             set cy [expr {$cy + ($cy < $y ? -20.0 : 20.0)}]
-            lassign [clear_point $cx $cy] cx cy
+            lassign [clear_margin {*}[clear_point $cx $cy]] cx cy
         }
         lappend sites [list control $cx $cy 1]
     }
@@ -259,7 +255,7 @@ foreach points [dict values $tiles] {
 }
 # The repairs after this stage put buffers along the edges of the kept
 # bands, so points every 20 um just outside each band count as cells.
-foreach band [concat $pin_bands [list $bus_band] [lrange $keepouts end end]] {
+foreach band [concat $pin_bands [list $bus_band] $captures] {
     lassign $band x0 y0 x1 y1
     foreach y [list [expr {$y0 - 2.0}] [expr {$y1 + 2.0}]] {
         for {set x $x0} {$x <= $x1} {set x [expr {$x + 20.0}]} {

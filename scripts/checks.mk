@@ -73,11 +73,13 @@ FLOORPLAN_CHECK = python3 scripts/floorplan.py --def $(FINAL_DEF) --lef $(KIT_LE
     --routed --legalized --after-cts --scan --work $(CHECK_DIR)/floorplan
 
 # The caps bind at the slow corner; the typical and fast trees are held to
-# the same caps so that no corner goes unmeasured. The final SDC names the
-# slow library in its drivers, so the other corners read the views' SDC,
-# which has none.
+# the same caps so that no corner goes unmeasured. Each SRAM clock pin must
+# lead its capture registers by 0 to 0.2 ns at every corner. The final SDC
+# names the slow library in its drivers, so the other corners read the
+# views' SDC, which has none.
 clock_tree_check = python3 scripts/clock_tree.py --def $(FINAL_DEF) --lef $(KIT_LEFS) \
     --liberty $(2) --sdc $(3) --spef $(call corner_spef,$(LAYOUT_DIR),$(1)) \
+    --capture-register 'rdata_q*' --capture-lead 0 0.2 \
     --timer "$(CHECK_TIMER)" --work $(CHECK_DIR)/clock_tree_$(1)
 CLOCK_TREE_CHECK      = $(call clock_tree_check,slow,$(SLOW_LIBS),$(FINAL_SDC))
 CLOCK_TREE_TYP_CHECK  = $(call clock_tree_check,typ,$(TYP_LIBS),$(LAYOUT_DIR)/views.sdc)
@@ -85,8 +87,8 @@ CLOCK_TREE_FAST_CHECK = $(call clock_tree_check,fast,$(FAST_LIBS),$(LAYOUT_DIR)/
 
 # hclk has no insertion or skew limit of its own, so its trees are measured
 # for the integrator and fail only when the run does. hclk reaches no SRAM,
-# and the macro pattern is one that matches no pin. The script still names
-# its figures clk_insertion_ns and clk_skew_ns.
+# and the macro pattern is one that matches no pin, so no lead is measured.
+# The script still names its figures clk_insertion_ns and clk_skew_ns.
 hclk_tree_check = python3 scripts/clock_tree.py --def $(FINAL_DEF) --lef $(KIT_LEFS) \
     --liberty $(2) --sdc $(3) --spef $(call corner_spef,$(LAYOUT_DIR),$(1)) \
     --clock hclk --macro-pin no_macro_clock --macro-sinks 0 \

@@ -30,6 +30,14 @@ def arguments():
     parser.add_argument("--max-insertion", type=float, default=2.7,
                         metavar="NS")
     parser.add_argument("--max-skew", type=float, default=0.6, metavar="NS")
+    parser.add_argument("--capture-register", default="rdata_q*",
+                        metavar="PATTERN",
+                        help="capture registers of a macro, named inside "
+                             "the macro's parent instance")
+    parser.add_argument("--capture-lead", nargs=2, type=float,
+                        default=[0.0, 0.2], metavar=("MIN", "MAX"),
+                        help="how far a macro clock must lead the earliest "
+                             "of its capture registers")
     parser.add_argument("--show", type=int, default=5,
                         help="latest and earliest sinks listed")
     parser.add_argument("--timer", default="openroad", metavar="CMD",
@@ -90,7 +98,62 @@ def main():
                    f"skew {skew:.3f} ns within {args.max_skew} ns",
                    f"skew {skew:.3f} ns ({sinks[0][1]} to {sinks[-1][1]}) "
                    f"exceeds {args.max_skew} ns")
+    capture_schedule(verdict, args, macro_sinks, sinks)
     return verdict.finish()
+
+
+def parent_and_leaf(pin):
+    instance = pin.replace("\\", "").rsplit("/", 1)[0]
+    cut = max(instance.rfind("."), instance.rfind("/")) + 1
+    return instance[:cut], instance[cut:]
+
+
+# Each macro clock must lead the earliest of its capture registers, the
+# registers named by the pattern beside the macro in its parent instance.
+def capture_schedule(verdict, args, macro_sinks, sinks):
+    low, high = args.capture_lead
+    rows = []
+    leads = []
+    for arrival, macro_pin, _ in sorted(macro_sinks, key=lambda sink: sink[1]):
+        parent, _ = parent_and_leaf(macro_pin)
+        captures = []
+        for register_arrival, pin, _ in sinks:
+            register_parent, leaf = parent_and_leaf(pin)
+            if (register_parent == parent and
+                    fnmatch.fnmatchcase(leaf, args.capture_register)):
+                captures.append((register_arrival, pin))
+        if not captures:
+            verdict.fail(f"no capture register {parent}"
+                         f"{args.capture_register} found for {macro_pin}")
+            rows.append([macro_pin, f"{arrival:.3f}", "", "", "", "0"])
+            continue
+        captures.sort()
+        earliest, first_pin = captures[0]
+        latest = captures[-1][0]
+        lead = earliest - arrival
+        leads.append(lead)
+        rows.append([macro_pin, f"{arrival:.3f}", f"{earliest:.3f}",
+                     f"{latest:.3f}", f"{lead:.3f}", str(len(captures))])
+        if lead < low:
+            verdict.fail(f"{macro_pin} arrives {arrival:.3f} ns, "
+                         f"{-lead:.3f} ns after its capture register "
+                         f"{first_pin} (a lead of {low} to {high} ns is "
+                         f"required)")
+        elif lead > high:
+            verdict.fail(f"{macro_pin} arrives {arrival:.3f} ns, "
+                         f"{lead:.3f} ns before its capture register "
+                         f"{first_pin} (a lead of {low} to {high} ns is "
+                         f"required)")
+        else:
+            verdict.ok(f"{macro_pin} leads its {len(captures)} capture "
+                       f"registers by {lead:.3f} ns")
+    if rows:
+        verdict.table("macro clock against the capture registers (ns)",
+                      ["macro clock pin", "arrival", "capture earliest",
+                       "capture latest", "lead", "registers"], rows)
+    if leads:
+        verdict.figure("clk_capture_lead_min_ns", min(leads))
+        verdict.figure("clk_capture_lead_max_ns", max(leads))
 
 
 if __name__ == "__main__":

@@ -263,13 +263,16 @@ if wants clock_tree; then
         DEF_NETLIST=$work/clock_good.v DEF_TOP=clock_block \
         DEF_OUTPUT=$work/clock_good.def \
         openroad -no_init -exit -threads 4 tests/checks/netlist_def.tcl
+    # The small clock block has no SRAM wrapper, so its registers stand in
+    # for the capture registers, at any lead.
+    any_lead=(--capture-register 'r*' --capture-lead -10 10)
     clock_tree() {
         local variant=$1
         shift
         python3 $scripts/clock_tree.py --netlist $work/clock_$variant.v \
             --top clock_block --liberty $slow $basis_slow --sdc $work/clock.sdc \
             --spef $work/clock_$variant.spef --macro-sinks 1 --timer sta \
-            --work $work/clock_$variant "$@"
+            --work $work/clock_$variant "${any_lead[@]}" "$@"
     }
     expect_pass clock_good clock_tree good
     expect_fail clock_skew "skew 1\.[0-9]+ ns \(.* to u_mem/A_CLK\) exceeds 0.6 ns" \
@@ -285,11 +288,43 @@ if wants clock_tree; then
         clock_tree good --macro-sinks 2
     expect_pass clock_def python3 $scripts/clock_tree.py --def $work/clock_good.def \
         --lef "${lefs[@]}" --liberty $slow $basis_slow --sdc $work/clock.sdc \
-        --spef $work/clock_good.spef --macro-sinks 1 --work $work/clock_def
+        --spef $work/clock_good.spef --macro-sinks 1 --work $work/clock_def \
+        "${any_lead[@]}"
     expect_fail clock_no_spef "SPEF not found" python3 $scripts/clock_tree.py \
         --netlist $work/clock_good.v --top clock_block --liberty $slow \
         --sdc $work/clock.sdc --spef $work/absent.spef --timer sta \
         --work $work/clock_no_spef
+
+    # SRAM clock against its capture registers: branched from the capture
+    # gate's clock net behind two buffers, on a late branch of its own, and
+    # straight on the gate's clock net.
+    for variant in scheduled late early; do
+        step capture_build_$variant sh -c "
+            python3 $cases/capture_clock.py $variant $work/capture_$variant.v &&
+            python3 $cases/make_tiny.py spef --netlist $work/capture_$variant.v \
+                --top capture_block --liberty $slow $basis_slow \
+                --output $work/capture_$variant.spef"
+    done
+    capture_clock() {
+        local variant=$1
+        shift
+        python3 $scripts/clock_tree.py --netlist $work/capture_$variant.v \
+            --top capture_block --liberty $slow $basis_slow --sdc $work/clock.sdc \
+            --spef $work/capture_$variant.spef --macro-sinks 1 --timer sta \
+            --work $work/capture_$variant "$@"
+    }
+    expect_pass capture_scheduled capture_clock scheduled
+    expect_fail capture_late "u_bank0.u_mem/A_CLK arrives [0-9.]+ ns, 0\.[0-9]+ ns after its capture register u_bank0.rdata_q_[0-3]/CLK" \
+        capture_clock late
+    expect_fail capture_early "u_bank0.u_mem/A_CLK arrives [0-9.]+ ns, 0\.[2-9][0-9]* ns before its capture register" \
+        capture_clock early
+    expect_fail capture_missing "no capture register u_bank0.absent\* found for u_bank0.u_mem/A_CLK" \
+        capture_clock scheduled --capture-register 'absent*'
+    if [ -n "${CHECK_TIMER:-}" ]; then
+        expect_pass capture_scheduled_project capture_clock scheduled --timer "$CHECK_TIMER"
+        expect_fail capture_late_project "u_bank0.u_mem/A_CLK arrives [0-9.]+ ns, 0\.[0-9]+ ns after" \
+            capture_clock late --timer "$CHECK_TIMER"
+    fi
 
     # hclk form of check-block
     hclk_tree() {
