@@ -307,22 +307,23 @@ the cycle in which the cell's last beat (``cell_in_last`` high) is on the
 ``res_out_*`` ports.
 
 A pass takes P = 2048/LANES + LANES + D + 3 cycles from its start to the
-argmax result. Each lane reads 2048/LANES words, and D = 3 is the number of
+argmax result. Each lane reads 2048/LANES words, and D = 4 is the number of
 lane registers from the read counter to the score (the bank port register,
-the SRAM capture register and the score register). The last scores enter
-the magnitude unit one lane a cycle, which takes LANES - 1 cycles, and the
-argmax adds four stages. The pass that follows K targets starts
+the SRAM capture register, the operand register and the score register).
+The last scores enter the magnitude unit one lane a cycle, which takes
+LANES - 1 cycles, and the argmax adds four stages. The pass that follows K
+targets starts
 
-    A_K = 23 + K (P + 48) + 16 K (K - 1) + max(K - 1, 0)
+    A_K = 23 + K (P + 55) + 16 K (K - 1) + 4 max(K - 1, 0)
 
 cycles after the last beat. The first 23 cycles carry the beat through the
 link stage, write the 16 samples into the queue, read them into the residual
 file and start the broadcast. The refit of pick k (counted from 1) takes
-10 + 32k + min(k - 1, 1) cycles from the pass result to its own result, and
-the next pass starts 6 cycles later. The hand-over H_K runs from the cycle
+15 + 32k + 4 min(k - 1, 1) cycles from the pass result to its own result, and
+the next pass starts 8 cycles later. The hand-over H_K runs from the cycle
 in which the solve begins to the final word on ``res_out_*``. H_0 = 4, and
-H_K = 5 + K + (K - 1)(K + 8)/2 for K >= 1, of which (K - 1)(K + 8)/2 cycles
-are the back-substitution and one cycle is taken by each word.
+H_K = 5 + K + 6 (K - 1) for K >= 1, of which 6 (K - 1) cycles are the
+back-substitution and one cycle is taken by each word.
 
 The count for each test that can end the loop is given in the following
 table, where L is the target limit (``LIMIT`` + 1). The energy of the
@@ -334,23 +335,29 @@ Loop ended by                       K         C
 ==================================  ========  ======================================
 Energy test                         0 to L-1  A_K + 17 + H_K
 Zero best score                     0 to L-1  A_K + P + 1 + H_K
-Norm floor of pick K + 1            0 to L-1  A_K + P + 27 + 32K + min(K, 1) + H_K
-Target limit                        L         A_K - 5 + H_K
+Norm floor of pick K + 1            0 to L-1  A_K + P + F_K + H_K
+Target limit                        L         A_K - 7 + H_K
 ==================================  ========  ======================================
+
+F_K = 29 + 32K + 4 min(K, 1) is the time from the pass result to the end of
+the norm test of pick K + 1.
 
 A cell with no target ends on the energy test when the energy as loaded is
 below 16 times ``THRESHOLD``, and on the zero score or the norm floor
-otherwise. At four lanes P is 522, and the counts are those of the following
-table.
+otherwise. At four lanes P is 523, and the counts are those of the following
+table. Release 1.2 and earlier, at 120 MHz, had D = 3, P = 522, a refit of
+10 + 32k + min(k - 1, 1) cycles with the next pass 6 cycles later, a
+back-substitution of (K - 1)(K + 8)/2 cycles, F_K = 27 + 32K + min(K, 1)
+and A_K - 5 + H_K at the limit, for 2,520 cycles at K = 4.
 
 =====  ======  ==========  ==========  =====
 K      Energy  Zero score  Norm floor  Limit
 =====  ======  ==========  ==========  =====
-0      44      550         576
-1      616     1,122       1,181       594
-2      1,225   1,731       1,822       1,203
-3      1,867   2,373       2,496       1,845
-4                                      2,520
+0      44      551         579
+1      624     1,131       1,195       600
+2      1,245   1,752       1,848       1,221
+3      1,898   2,405       2,533       1,874
+4                                      2,559
 =====  ======  ==========  ==========  =====
 
 The counts hold exactly for a cell that finds the instance idle and its
