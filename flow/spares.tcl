@@ -394,5 +394,13 @@ foreach net [$block getNets] {
 }
 puts "spares: $spare_count cells in $group_index groups"
 
+# Legalized here, before the repairs fill the rows, and held there. Left to
+# the later stages, legalization lifted a whole group 36 um from its site
+# into the bus channel.
+detailed_placement
+foreach name $spare_names {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
 run_hook spares
 save_stage spares
