@@ -191,10 +191,12 @@ target number i-1, with ``final`` on the word of target K.
 ===========================
 
 A dictionary pass broadcasts residual samples 0 to 15 in turn, one a cycle,
-32 times over, through two register stages to every lane. Lane l reads bank l
-at address 16m+n in the cycle in which sample n of atom 32l+m is broadcast,
-captures the word, multiplies and accumulates, and hands one C to the argmax
-every 16 cycles. A pass is 512 cycles of broadcast and never stalls. The
+32 times over, through two register stages (select, then rounding) and the
+held register to every lane, where an operand register takes it beside the
+multipliers. Lane l reads bank l at address 16m+n in the cycle in which
+sample n of atom 32l+m is broadcast, captures the word at the macro pins,
+takes it into the same operand register, multiplies and accumulates, and
+hands one C to the argmax every 16 cycles. A pass is 512 cycles of broadcast and never stalls. The
 lanes run on their own counters from one start pulse.
 
 Refit reads the picked atom through its lane's bank port into a working
@@ -567,39 +569,45 @@ Basis read into the capture register           Met           Capture region and 
 Broadcast ``held_i`` to the lane sums          -0.41 ns      One register stage of the broadcast         4
                                                              sample in each lane, in step with the
                                                              bank's second stage
-Refit products and sums                        -0.35 ns      One more stage in each multiplier, and      About 32
-                                                             more where the first placement needs it
-Residual squares and energy                    -0.14 ns      One more stage if the placement needs it    Up to 8
+Refit products and sums                        -0.35 ns      One more stage in each multiplier, the      32
+                                                             refit's inputs registered where they
+                                                             arrive, back-substitution rows overlapped
+Residual update and energy                     -0.14 ns      The refit's update registered in the        3
+                                                             residual file, broadcast select and
+                                                             rounding in separate stages
 Release of ``rst_n``, block and flat row       See 11.6      Regional release                            0
 =============================================  ============  ==========================================  ==============
 
-A pass keeps 512 cycles of broadcast. The second bank stage and the lane's
-broadcast stage delay each score by one cycle, so each of the four pass
-drains grows by one cycle. Each refit change adds its stages to every
-refit on the loop.
+A pass keeps 512 cycles of broadcast. The lane's operand stage delays each
+score by one cycle, so each of the four pass drains grows by one cycle. The
+refit's stages add 5 cycles to the first refit and 8 to each later one, and
+with the residual file's update stage the next pass starts 2 cycles later
+after each refit. The lanes' 8-bit by 12-bit products, the residual's
+16-bit squares and the argmax's magnitudes stay single-cycle, because they
+met timing at placement.
 
 11.5 Cycle budget
 -----------------
 
-The worst-case budget of a four-target cell at 7.5 ns is shown in the
-following table. It is the budget of section 5 with the changes of section
-11.4.
+The cycles of a four-target cell before and after the changes of section
+11.4 are compared in the following table. The solve cycles are those of
+:doc:`interface` section 6.3, counted from the cell's last beat to its final
+word at the target limit, and the bench's count runs from the cell's first
+queue read to its final word entering the result buffer, over the workload's
+four-target cells.
 
-=======================================  ============  ========
-Step                                     120 MHz       133 MHz
-=======================================  ============  ========
-Residual load from the queue             20            20
-Dictionary passes                        2,048         2,048
-Pass drains and argmax                   44            48
-Refits on the loop                       160           About 192
-Projection sweeps                        216           216
-Residual energy                          0             Up to 8
-Amplitude solve and hand-over            24            24
-Total                                    2,512         About 2,556
-=======================================  ============  ========
+=======================================  ============  ============
+Count                                    120 MHz       133 MHz
+=======================================  ============  ============
+Four dictionary passes with drains       2,088         2,092
+Refit stages, four picks                 0             32
+Residual update stages                   0             3
+Solve cycles at the limit, K = 4         2,520         2,559
+Bench ``cell_cycles``                    2,500         2,539
+=======================================  ============  ============
 
-The bench measured 2,500 cycles at 120 MHz, so about 2,544 are expected
-against the 2,600 allowed.
+The 2,539 cycles leave 61 of the 2,600 allowed. The bench's rate of 47,262
+cells per second at 120 MHz gives 52,513 at the grade, against 51,111.
 
 11.6 Reset release
 ------------------
@@ -637,6 +645,7 @@ after each reset ends.
 
 Power scales with the clock at the same energy per cycle. The bound at the
 typical corner on the sustained workload is release 1.2's 22.80 mW times
-10/9, or 25.33 mW, and it must hold the registers that the grade adds. The
-added registers are about 200 flops of data behind gates that open only in
-the cycles in which their units work. Idle stays at most 15% of the load.
+10/9, or 25.33 mW, and it must hold the registers that the grade adds. Synthesis
+gives 8,593 registers against 7,561 for the same netlist flow on release
+1.2's RTL, so the grade adds 1,032 flops, most of them data behind gates that
+open only in the cycles in which their units work. Idle stays at most 15% of the load.
