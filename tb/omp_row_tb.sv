@@ -6,7 +6,7 @@
 // its score, which sets the length of a dictionary pass.
 module omp_row_tb #(
   parameter int LANES       = 4,
-  parameter int LANE_STAGES = 3
+  parameter int LANE_STAGES = 4
 );
 
   timeunit 1ns;
@@ -188,7 +188,7 @@ module omp_row_tb #(
   // Clocks
   // ========================================================================
 
-  real clk_period_ns = 8.333;
+  real clk_period_ns = 7.5;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
@@ -551,24 +551,50 @@ module omp_row_tb #(
 
   // Cycle at which the pass after K targets starts
   function automatic int pass_start(int targets);
-    return 23 + targets * (PASS_CYCLES + 48) + 16 * targets * (targets - 1) +
-           ((targets > 0) ? targets - 1 : 0);
+    return 23 + targets * (PASS_CYCLES + 55) + 16 * targets * (targets - 1) +
+           4 * ((targets > 0) ? targets - 1 : 0);
   endfunction
 
   // Back-substitution and result words
   function automatic int hand_over(int targets);
     if (targets == 0) return 4;
-    return 5 + targets + (targets - 1) * (targets + 8) / 2;
+    return 5 + targets + 6 * (targets - 1);
+  endfunction
+
+  // Pass result to the end of the norm test of the next pick
+  function automatic int norm_test(int targets);
+    return 29 + 32 * targets + 4 * ((targets > 0) ? 1 : 0);
   endfunction
 
   function automatic int solve_count(int targets, int stop);
     case (stop)
       STOP_ENERGY: return pass_start(targets) + 17 + hand_over(targets);
       STOP_ZERO:   return pass_start(targets) + PASS_CYCLES + 1 + hand_over(targets);
-      STOP_FLOOR:  return pass_start(targets) + PASS_CYCLES + 27 + 32 * targets +
-                          ((targets > 0) ? 1 : 0) + hand_over(targets);
-      default:     return pass_start(targets) - 5 + hand_over(targets);
+      STOP_FLOOR:  return pass_start(targets) + PASS_CYCLES + norm_test(targets) + hand_over(targets);
+      default:     return pass_start(targets) - 7 + hand_over(targets);
     endcase
+  endfunction
+
+  // Four-lane counts of the specification's table, zero where no stop
+  // gives that many targets
+  function automatic int four_lane_count(int targets, int stop);
+    case (targets)
+      0:       return (stop == STOP_ENERGY) ?   44 : (stop == STOP_ZERO) ?  551 : (stop == STOP_FLOOR) ?  579 :    0;
+      1:       return (stop == STOP_ENERGY) ?  624 : (stop == STOP_ZERO) ? 1131 : (stop == STOP_FLOOR) ? 1195 :  600;
+      2:       return (stop == STOP_ENERGY) ? 1245 : (stop == STOP_ZERO) ? 1752 : (stop == STOP_FLOOR) ? 1848 : 1221;
+      3:       return (stop == STOP_ENERGY) ? 1898 : (stop == STOP_ZERO) ? 2405 : (stop == STOP_FLOOR) ? 2533 : 1874;
+      default: return (stop == STOP_LIMIT) ? 2559 : 0;
+    endcase
+  endfunction
+
+  function automatic void check_four_lane_counts();
+    if (LANES == 4 && LANE_STAGES == 4)
+      for (int targets = 0; targets <= 4; targets++)
+        for (int stop = 0; stop < STOPS; stop++)
+          if (four_lane_count(targets, stop) != 0 && solve_count(targets, stop) != four_lane_count(targets, stop))
+            report_error($sformatf("solve count %0d for %0d targets at %s, the table gives %0d",
+                                   solve_count(targets, stop), targets, stop_names[stop],
+                                   four_lane_count(targets, stop)));
   endfunction
 
   // The solver takes no cell while its enable is low. A window opens a cycle
@@ -2555,6 +2581,7 @@ module omp_row_tb #(
         abort_run($sformatf("unknown test '%s'", test_name));
       end
     endcase
+    check_four_lane_counts();
     start_resets();
     case (test_name)
       "workload": run_workload();
