@@ -1,19 +1,37 @@
 # ==========================================================================
-# omp.toml   Sign-off configuration of the omp block's base layout
+# omp.toml   Sign-off configuration of the omp block
 # ==========================================================================
 
 include = "signoff/omp.limits.toml"
 design = "designs/omp.json"
 patience = 3
 
-# The base of release 1.2: the frozen RTL laid out with its spare cells. The
-# hand-off layout is its metal-only change, judged by signoff/omp_eco.toml,
-# which also compares the committed views.
+# The hand-off layout of release 2.0, with the spare cells of release 1.2.
 
 [files]
 synth = "build/omp/synth.v"
 def = "build/omp/final.def"
 gds = "build/omp/final.gds"
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/omp.lef"
+built = "build/omp/omp.lef"
+
+[[rebuilt]]
+committed = "views/omp_*.lib"
+built = "build/omp/omp_*.lib"
+
+[[rebuilt]]
+committed = "views/omp.pins"
+built = "build/omp/omp.pins"
+
+[[rebuilt]]
+committed = "views/omp_spares.csv"
+built = "build/omp/omp_spares.csv"
 
 # --------------------------------------------------------------------------
 # Modes
