@@ -361,6 +361,7 @@ ci:
 	$(call run_check,$(CI_DIR),model_cases,python3 model/gen_cases.py --check)
 	$(call run_check,$(CI_DIR),check_tests,$(CI_CHECK_TESTS))
 	$(call run_check,$(CI_DIR),signoff_function,$(CI_SIGNOFF))
+	$(call run_check,$(CI_DIR),mutant_tests,tests/mutants/run.sh)
 	$(call run_check,$(CI_DIR),flow,$(MAKE) --no-print-directory ci-flow)
 	$(call run_check,$(CI_DIR),floorplan,$(CI_FLOORPLAN))
 	$(call run_check,$(CI_DIR),equivalence,$(MAKE) --no-print-directory $(EQUIVALENCE_TARGET))

@@ -1,0 +1,128 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# run.sh   Directed tests of the block 2.0 survivors
+# ==========================================================================
+
+# Each test must pass on the working tree's RTL and fail on a copy of it
+# with its mutant's edit applied. Arguments pick tests by name.
+
+set -u
+cd "$(dirname "$0")/../.."
+
+work=build/mutant_tests
+mutants=tests/cases/mutants/block-2.0
+jobs=4
+mkdir -p "$work"
+
+# --------------------------------------------------------------------------
+# Tests
+# --------------------------------------------------------------------------
+
+# name, mutant file, RTL files the harness takes (all for the whole block)
+declare -A mutant_of=(
+    [residual_reset]=$mutants/03.json
+    [refit_saturation]=$mutants/31.json
+)
+declare -A rtl_of=(
+    [residual_reset]=all
+    [refit_saturation]="rtl/omp_clock_gate.sv rtl/omp_sram_64x64.sv rtl/omp_residual.sv rtl/omp_refit.sv"
+)
+
+tests=("$@")
+if [ ${#tests[@]} -eq 0 ]; then
+    tests=(residual_reset refit_saturation)
+fi
+
+# --------------------------------------------------------------------------
+# Steps
+# --------------------------------------------------------------------------
+
+# Writes the RTL with a mutant's edit under a folder, by the same edit code
+# as the equivalence proof, so that both read one mutant file alike.
+write_mutant() {
+    python3 - "$1" "$2" <<'PYTHON'
+import os
+import sys
+sys.path.insert(0, "scripts")
+from mutant_proof import apply_edits, read_mutant, read_revision
+
+mutant = read_mutant(sys.argv[1])
+_, sources = read_revision(mutant["revision"])
+for name, text in apply_edits(mutant, sources).items():
+    path = os.path.join(sys.argv[2], name)
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write(text)
+PYTHON
+}
+
+design_files() {
+    python3 -c "import json; print(' '.join(json.load(open('designs/omp.json'))['files']))"
+}
+
+# build and run one harness on the RTL under a root folder
+simulate() {
+    local name=$1 root=$2 folder=$3
+    local list=${rtl_of[$name]}
+    if [ "$list" = all ]; then
+        list=$(design_files)
+    fi
+    local sources=()
+    for file in $list; do
+        sources+=("$root/$file")
+    done
+    rm -rf "$folder"
+    mkdir -p "$folder"
+    verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
+        --top-module "${name}_tb" -Mdir "$folder/obj" \
+        tests/mutants/cell_models.sv "${sources[@]}" "tests/mutants/${name}_tb.sv" \
+        > "$folder/build.log" 2>&1 || { echo "FAIL $name: build on $root, log $folder/build.log"; return 2; }
+    "$folder/obj/V${name}_tb" > "$folder/run.log" 2>&1
+    local status=$?
+    grep -E "^(PASS|FAIL|target)|%Fatal" "$folder/run.log" | sed "s|^|    |"
+    [ $status -eq 0 ] && grep -q "^PASS $name" "$folder/run.log"
+}
+
+# --------------------------------------------------------------------------
+# Runs
+# --------------------------------------------------------------------------
+
+failed=0
+for name in "${tests[@]}"; do
+    if [ -z "${mutant_of[$name]:-}" ]; then
+        echo "FAIL $name: no such test"
+        failed=$((failed + 1))
+        continue
+    fi
+
+    echo "$name on the RTL"
+    simulate "$name" . "$work/$name/original"
+    status=$?
+    if [ $status -ne 0 ]; then
+        echo "FAIL $name: fails on the RTL"
+        failed=$((failed + 1))
+        continue
+    fi
+
+    copy=$work/$name/mutant_rtl
+    rm -rf "$copy"
+    if ! write_mutant "${mutant_of[$name]}" "$copy"; then
+        echo "FAIL $name: cannot apply ${mutant_of[$name]}"
+        failed=$((failed + 1))
+        continue
+    fi
+    echo "$name on the RTL with ${mutant_of[$name]}"
+    simulate "$name" "$copy" "$work/$name/mutant"
+    status=$?
+    if [ $status -eq 0 ]; then
+        echo "FAIL $name: passes on the mutant"
+        failed=$((failed + 1))
+    elif [ $status -eq 2 ]; then
+        failed=$((failed + 1))
+    else
+        echo "PASS $name: passes on the RTL and catches the mutant"
+    fi
+done
+
+echo "mutant tests: $((${#tests[@]} - failed)) of ${#tests[@]} passed"
+[ $failed -eq 0 ]
