@@ -334,8 +334,12 @@ CI_SIGNOFF = $(SIGNOFF) signoff/omp.toml --only lock,design,bench,coverage,mutan
 CI_CHECK_TESTS = CHECK_TIMER='$(CHECK_TIMER)' ROW_TIMER='$(ROW_TIMER)' SIM='$(SIM)' \
     tests/checks/run.sh
 
+# The floorplan's items are held to tests/misses.txt, which lists the items
+# that fail as misses of the project, so any other failure fails CI.
 CI_FLOORPLAN = python3 scripts/floorplan.py --def $(BUILD)/gpl.def --lef $(KIT_LEFS) \
-    --scan --work $(CI_DIR)/floorplan
+    --scan --work $(CI_DIR)/floorplan > $(CI_DIR)/floorplan.out 2>&1; status=$$?; \
+    cat $(CI_DIR)/floorplan.out; \
+    python3 scripts/listed_misses.py floorplan $(CI_DIR)/floorplan.out $$status
 
 CI_EARLY_BLOCK = $(SIGNOFF) signoff/omp.toml --early $(BUILD)/gpl.def -j 4 \
     --out build/signoff/ci.omp.early > $(CI_DIR)/early_block.out 2>&1; status=$$?; \

@@ -10,7 +10,7 @@ groups=("$@")
 if [ ${#groups[@]} -eq 0 ]; then
     groups=(floorplan abutment join_drc pass_latency clock_tree reset_timing
             liberty_vs_routed flat_timing scan_shift reset_check idle_power
-            power_breakdown pin_compare spare_map mask_diff mutant_proof)
+            power_breakdown pin_compare spare_map mask_diff mutant_proof listed_misses)
 fi
 
 work=build/checks/tests
@@ -865,6 +865,23 @@ if wants mutant_proof; then
         mutant_proof $mutants/bad/garbled.json
     expect_fail mutant_missing "mutant file not found" \
         mutant_proof $mutants/absent.json
+fi
+
+# --------------------------------------------------------------------------
+# Listed misses
+# --------------------------------------------------------------------------
+
+# A listed item may fail, but no other, and a listed item that passes must
+# come off the list.
+if wants listed_misses; then
+    misses=$cases/misses
+    listed() { python3 $scripts/listed_misses.py floorplan "$@" --misses $misses/misses.txt; }
+    expect_pass misses_listed listed $misses/listed.log 1
+    expect_fail misses_mended "listed miss no longer fails" listed $misses/mended.log 0
+    expect_fail misses_unlisted "not listed: FAIL floorplan: pin cell_in_valid" listed $misses/unlisted.log 1
+    expect_fail misses_crashed "status 1 and no failed item" listed $misses/crashed.log 1
+    expect_fail misses_garbled "garbled.txt:1: expected CHECK" \
+        python3 $scripts/listed_misses.py floorplan $misses/listed.log 1 --misses $misses/garbled.txt
 fi
 
 echo "$passed passed, $failed failed"
