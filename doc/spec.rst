@@ -621,7 +621,10 @@ Only the registers that must take a transfer in the first cycle after
 ``rst_n`` rises take the compute reset directly. These are the link's
 stages, which carry every beat, result and credit, and the intake, whose
 framing takes a header in that cycle and whose staging slot returns the
-credit. Every other unit (sequencer, residual file, argmax, each lane with
+credit. The intake takes its reset from a second copy of the synchronizer's
+last stage, placed among its registers, because its clears reach the queue
+SRAM's pins within the cycle in which the compute reset asserts (section
+6.2), and a tree across the block left that path 0.086 ns short at slow. Every other unit (sequencer, residual file, argmax, each lane with
 its banks, the refit with the basis, and the result buffer) takes a release
 register of its own on the ungated ``clk``, which the compute reset clears
 asynchronously and which releases its unit one edge after the compute reset
