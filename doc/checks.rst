@@ -165,6 +165,14 @@ tree buffers add area. The keep-out is measured from each SRAM to the
 nearest row, since global placement leaves cells off the rows. Once the
 cells are legalized, ``--legalized`` holds every cell to it as well.
 
+In CI the floorplan check's items are held to ``tests/misses.txt`` by
+``listed_misses.py``, which lists each item that fails as a miss of the
+project with its reason. The step passes only when every failed item is
+listed and every listed item still fails, so a new failure fails CI and a
+mended one must come off the list. From release 2.0 the list holds the
+utilization at the floorplan, 54.85% against 53 +- 1.5%, because the
+grade's RTL fills the outline that the limits fixed at release 1.0.
+
 The abutment check finds each pin of the GDS by its label on the pin's
 label layer, both taken from the layer map with which the GDS was
 written. Only the top cell's shapes count, because every standard cell

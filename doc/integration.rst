@@ -17,21 +17,27 @@ east and the credit chain east to west, by pins that touch across each join.
 The ports and transfers are specified in :doc:`interface`, and the
 structure, clocking and floorplan in :doc:`spec`.
 
-The hand-off views of release 1.2 come from flow run 011, the metal-only
-change of the base layout of flow run 010, which holds spare cells (section
-11). Each figure below names the run that made it, which is ``make
-check-block-eco`` on that layout for the figures of the project's checks,
-in the call of ``make signoff`` that ran S17 to S19.
+Release 2.0 runs ``clk`` at 133.3 MHz (7.5 ns), the speed grade of
+:doc:`spec` section 11, where releases 1.0 to 1.2 ran it at 120 MHz. The
+outline, every pin and the pin order are those of release 1.0, so the block
+is a drop-in replacement for release 1.2 in the row and in the SoC, and the
+SoC's clock and reset timing must meet the budgets of sections 4 to 6 at
+the new period. The hand-off views come from flow run 012, which holds the
+spare cells of section 11. Each figure below names the run that made it,
+which is ``make check-block`` on that layout for the figures of the
+project's checks, in the call of ``make signoff`` that ran S21 to S23.
 
 2 Views
 =======
 
 ``make views`` builds the hand-off views and copies them under the
-integrator's names into ``build/omp_eco/release/``, with their SHA-256 sums
+integrator's names into ``build/omp/release/``, with their SHA-256 sums
 in ``SHA256SUMS``. The views are listed in the following table. The
-abstract, the three models, the pin order and the spare map of run 011 are
-also committed in ``views/`` by ``make handoff``, and the changed block's
-sign-off compares them with each build.
+abstract, the three models, the pin order and the spare map of run 012 are
+also committed in ``views/`` by ``make handoff``, and the block's sign-off
+compares them with each build. The Liberty models are written at the
+grade's 7.5 ns ``clk``, so a timer that reads them times the block at
+133.3 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +165,7 @@ pins straight above the block's pins.
 4 Clocks
 ========
 
-``clk`` (120 MHz) and ``hclk`` (50 MHz) are asynchronous to each other. The
+``clk`` (133.3 MHz) and ``hclk`` (50 MHz) are asynchronous to each other. The
 SoC's clock tree ends at the block's ``clk`` and ``hclk`` pins, and the
 block's tree adds the insertion delay given in the following table. The
 figures are the arrival of the rising edge at every register clock pin and,
@@ -200,14 +206,14 @@ source. ``scan_en`` and ``test_mode`` must be low in functional operation.
 Port delays count from the arrival of the clock at the block's registers.
 The released SDC names a reference register near the mean arrival
 (``-reference_pin``), not the clock pin. Each abutted side of a neighbour
-port keeps 3.0 ns of the 8.333 ns period inside the block. The path between
-two abutted instances then composes to at most 6.0 ns against 8.083 ns. The
+port keeps 3.0 ns of the 7.5 ns period inside the block. The path between
+two abutted instances then composes to at most 6.0 ns against 7.25 ns. The
 budgets of the functional constraints are given in the following table.
 
 =======================================  =======  ================  ================
 Ports                                    Clock    Outside (ns)      Inside (ns)
 =======================================  =======  ================  ================
-``cell_*``, ``res_*``, ``credit_*``      clk      5.08              3.0
+``cell_*``, ``res_*``, ``credit_*``      clk      4.25              3.0
 ``ahb_*``                                hclk     11.0              8.4
 ``rst_n``, ``scan_in``, ``scan_en``,     clk      3.0               rest of period
 ``test_mode``, ``scan_out``
@@ -216,7 +222,7 @@ Ports                                    Clock    Outside (ns)      Inside (ns)
                                          hclk
 =======================================  =======  ================  ================
 
-At the westmost and eastmost instance the SoC's logic gets the 5.08 ns
+At the westmost and eastmost instance the SoC's logic gets the 4.25 ns
 outside the block. The link registers stand against the pins, and the
 block uses well under its 3.0 ns. Inputs are driven by an ``sg13g2_buf_4``,
 outputs carry 10 fF and AHB outputs 20 fF, and cells and nets are derated
@@ -241,7 +247,9 @@ section 7, and :doc:`spec`, section 6.2).
      - Keeps
    * - ``rst_n``
      - Just after the second rising ``clk`` edge that samples it low,
-       through a two-flop synchronizer. The release passes straight through.
+       through a two-flop synchronizer. The release passes straight through
+       to the link and the intake, and reaches every other unit one edge
+       later through its release register.
      - Link stages, intake, queue, solver, result buffer, ``DROPS``,
        ``CELLS`` and the queue count. A frame cut by it is lost whole.
      - Dictionary, ``CTRL``, ``LIMIT``, ``THRESHOLD``
