@@ -37,3 +37,6 @@ S17-block-base-signoff,2026-12-20,269a393,sign-off PASS,+0.027,0,+0.090,0,0,1080
 S18-block-eco-signoff,2026-12-20,269a393,sign-off PASS,+0.033,0,+0.091,0,0,1080753,0.579
 S19-row-signoff,2026-12-20,269a393,sign-off OPEN,-1.118 (ideal edge; flat +0.104),-130.7,-2.250 (ideal edge; flat +0.103),0,0,14737,
 S20-block-eco-release,2026-12-21,269a393,sign-off PASS (release),+0.033,0,+0.091,0,0,1080753,0.579
+012-speed-grade first build,2026-12-21,f87c0d1,final (own reset_timing -0.086 ns),+0.206,0,+0.108,,0,,
+012-speed-grade,2026-12-21,cbb6123,final,+0.179,0,+0.104,22,0,1157682,0.611
+S21-block-signoff,2026-12-21,ccf42a5,sign-off PASS,+0.154,0,+0.091,0,0,1157682,0.611
