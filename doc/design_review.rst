@@ -17,7 +17,8 @@ release 1.1 and is covered by a metal-only change in release 1.2. The plan
 of the 133 MHz grade (release 2.0) was reviewed by reading against the
 requirements, which gave G1 to G4, and the timing plan of
 :doc:`spec` section 11 was reviewed a second time, against the requirements
-alone, before its RTL changed, which gave G5 to G12. The
+alone, before its RTL changed, which gave G5 to G12. G13 was found by the
+row's gate-level simulation in sign-off run S22. The
 last column names the bench run (``+test=NAME`` of ``tb/omp_tb.sv``), the
 run record or the script that covers it. Severity is Serious where a
 customer requirement or a locked goal fails, and Minor where only a budget
@@ -204,3 +205,8 @@ The findings are listed in the following table.
      - Minor
      - Release 1.2 dropped 0.138% against the block's share of 2.0%, so 10/9 of that leaves ample margin. The grid is unchanged.
      - Sign-off ``ir`` on the sustained workload at 7.5 ns.
+   * - G13
+     - A unit's release register powers up at 0. Its region's clear is then low from power-up and never falls, so a simulator whose clears act on the falling edge never clears the unit, and registers such as the ``CELLS`` counter keep their start values. The row's gate-level runs from random start seed 1 and the RTL row bench from random starts show it.
+     - Serious
+     - None in release 2.0. The silicon's clears are level-sensitive and clear the unit. The planned fix lets each region's clear also fall with the compute reset, with the release still taken from the release register and held off the recovery paths of ``rst_n``.
+     - Open (``omp_row:gatesim`` in ``signoff/pending``). The block's gate-level runs in S21 passed from three random starts and all ones.

@@ -555,6 +555,14 @@ read, so a behavioural latch model of ``sg13g2_slgcp_1`` is needed there.
 The SRAMs of ``omp.v`` are the kit's macros, whose functional models come
 with the kit.
 
+Every unit but the link and the intake is cleared through its release
+register (section 6). A two-state simulation that starts a release register
+at 0 holds that unit's clear low from power-up, so the clear never falls,
+and flip-flop models that clear on the falling edge keep their start values
+there (``signoff/pending``, ``omp_row:gatesim``). Start such a simulation
+from zeros, or from an unknown state in a four-state simulator, in which the
+clears act. The silicon's clears are level-sensitive.
+
 13 Known limits
 ===============
 
