@@ -51,19 +51,19 @@ grade's 7.5 ns ``clk``, so a timer that reads them times the block at
      - ``flow/merge_gds.py``, from the final DEF with the kit's cell and
        SRAM layouts
      - None
-     - Routed layout of flow run 011
+     - Routed layout of flow run 012
    * - ``omp.lef``
      - ``flow/abstract.tcl``, a plain abstract without bloated obstructions
      - None
-     - Routed layout of flow run 011
+     - Routed layout of flow run 012
    * - ``omp.v``
      - ``flow/finish.tcl``, with the scan chains stitched
      - None
-     - Routed layout of flow run 011
+     - Routed layout of flow run 012
    * - ``omp_slow.lib``
      - ``flow/views.tcl``
      - 1.08 V, 125 C
-     - Routed layout of flow run 011 and its SPEF, the kit's slow cell and
+     - Routed layout of flow run 012 and its SPEF, the kit's slow cell and
        SRAM models
    * - ``omp_typ.lib``
      - ``flow/views.tcl``
@@ -93,7 +93,7 @@ grade's 7.5 ns ``clk``, so a timer that reads them times the block at
    * - ``omp_spares.csv``
      - ``scripts/spare_map.py``
      - None
-     - Final DEF of flow run 011
+     - Final DEF of flow run 012
 
 Each Liberty model is written in a separate session with only its
 corner's libraries loaded. Its constraints are the functional ones without
@@ -101,10 +101,10 @@ the port driving cell, which would otherwise count into every input arc. The
 model writer leaves out path exceptions that name an end point (``-to``),
 among them the bounds between ``clk`` and ``hclk``. Where such a bound
 applies, the models may be tighter than the block. Against routed timing of
-two abutted instances the models were within 23 ps at slow, 13 ps at typical
-and 10 ps at fast, each time worst at ``u_omp3/credit_in[2]`` (input, hold),
+two abutted instances the models were within 42 ps at slow, 28 ps at typical
+and 19 ps at fast, each time worst at ``u_omp0/credit_in[0]`` (input, hold),
 where the model is pessimistic (``make check-row`` on the views of flow run
-011, in the call of ``make signoff`` that ran S17 to S19).
+012, in the call of ``make signoff`` that ran S21 to S23).
 
 The kit has one extraction rule set, nominal only. The three SPEF files are
 therefore the same extraction and have the same SHA-256 sum. The sign-off
@@ -148,9 +148,9 @@ Each west pin and its east counterpart have the same y offset, layer
 (Metal3) and width, with ``credit_out[i]`` opposite ``credit_in[i]``. The
 west and east edges carry no supply ring. ``scripts/abutment.py`` checks
 the abstract, the GDS with its pin labels, and the ports of the three
-models. It passed on the views of flow run 011 (137 of 137 pairs), and
+models. It passed on the views of flow run 012 (137 of 137 pairs), and
 ``scripts/pin_compare.py`` found the outline and all 387 pins of the abstract
-equal to those of release 1.0, so release 1.2 takes the place of 1.0 or 1.1
+equal to those of release 1.0, so release 2.0 takes the place of 1.0 to 1.2
 in the row unchanged.
 The wells of two abutted blocks stand 1.36 um apart at a join, and both are
 ``VDD``. ``make check-row`` runs the kit's DRC deck across each join and
@@ -173,22 +173,24 @@ for ``clk``, at the six SRAM ``A_CLK`` pins, with propagated clocks and the
 extracted SPEF. The slow corner uses the final SDC with its
 ``sg13g2_buf_4`` port driver, and typical and fast use an ideal edge at the
 pin. The cells and nets of the trees carry the late derate of 1.05, and
-without it the figures are the given ones divided by 1.05 (2.036 ns for the
+without it the figures are the given ones divided by 1.05 (2.132 ns for the
 latest ``clk`` sink at slow). All figures come from the ``clock_tree*``
-entries of ``make check-block-eco`` on the layout of flow run 011.
+entries of ``make check-block`` on the layout of flow run 012, in the call
+that ran S21 to S23. Each SRAM clock pin arrives 0.056 to 0.154 ns ahead of
+its capture registers at slow and 0.031 to 0.072 ns at fast.
 
 =======  ========================  ==========  ========================  ==========
 Corner   ``clk`` insertion (ns),   ``clk``     ``hclk`` insertion (ns),  ``hclk``
          earliest to latest        skew (ns)   earliest to latest        skew (ns)
 =======  ========================  ==========  ========================  ==========
-slow     1.810 to 2.138            0.328       0.859 to 0.892            0.033
-typ      1.106 to 1.326            0.220       0.452 to 0.478            0.026
-fast     0.751 to 0.898            0.147       0.313 to 0.326            0.013
+slow     1.789 to 2.239            0.450       0.805 to 0.883            0.078
+typ      1.087 to 1.380            0.293       0.425 to 0.475            0.050
+fast     0.738 to 0.932            0.194       0.289 to 0.326            0.037
 =======  ========================  ==========  ========================  ==========
 
-``clk`` reaches 7,417 sinks, most of them behind two clock gates in
-series (:doc:`spec`, section 6.1). The earliest is the register
-``reset_meta`` and the latest an accumulator register of lane 3. ``hclk`` reaches 151 sinks, the
+``clk`` reaches 8,450 sinks, most of them behind two clock gates in
+series (:doc:`spec`, section 6.1). The earliest is the SRAM clock pin of
+bank 1 and the latest a write data register of lane 2. ``hclk`` reaches 151 sinks, the
 150 flops of the bus slave and the scan lockup latch, and no SRAM. The
 specification caps the ``clk`` tree at 2.7 ns insertion and 0.6 ns skew at
 the slow corner. It gives no cap for ``hclk``, whose figures are measured
@@ -279,10 +281,9 @@ and ``THRESHOLD`` read as their reset values (3 and 0) from the first
 ``hclk`` cycle and take them on the second ``hclk`` edge, unless a write
 lands on that edge. The dictionary survives a reset of ``rst_n`` alone,
 because no SRAM pin moves between ``clk`` edges when it falls. The
-assertion of the compute reset at the queue SRAM pins keeps 0.797 ns of
-setup and 2.888 ns of hold slack at slow, and 5.016 ns and 1.181 ns at fast
-(``reset_timing`` of ``make check-block-eco`` on the layout of flow run
-011).
+assertion of the compute reset at the SRAM pins keeps 0.779 ns of setup and
+1.573 ns of hold slack at slow, and 4.532 ns and 0.602 ns at fast
+(``reset_timing`` of ``make check-block`` on the layout of flow run 012).
 
 In the row, ``rst_n`` and ``hresetn`` each reach the four blocks through a
 balanced tree of ``sg13g2_buf_16`` from a port buffer of the same size.
@@ -326,11 +327,11 @@ table.
 ==================  ======  ===================  ================================
 Level               Share   Measured             Run
 ==================  ======  ===================  ================================
-Block, ``VDD``      2.0%    0.138% (1.66 mV)     Sign-off run S18 on the layout
-                                                 of flow run 011
-Block, ``VSS``      2.0%    0.109% (1.31 mV)     As above
-Row                 1.0%    0.040%, estimate     Sign-off run S19 on the views of
-                                                 flow run 011
+Block, ``VDD``      2.0%    0.164% (1.96 mV)     Sign-off run S21 on the layout
+                                                 of flow run 012
+Block, ``VSS``      2.0%    0.113% (1.36 mV)     As above
+Row                 1.0%    0.045%, estimate     Sign-off run S22 on the views of
+                                                 flow run 012
 ==================  ======  ===================  ================================
 
 The block's drop is static, at the typical corner and the sign-off power of
@@ -359,41 +360,42 @@ are given in the following table.
    * - Four-target load, sign-off
      - typical
      - Standard cells and the six SRAMs, no glitch power
-     - 22.80 mW (22.51 mW in release 1.1, 30.98 mW in 1.0)
-     - Sign-off run S18 on the layout of flow run 011
+     - 28.20 mW at 133.3 MHz (22.80 mW in release 1.2 at 120 MHz, over
+       the grade's bound of 25.33 mW, open)
+     - Sign-off run S21 on the layout of flow run 012
    * - Of which standard cells
      - typical
      - Standard cells
-     - 16.22 mW
+     - 21.17 mW
      - As above
    * - Of which SRAMs
      - typical
      - Six SRAMs
-     - 6.59 mW
+     - 7.03 mW
      - As above
    * - Four-target load, standard cells
      - slow
      - Standard cells
-     - 11.68 mW
-     - ``make check-block-eco`` on the layout of flow run 011
+     - 13.80 mW
+     - ``make check-block`` on the layout of flow run 012
    * - Idle, standard cells
      - slow
      - Standard cells
-     - 1.32 mW
+     - 1.61 mW
      - As above
    * - Idle over load
      - slow
      - Standard cells
-     - 11.32% (limit 15%)
+     - 11.63% (limit 15%)
      - As above
 
 The idle check times the block at the slow corner, not at typical, and
 leaves the SRAMs out, because the specification's idle limit counts standard
-cells only. The SRAMs draw 5.35 mW under load and 0.004 mW at idle in the
-same run. No idle figure has been made at the typical corner. The power of
-release 1.1 was cut from that of 1.0 by the changes recorded in
-``runs/power-recovery.rst``, and the spare cells and the new layout of
-release 1.2 add 0.29 mW (1.3%) to it.
+cells only. No idle figure has been made at the typical corner. The power
+of release 1.1 was cut from that of 1.0 by the changes recorded in
+``runs/power-recovery.rst``. Release 2.0 draws 28.20 mW against release
+1.2's 22.80 mW, 11% more energy per cycle, and ``make power-breakdown``
+puts 10.8 of its 26.2 mW in the lanes (``runs/s21-release-2.0.rst``).
 
 9 Scan
 ======
@@ -404,15 +406,16 @@ be high throughout scan test, so that every unit takes its clear from
 ``rst_n`` rather than from a release register in a chain. Shift runs at 25 MHz with
 ``clk`` and ``hclk`` from one source (``constraints/omp_shift.sdc``). The
 chains and their lengths are given in the following table (``scan_shift``
-of ``make check-block-eco`` on the layout of flow run 011). No spare flop
-is in a chain.
+of ``make check-block`` on the layout of flow run 012). No spare flop is in
+a chain.
 
 =======  =======  ==========================================================
 Chain    Flops    Content
 =======  =======  ==========================================================
-0        946      The 150 ``hclk`` flops of the bus slave, the lockup latch,
-                  then 796 ``clk`` flops
-1 to 7   945      ``clk`` flops
+0        1,075    The 150 ``hclk`` flops of the bus slave, the lockup latch,
+                  then 925 ``clk`` flops
+1        1,075    ``clk`` flops
+2 to 7   1,074    ``clk`` flops
 =======  =======  ==========================================================
 
 The lockup latch ``scan_lockup`` (``sg13g2_dllrq_1``) is open while ``hclk``
@@ -482,10 +485,10 @@ rails off the block's Metal1 obstruction, which reaches the block's edges.
 11 Spare cells and metal-only changes
 =====================================
 
-The base layout holds 144 groups of spare cells, 3,252 cells and 35,678
-um2 (3.3% of the standard-cell area), so that a fix after the base layers
-are made needs new metal only. Every group holds the cells of the following
-table, and 76 groups also hold a scan flop (``sg13g2_sdfrbpq_1``) and a
+The layout holds 159 groups of spare cells, 3,582 cells and 39,099 um2
+(3.4% of the standard-cell area), so that a fix after the base layers are
+made needs new metal only. Every group holds the cells of the following
+table, and 81 groups also hold a scan flop (``sg13g2_sdfrbpq_1``) and a
 clock gate (``sg13g2_slgcp_1``).
 
 ==================================  ========  ===============================
@@ -508,17 +511,19 @@ spare is in a scan chain, and the clock pins of the spare flops and gates
 are tied, so none is a sink of the clock tree. Groups stand at the centre
 of the cells of each 130 um tile, with a second group where the control
 registers are dense, and keep clear of the bus channel (y 523.0 to 751.7
-um), the 70 um band beside each SRAM's pins and the strip above the lane
-fences. Every standard cell outside these bands lies within 91.4 um of a
-group, cells in the bus channel within 165.8 um and cells in a pin band
-within 100.7 um, and every cell within 155.8 um of a spare flop and clock
-gate (``spare_map`` of ``make check-block`` on flow run 010).
+um), the 70 um band beside each SRAM's pins and the SRAMs' capture regions.
+They are legalized in their own stage and held there. Every standard cell
+outside these bands lies within 89.7 um of a group, cells in a kept band
+within 159.2 um, and every cell within 154.9 um of a spare flop and clock
+gate (``spare_map`` of ``make check-block`` on flow run 012).
 
 The spare map ``views/omp_spares.csv`` lists every spare of the hand-off
 layout with its group, place, region and state (free, or used by a fix),
-and is written by ``scripts/spare_map.py``. Release 1.2 used 24 spares.
+and is written by ``scripts/spare_map.py``. Release 2.0 uses none. Release
+1.2 used 24 spares on its own base layout, and its change is in the RTL of
+release 2.0.
 
-A later metal-only fix follows the change of release 1.2.
+A later metal-only fix follows the procedure of release 1.2.
 
 1. The RTL change is a patch under ``eco/`` against ``rtl/``, which stays
    frozen. ``make eco-rtl`` applies the patches in name order to a copy in
@@ -530,7 +535,9 @@ A later metal-only fix follows the change of release 1.2.
    changed and routes those nets again. It adds, moves, resizes and removes
    no cell, and a spare diode of the nearest group takes an antenna on a
    new net. Each release adds its change to the same stage.
-3. ``signoff/omp_eco.toml`` judges the change with the block's limits. Its
+3. A sign-off configuration of the change (``signoff/omp_eco.toml`` of
+   release 1.2, retired in 2.0 and written again for the next change)
+   judges it with the block's limits. Its
    ``[frozen]`` table starts from the base's final DEF and keeps ports,
    base layers, placement, clock tree, pins, pin order, outline and the top
    metal, and its goals hold the cells added, removed, moved and resized at
@@ -591,23 +598,35 @@ The row's items stand in ``signoff/pending``.
 
    * - Item
      - State and reason
+   * - Power bound of the grade
+     - Open. The sustained workload draws 28.20 mW at typical (S21)
+       against 25.33 mW, release 1.2's 22.80 mW at the grade's clock. The
+       SoC's power budget must allow for the measured figure.
+   * - Starting utilization
+     - Open. The grade's RTL fills the outline of release 1.0 to 54.85% at
+       the floorplan against 53%. The outline is unchanged, so integration
+       is not affected.
+   * - Row gate-level runs from random starts (sign-off)
+     - Open. A release register that powers up at 0 keeps its unit's clear
+       low, so edge-triggered clear models never clear the unit (section 12,
+       design review G13). The silicon's clears are level-sensitive.
    * - Row port slack (sign-off)
      - Open as a fault of the command. The row has no registers, so its
        port budgets count from the bare clock edge while the blocks' models
-       carry their own clock insertion (setup -1.118 ns, hold -2.250 ns, run
-       S19). The flat row check passes in both modes at all corners
-       (+0.104 ns setup at slow, +0.103 ns hold at fast).
+       carry their own clock insertion (setup -1.098 ns, hold -2.123 ns, run
+       S22). The flat row check passes in both modes at all corners
+       (+0.179 ns setup at slow, +0.104 ns hold at fast).
    * - Row parasitics (sign-off)
      - Open as a fault of the command. The 411 bus nets between abutted
        blocks join by touching pins and carry no wire to extract. Routing
        finds no open, and LVS passes on them.
    * - Row mutants (sign-off)
-     - Open. The row bench catches 23 of 30 mutants over all modules
-       (bar 26) and 17 of 20 in control logic (run S19). The project's own
+     - Open. The row bench catches 25 of 30 mutants over all modules
+       (bar 26) and 17 of 20 in control logic (run S22). The project's own
        proof on one block proves three of S15's survivors and leaves seven
-       undecided, survivor 2 of S19 is undecided too, and the command's
-       proofs do not finish on the flattened row. The block's bench catches
-       30 of 30 and 20 of 20.
+       undecided, and the command's proofs do not finish on the flattened
+       row. The block's bench catches 28 of 30 and 20 of 20, and directed
+       tests catch the other two.
    * - ``scan_en`` at a change of mode
      - Not timed. In the row it reaches the four blocks over one net from
        an ``sg13g2_buf_4`` and is held by case analysis in both modes.
