@@ -95,16 +95,16 @@ link fence, away from the SRAMs.
 The capture regions and the SRAM clocks at slow are listed in the
 following table (leads from the flow's report after legalization).
 
-==========  =====================================  =====  ==========
-SRAM        Region (um)                            Cells  Lead (ns)
-==========  =====================================  =====  ==========
-queue       (11.52, 226.80) to (407.04, 238.14)    35     0.118
-bank 0      (535.20, 226.80) to (751.20, 238.14)   19     0.135
-bank 1      (879.36, 226.80) to (1095.36, 238.14)  19     0.094
-bank 2      (1223.04, 226.80) to (1439.04, 238.14) 19     0.080
-bank 3      (1567.20, 226.80) to (1783.20, 238.14) 19     0.060
-basis       (1126.08, 1164.24) to (1575.36, 1175.58) 39   0.042
-==========  =====================================  =====  ==========
+==========  =========================================  =====  ==========
+SRAM        Region (um)                                Cells  Lead (ns)
+==========  =========================================  =====  ==========
+queue       (11.52, 226.80) to (407.04, 238.14)        35     0.118
+bank 0      (535.20, 226.80) to (751.20, 238.14)       19     0.135
+bank 1      (879.36, 226.80) to (1095.36, 238.14)      19     0.094
+bank 2      (1223.04, 226.80) to (1439.04, 238.14)     19     0.080
+bank 3      (1567.20, 226.80) to (1783.20, 238.14)     19     0.060
+basis       (1126.08, 1164.24) to (1575.36, 1175.58)   39     0.042
+==========  =========================================  =====  ==========
 
 The worst path of each class at slow after the change, timed by the router's
 timer on the final layout with its slow extraction, is compared in the

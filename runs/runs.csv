@@ -40,3 +40,6 @@ S20-block-eco-release,2026-12-21,269a393,sign-off PASS (release),+0.033,0,+0.091
 012-speed-grade first build,2026-12-21,f87c0d1,final (own reset_timing -0.086 ns),+0.206,0,+0.108,,0,,
 012-speed-grade,2026-12-21,cbb6123,final,+0.179,0,+0.104,22,0,1157682,0.611
 S21-block-signoff,2026-12-21,ccf42a5,sign-off PASS,+0.154,0,+0.091,0,0,1157682,0.611
+S22-row-signoff,2026-12-21,ccf42a5,sign-off FAIL (gatesim),-1.098 (ideal edge; flat +0.179),,-2.123 (ideal edge; flat +0.104),0,0,14737,
+S24-block-release,2026-12-21,ccf42a5,sign-off PASS (release),+0.154,0,+0.091,0,0,1157682,0.611
+S25-row-signoff,2026-12-21,6cf087c,sign-off OPEN,-1.098 (ideal edge; flat +0.179),,-2.123 (ideal edge; flat +0.104),0,0,14737,

@@ -31,13 +31,16 @@ were::
     S21  SIGNOFF PASS omp: 30 passed; not applicable: frozen, levels, faults, record
     S22  SIGNOFF FAIL omp_row (not signed off): 25 passed; failed: gatesim;
          open: mutants, parasitics, slack; not applicable: frozen, rebuilt, goals, faults, record
-    S24  @@S24@@
-    S25  @@S25@@
+    S24  SIGNOFF PASS omp: 31 passed; not applicable: frozen, levels, faults
+    S25  SIGNOFF OPEN omp_row (not signed off): 26 passed; open: mutants, gatesim, parasitics,
+         slack; not applicable: frozen, rebuilt, goals, faults
 
 The call took 77 minutes and ended with exit status 2, because S22 failed
 on its gate-level runs and ``make check-row`` on its mutant proofs (3 of
 10 proved, as listed). ``make check-block`` passed 15 of 15 and ``make
-check-row`` 4 of 5. S21 and S22 renewed ``runs/signoff.csv``.
+check-row`` 4 of 5. S21 and S22 renewed ``runs/signoff.csv``. S24 compared
+every recorded figure of S21 under the release bars (record, 23 of 23), and
+S25 those of S22 (22 of 22).
 
 2 Block
 =======
