@@ -75,8 +75,12 @@ Sign-off's power check has no bound in the locked limits, so S21 passes
 with 28.20 mW, over the grade's 25.33 mW, which stands open in
 ``signoff/pending``. The power splits into 7.03 mW of SRAMs, 8.48 mW of
 registers, 7.51 mW of logic and 5.18 mW of clock nets (S21's own figures).
-``make power-breakdown`` on the same layout puts 10.8 of its 26.2 mW in the
-lanes. The draw of S21 left mutants 3 and 31, which the directed tests of
+``make power-breakdown`` on the same layout (a working build equal to that
+of the call) puts 10.8 of its 26.2 mW in the lanes. The script ended FAIL
+on two of its own items, both from the spare cells: its activity names
+98.98% of the pins against its 99% floor, and it finds the 81 spare flops
+without a clock, whose clock pins are tied. Its figures are quoted with
+that reservation, and the script was not changed in this release. The draw of S21 left mutants 3 and 31, which the directed tests of
 ``tests/mutants`` catch.
 
 ``make check-block`` in the same call gave these figures: ``clk`` insertion
