@@ -270,11 +270,18 @@ views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/final_$(corner)
 	cd $(RELEASE) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
 	@cat $(RELEASE)/SHA256SUMS
 
-# The committed copies in views/ are renewed only here, so sign-off can
-# compare them with the views of the last build.
-handoff: views
+# The README's picture is drawn at 800 pixels, so that the committed copy
+# stays well under 2 MB.
+$(HANDOFF)/layout_doc.png: $(HANDOFF)/picture.sum $(HANDOFF)/final.def
+	PICTURE_DEF=$(HANDOFF)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 $(PICTURE) flow/picture.tcl \
+	    2>&1 | tee $(HANDOFF)/logs/picture_doc.log
+
+# The committed copies in views/ and the README's picture are renewed only
+# here, so sign-off can compare the views with those of the last build.
+handoff: views $(HANDOFF)/layout_doc.png
 	mkdir -p views
 	cp $(VIEW_FILES) $(HANDOFF)/omp_spares.csv views/
+	cp $(HANDOFF)/layout_doc.png doc/layout.png
 
 # --------------------------------------------------------------------------
 # Sign-off

@@ -876,12 +876,12 @@ fi
 if wants listed_misses; then
     misses=$cases/misses
     listed() { python3 $scripts/listed_misses.py floorplan "$@" --misses $misses/misses.txt; }
-    expect_pass misses_listed listed $misses/listed.log 1
-    expect_fail misses_mended "listed miss no longer fails" listed $misses/mended.log 0
-    expect_fail misses_unlisted "not listed: FAIL floorplan: pin cell_in_valid" listed $misses/unlisted.log 1
-    expect_fail misses_crashed "status 1 and no failed item" listed $misses/crashed.log 1
+    expect_pass misses_listed listed $misses/listed.out.txt 1
+    expect_fail misses_mended "listed miss no longer fails" listed $misses/mended.out.txt 0
+    expect_fail misses_unlisted "not listed: FAIL floorplan: pin cell_in_valid" listed $misses/unlisted.out.txt 1
+    expect_fail misses_crashed "status 1 and no failed item" listed $misses/crashed.out.txt 1
     expect_fail misses_garbled "garbled.txt:1: expected CHECK" \
-        python3 $scripts/listed_misses.py floorplan $misses/listed.log 1 --misses $misses/garbled.txt
+        python3 $scripts/listed_misses.py floorplan $misses/listed.out.txt 1 --misses $misses/garbled.txt
 fi
 
 echo "$passed passed, $failed failed"
