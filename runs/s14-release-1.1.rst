@@ -49,7 +49,7 @@ checkout without tags.
 Release 1.0 was built again from its tag in another fresh clone (``make all
 views`` at commit d89257e, 3 minutes). Its abstract, models, pin order,
 netlist, constraints and parasitics have the sums of the release 1.0 table
-of the README, and the first four equal the views committed at 1.0.
+in doc/release_notes.rst (in the README when this record was written), and the first four equal the views committed at 1.0.
 
 2 Block
 =======

@@ -121,8 +121,8 @@ listed survivors 3 of 10. The row draws 113.5 mW at typical, four blocks'
 4 Views
 =======
 
-The views of ``build/omp/release/`` and their sums are tabled in the
-README. The abstract, the models, the pin order and the spare map are
+The views of ``build/omp/release/`` and their sums are tabled in
+doc/release_notes.rst (in the README when this record was written). The abstract, the models, the pin order and the spare map are
 equal to those committed in ``views/`` (``rebuilt`` of S21, 6 of 6), and
 the pin order's SHA-256 is that of release 1.0.
 
