@@ -4,6 +4,7 @@
 # ==========================================================================
 
 import argparse
+import csv
 import os
 import re
 import shlex
@@ -12,24 +13,26 @@ from collections import defaultdict, deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from activity_window import WINDOWS, figure
-from checklib import (CheckError, Verdict, absolute, add_design_arguments,
-                      design_variables, expression_bits, liberty_cells,
-                      need_file, parasitic_annotation,
-                      read_liberty, read_text, read_verilog, run_main,
-                      run_tcl, run_tool, work_dir)
+from checklib import (TOKEN, CheckError, Verdict, absolute,
+                      add_design_arguments, clean_name, design_variables,
+                      expression_bits, liberty_cells, need_file,
+                      parasitic_annotation, read_liberty, read_text,
+                      read_verilog, run_main, run_tcl, run_tool, work_dir)
 
 GROUPS = ("clock_buffers", "clock_gates", "register_clock", "register_data",
-          "logic", "sram", "other_buffers")
+          "logic", "sram", "other_buffers", "spare")
 GROUP_TITLES = {"clock_buffers": "clock buffers and inverters",
                 "clock_gates": "clock gates",
                 "register_clock": "register clock pins",
                 "register_data": "register data",
                 "logic": "logic",
                 "sram": "SRAMs",
-                "other_buffers": "other buffers and inverters"}
+                "other_buffers": "other buffers and inverters",
+                "spare": "spare cells"}
 GROUP_HEADS = {"clock_buffers": "clk_buf", "clock_gates": "clk_gate",
                "register_clock": "reg_clk", "register_data": "reg_data",
-               "logic": "logic", "sram": "sram", "other_buffers": "buf"}
+               "logic": "logic", "sram": "sram", "other_buffers": "buf",
+               "spare": "spare"}
 
 MODULES = ("lanes=g_lane\\[\\d+\\]\\.",
            "banks=u_bank\\d+\\.",
@@ -57,7 +60,15 @@ RULES = (
     "second run with the activity of its other pins set to zero, and "
     "register data is the rest of its power",
     "clock net switching, register clock pin loads included, counts with "
-    "the buffer or gate that drives the net")
+    "the buffer or gate that drives the net",
+    "spare cells, every instance of the spare map, form a group of their "
+    "own under top, and are left out of the activity coverage and the "
+    "register clock items",
+    "a leaf clock buffer drives register or SRAM clock pins, and the "
+    "clock pins that a buffer drives are those on its own output net")
+
+# Upper ends of the fanout bins of the clock buffer histogram
+FANOUT_BINS = (0, 3, 7, 11, 15, 19, 23, 31, 47, 63)
 
 NUMBER = r"[-+]?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?"
 
@@ -89,10 +100,15 @@ def arguments():
                         help="share of pins that the activity must cover")
     parser.add_argument("--top-groups", type=int, default=20, metavar="N",
                         help="register groups listed by their power")
+    parser.add_argument("--spares", metavar="CSV",
+                        help="spare map of the layout; its cells are judged "
+                             "apart from the design's")
     parser.add_argument("--timer", default="openroad", metavar="CMD")
     parser.add_argument("--work", default="build/checks/power_breakdown",
                         metavar="DIR")
     parser.add_argument("--timeout", type=int, default=7200, metavar="S")
+    parser.add_argument("--threads", type=int, default=4, metavar="N",
+                        help="threads of the timer")
 
     given = parser.add_argument_group("activity read from files")
     given.add_argument("--load-activity", metavar="SAIF|VCD",
@@ -470,7 +486,7 @@ def write_pin_saif(path, design, nets, duration, scope, quiet):
         known = [(pin, net) for pin, net in pins.items() if net in nets]
         if not known:
             continue
-        silent = quiet and kind.kind == "register"
+        silent = name in quiet
         lines.append(f"(INSTANCE {saif_name(name)}")
         lines.append("(NET")
         lines += [entry(pin, net, silent and pin not in kind.clock_pins)
@@ -481,6 +497,122 @@ def write_pin_saif(path, design, nets, duration, scope, quiet):
     lines.append(")")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+
+
+# --------------------------------------------------------------------------
+# Spare map
+# --------------------------------------------------------------------------
+
+def read_spares(path, design):
+    lines = [line for line in read_text(path, "spare map").splitlines()
+             if line.strip() and not line.startswith("#")]
+    rows = list(csv.DictReader(lines))
+    if not rows or "cell" not in rows[0] or "master" not in rows[0]:
+        raise CheckError(f"{path} lists no spare cells with their cell "
+                         f"and master columns")
+    spares = set()
+    missing = []
+    changed = []
+    for row in rows:
+        name = row["cell"]
+        if name in spares:
+            raise CheckError(f"{path} lists {name} twice")
+        spares.add(name)
+        if name not in design.cells:
+            missing.append(name)
+        elif design.cells[name][0].name != row["master"]:
+            changed.append(f"{name} is {design.cells[name][0].name}, "
+                           f"not {row['master']}")
+    if missing:
+        raise CheckError(f"the spare map names {len(missing)} cells that the "
+                         f"layout lacks ({', '.join(missing[:5])})")
+    if changed:
+        raise CheckError(f"the spare map gives {len(changed)} cells another "
+                         f"master than the layout ({'; '.join(changed[:3])})")
+    return spares
+
+
+# --------------------------------------------------------------------------
+# Routed wire length
+# --------------------------------------------------------------------------
+
+# Patches (RECT), vias and virtual steps add no length.
+def route_lengths(path, wanted):
+    units = None
+    routes = {}
+    section = False
+    statement = None
+    with open(need_file(path, "DEF"), errors="replace") as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if not section:
+                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    units = float(words[3])
+                section = words[0] == "NETS"
+                continue
+            if words[:2] == ["END", "NETS"]:
+                break
+            if statement is None and words[0] == "-":
+                name = clean_name(words[1])
+                statement = [] if name in wanted else False
+            if statement is not False and statement is not None:
+                statement += TOKEN.findall(line)
+            if words[-1].endswith(";"):
+                if statement:
+                    routes[clean_name(statement[1])] = path_length(statement)
+                statement = None
+    if units is None:
+        raise CheckError(f"{path} gives no UNITS DISTANCE MICRONS")
+    return {name: value / units for name, value in routes.items()}
+
+
+def path_length(words):
+    total = 0.0
+    routing = False
+    previous = None
+    index = 0
+    while index < len(words):
+        word = words[index]
+        if word == "+":
+            routing = words[index + 1] in ("ROUTED", "FIXED", "COVER",
+                                           "NOSHIELD")
+            previous = None
+            index += 3 if routing else 2
+            continue
+        if not routing:
+            index += 1
+            continue
+        if word == "NEW":
+            previous = None
+            index += 2
+            continue
+        if word == "RECT":
+            index = words.index(")", index) + 1
+            continue
+        if word in ("MASK", "TAPERRULE", "STYLE"):
+            index += 2
+            continue
+        if word in ("VIRTUAL", "("):
+            start = index + (2 if word == "VIRTUAL" else 1)
+            end = words.index(")", start)
+            values = words[start:end]
+            if len(values) < 2:
+                raise CheckError(f"cannot read the point {' '.join(values)} "
+                                 f"of the net {words[1]}")
+            if previous is None and "*" in values[:2]:
+                raise CheckError(f"the net {words[1]} starts a path at "
+                                 f"{' '.join(values)}")
+            x = previous[0] if values[0] == "*" else float(values[0])
+            y = previous[1] if values[1] == "*" else float(values[1])
+            if previous is not None and word == "(":
+                total += abs(x - previous[0]) + abs(y - previous[1])
+            previous = (x, y)
+            index = end + 1
+            continue
+        index += 1
+    return total
 
 
 # --------------------------------------------------------------------------
@@ -763,16 +895,35 @@ def timer_groups(lines, label):
 
 def annotation(lines, label):
     counts = {}
+    pins = []
+    listing = False
     for line in lines:
         if line.startswith("Group"):
             break
+        if line.strip() == "Unannotated pins:":
+            listing = True
+            continue
+        if listing:
+            found = re.fullmatch(r" (\S+)", line)
+            if not found:
+                raise CheckError(f"cannot read the {label} run's unannotated "
+                                 f"pin line: {line[:80]}")
+            pins.append(found.group(1))
+            continue
         found = re.fullmatch(r"(\w+)\s+(\d+)", line.strip())
         if found:
             counts[found.group(1)] = int(found.group(2))
     if "unannotated" not in counts:
         raise CheckError(f"the {label} run gives no activity annotation "
                          f"summary")
-    return counts.get("saif", 0), sum(counts.values()) - counts.get("saif", 0)
+    if len(pins) != counts["unannotated"]:
+        raise CheckError(f"the {label} run counts {counts['unannotated']} "
+                         f"unannotated pins and lists {len(pins)}")
+    return counts, pins
+
+
+def pin_instance(pin):
+    return clean_name(pin.rsplit("/", 1)[0]) if "/" in pin else None
 
 
 def read_instances(path, label):
@@ -873,6 +1024,117 @@ def register_groups(verdict, registers, powers, gated_of, count):
                    "reg_data"], rows)
 
 
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+def clock_pin_loads(design, net):
+    counts = defaultdict(int)
+    for name, pin in design.nets[net]["loads"]:
+        if name == "port":
+            continue
+        kind, _ = design.cells[name]
+        if pin not in kind.clock_pins and kind.kind != "logic":
+            continue
+        counts[kind.kind if kind.kind != "logic" else "buffer"] += 1
+    return counts
+
+
+def fanout_bin(count):
+    low = 0
+    for high in FANOUT_BINS:
+        if count <= high:
+            return f"{low}" if low == high else f"{low}-{high}"
+        low = high + 1
+    return f"{low}+"
+
+
+def report_clock_tree(verdict, design, group_of, root, powers, def_file):
+    drivers = {}
+    for net in root:
+        driver = design.nets[net]["driver"]
+        drivers[net] = driver[0] if driver and driver[0] != "port" else None
+
+    # Buffers by the clock pins they drive
+    kinds = {}
+    sinks = {}
+    for net, name in drivers.items():
+        if name is None or group_of[name] != "clock_buffers":
+            continue
+        loads = clock_pin_loads(design, net)
+        sinks[name] = loads["register"] + loads["macro"] + loads["gate"]
+        kinds[name] = "leaf" if loads["register"] + loads["macro"] else \
+            "other"
+    bins = [fanout_bin(high) for high in FANOUT_BINS] + \
+        [f"{FANOUT_BINS[-1] + 1}+"]
+    histogram = {label: defaultdict(int) for label in ("leaf", "other")}
+    for name, kind in kinds.items():
+        histogram[kind][fanout_bin(sinks[name])] += 1
+    verdict.table("clock buffers by the register, gate and SRAM clock pins "
+                  "on their output",
+                  ["clock_pins", "leaf", "other"],
+                  [[label, histogram["leaf"][label],
+                    histogram["other"][label]] for label in bins])
+    leaves = [sinks[name] for name, kind in kinds.items() if kind == "leaf"]
+    if leaves:
+        verdict.note(f"{len(leaves)} leaf buffers drive {sum(leaves)} clock "
+                     f"pins, {sum(leaves) / len(leaves):.1f} on average and "
+                     f"{max(leaves)} at most")
+
+    # Routed length of the clock nets by their driver
+    lengths = {}
+    if def_file:
+        lengths = route_lengths(def_file, set(root))
+        unrouted = sorted(net for net in root if not lengths.get(net))
+        if unrouted:
+            verdict.note(f"{len(unrouted)} of {len(root)} clock nets have no "
+                         f"routed path in the DEF ({', '.join(unrouted[:5])})")
+    else:
+        verdict.note("no clock wire length: the layout was not given as a "
+                     "DEF")
+
+    # Power and wire by driver
+    rows = []
+    totals = [0, 0, 0.0, 0.0, 0.0]
+    for title, chosen in (
+            ("leaf buffers",
+             lambda name: name and kinds.get(name) == "leaf"),
+            ("other buffers",
+             lambda name: name and kinds.get(name) == "other"),
+            ("clock gates",
+             lambda name: name and group_of[name] == "clock_gates"),
+            ("ports and other drivers",
+             lambda name: not name or group_of[name] not in
+             ("clock_buffers", "clock_gates"))):
+        cells = sorted({name for name in drivers.values()
+                        if name and chosen(name)})
+        nets = [net for net, name in drivers.items() if chosen(name)]
+        pins = sum(sum(clock_pin_loads(design, net)[kind]
+                       for kind in ("register", "macro", "gate"))
+                   for net in nets)
+        values = [len(cells), pins,
+                  sum(lengths.get(net, 0.0) for net in nets),
+                  sum(sum(powers["load"][name]) for name in cells),
+                  sum(sum(powers["idle"][name]) for name in cells)]
+        totals = [total + value for total, value in zip(totals, values)]
+        rows.append([title, values[0], values[1],
+                     f"{values[2]:.0f}" if def_file else "-",
+                     milliwatts(values[3]), milliwatts(values[4])])
+    rows.append(["total", totals[0], totals[1],
+                 f"{totals[2]:.0f}" if def_file else "-",
+                 milliwatts(totals[3]), milliwatts(totals[4])])
+    verdict.table("clock tree by driver of each clock net (wire in um, "
+                  "power in mW)",
+                  ["driver", "cells", "clock_pins", "wire_um", "load",
+                   "idle"], rows)
+    if def_file:
+        verdict.figure("clock_wire_um", totals[2], 0)
+    for label in ("load", "idle"):
+        verdict.figure(f"{label}_leaf_buffer_mw",
+                       sum(sum(powers[label][name]) for name, kind in
+                           kinds.items() if kind == "leaf") * 1e3, 4)
+
+
 def main():
     args = arguments()
     verdict = Verdict("power_breakdown")
@@ -884,6 +1146,11 @@ def main():
     design = read_design(need_file(args.verilog, "netlist"), kinds)
     print(f"note power_breakdown: {len(design.cells)} cells and "
           f"{len(design.nets)} nets in {design.top}", flush=True)
+    spares = read_spares(args.spares, design) if args.spares else set()
+    if args.spares:
+        verdict.note(f"{len(spares)} spare cells from {args.spares}")
+    registers = [name for name, (kind, _) in design.cells.items()
+                 if kind.kind == "register" and name not in spares]
 
     # Activity of both windows
     activity = {}
@@ -913,7 +1180,7 @@ def main():
     tables = {}
     for label in ("load", "idle"):
         nets, duration, _ = activity[label]
-        for variant, quiet in (("", False), ("_quiet", True)):
+        for variant, quiet in (("", set()), ("_quiet", set(registers))):
             name = label + variant
             saif = os.path.join(work, f"{name}_pins.saif")
             write_pin_saif(saif, design, nets, duration, args.scope, quiet)
@@ -925,26 +1192,61 @@ def main():
     with open(sdc, "w") as handle:
         handle.write(re.sub(r"(set_driving_cell\b[^\n]*?) -library \S+",
                             r"\1", read_text(args.sdc, "SDC")))
+
+    # The timer counts the spare cells' pins itself, so that they can be
+    # taken off its annotation summary.
+    spare_list = ""
+    if spares:
+        spare_list = os.path.join(work, "spare_cells.txt")
+        with open(spare_list, "w") as handle:
+            handle.write("\n".join(re.sub(r"([\[\]])", r"\\\1", name)
+                                   for name in sorted(spares)) + "\n")
     variables.update(runs=runs, scope=args.scope.replace(".", "/"),
-                     sdc=absolute(sdc))
+                     sdc=absolute(sdc), spares=absolute(spare_list))
     output = run_tcl(args.timer, work, "power", variables,
-                     "power_breakdown.tcl", args.timeout)
+                     "power_breakdown.tcl", args.timeout, args.threads)
     parasitic_annotation(output, "power run")
     run_lines = split_runs(output)
+    spare_rows = [line.split() for line in output.splitlines()
+                  if line.startswith("SPARE_PINS ")]
+    if len(spare_rows) != 1 or len(spare_rows[0]) != 3 or \
+            int(spare_rows[0][1]) != len(spares):
+        raise CheckError(f"the timer found {spare_rows} spare cells and "
+                         f"pins, expected {len(spares)} cells")
+    spare_pins = int(spare_rows[0][2])
 
     powers = {}
     groups_of_timer = {}
     for name in tables:
         if name not in run_lines:
             raise CheckError(f"the timer printed no RUN {name}")
-        annotated, unannotated = annotation(run_lines[name], name)
-        share = 100.0 * annotated / max(annotated + unannotated, 1)
+        counts, unannotated_pins = annotation(run_lines[name], name)
+        annotated = counts.get("saif", 0)
+        pins = sum(counts.values())
+        others = [pin for pin in unannotated_pins
+                  if pin_instance(pin) not in spares]
+        if spares:
+            if set(counts) - {"saif", "unannotated"}:
+                raise CheckError(f"the {name} run counts pins as "
+                                 f"{', '.join(sorted(counts))}, so the "
+                                 f"spare cells' share cannot be told")
+            spare_open = len(unannotated_pins) - len(others)
+            if spare_open > spare_pins or spare_pins - spare_open > annotated:
+                raise CheckError(f"the {name} run lists {spare_open} "
+                                 f"unannotated pins of {spare_pins} spare "
+                                 f"pins, against {annotated} annotated")
+            annotated -= spare_pins - spare_open
+            pins -= spare_pins
+        share = 100.0 * annotated / max(pins, 1)
+        left_out = (f", {spare_pins} pins of {len(spares)} spare cells left "
+                    f"out" if spares else "")
         verdict.expect(share >= args.min_annotated,
                        f"{name} activity covers {share:.2f}% of "
-                       f"{annotated + unannotated} pins",
+                       f"{pins} pins{left_out}",
                        f"{name} activity covers {share:.2f}% of pins "
-                       f"({annotated} of {annotated + unannotated}), below "
-                       f"{args.min_annotated}%; check --scope")
+                       f"({annotated} of {pins}{left_out}), below "
+                       f"{args.min_annotated}%; check --scope (unannotated: "
+                       f"{', '.join(others[:5])})")
         groups_of_timer[name] = timer_groups(run_lines[name], name)
         powers[name] = read_instances(tables[name], name)
         total = sum(sum(values) for values in powers[name].values())
@@ -963,17 +1265,17 @@ def main():
     # Cell groups
     root, clock_cells = clock_network(design, args.clock_port)
     group_of = {}
-    registers = []
     macros = []
     for name, (kind, pins) in design.cells.items():
-        if kind.kind == "macro":
+        if name in spares:
+            group_of[name] = "spare"
+        elif kind.kind == "macro":
             group_of[name] = "sram"
             macros.append(name)
         elif kind.kind == "gate":
             group_of[name] = "clock_gates"
         elif kind.kind == "register":
             group_of[name] = "register"
-            registers.append(name)
         elif name in clock_cells:
             group_of[name] = "clock_buffers"
         elif kind.buffer:
@@ -985,8 +1287,8 @@ def main():
                    f"{len(macros)} instances match {args.macro_cell}, "
                    f"expected {args.macro_count}")
     odd = sorted(name for name in clock_cells
-                 if not design.cells[name][0].buffer and
-                 design.cells[name][0].kind != "gate")
+                 if group_of[name] == "clock_buffers" and
+                 not design.cells[name][0].buffer)
     if odd:
         verdict.note(f"{len(odd)} cells on clock nets are not buffers or "
                      f"inverters and count as clock buffers "
@@ -1024,14 +1326,16 @@ def main():
 
     # Modules
     clock_splits = sink_split(design, patterns, clock_cells, set(root))
-    skip = set(clock_cells) | set(registers) | set(macros) | \
+    skip = set(clock_cells) | set(registers) | set(macros) | spares | \
         {name for name in design.cells if design.cells[name][0].kind == "gate"}
     splits, looped = logic_split(design, patterns, skip)
     if looped:
         verdict.note(f"{looped} cells sit in combinational loops and are "
                      f"split by what they reach after the loop is cut")
     for name in design.cells:
-        if name in clock_cells and design.cells[name][0].kind != "gate":
+        if name in spares:
+            splits[name] = {REST: 1.0}
+        elif name in clock_cells and design.cells[name][0].kind != "gate":
             splits[name] = clock_splits[name] or {REST: 1.0}
         elif name not in splits:
             splits[name] = {named_module(patterns, name) or REST: 1.0}
@@ -1117,6 +1421,7 @@ def main():
                   f"{window[1]:.0f} ns of the bench run", flush=True)
     report_tables(verdict, results, gated, module_names)
     register_groups(verdict, registers, powers, gated_of, args.top_groups)
+    report_clock_tree(verdict, design, group_of, root, powers, args.def_file)
 
     rows = []
     for name in ("Sequential", "Combinational", "Clock", "Macro", "Total"):

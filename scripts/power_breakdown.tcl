@@ -7,10 +7,23 @@ load_design
 set scene [sta::cmd_scene]
 set cells [get_cells *]
 
+# Spare cells
+set spare_cells {}
+if {$spares ne ""} {
+    set in [open $spares]
+    set spare_cells [get_cells [split [string trim [read $in]] "\n"]]
+    close $in
+}
+set spare_pins 0
+if {[llength $spare_cells] > 0} {
+    set spare_pins [llength [get_pins -of_objects $spare_cells]]
+}
+puts "SPARE_PINS [llength $spare_cells] $spare_pins"
+
 foreach {label activity table} $runs {
     puts "RUN $label"
     read_saif -scope $scope $activity
-    report_activity_annotation
+    report_activity_annotation -report_unannotated
     report_power -digits 6
 
     # Cells one by one
