@@ -202,10 +202,13 @@ PASS_LATENCY_CHECK = $(BENCH_LIST) && $(call bench_test,passthru) && \
     python3 scripts/pass_latency.py $(BENCH_DIR)/passthru.log
 
 # The breakdown reads the typical corner, as the sign-off's power check does.
-# It is a measurement for the run records and not part of check-block.
+# It is a measurement for the run records and not part of check-block. The
+# spare map is the layout's own, written with its views, and is not made
+# here, so the rule never starts a layout build.
 POWER_BREAKDOWN = python3 scripts/power_breakdown.py --def $(FINAL_DEF) --lef $(KIT_LEFS) \
     --liberty $(TYP_LIBS) --sdc $(FINAL_SDC) --spef $(call corner_spef,$(LAYOUT_DIR),typ) \
-    --verilog $(FINAL_V) --scope omp_tb.dut --models $(BENCH_MODELS) --bench tb/omp_tb.sv \
+    --verilog $(FINAL_V) --spares $(LAYOUT_DIR)/omp_spares.csv --scope omp_tb.dut \
+    --models $(BENCH_MODELS) --bench tb/omp_tb.sv \
     --sim "$(BREAKDOWN_SIM)" --sim-activity "$(BREAKDOWN_ACTIVITY)" --timer openroad \
     --work $(CHECK_DIR)/power_breakdown
 
