@@ -656,26 +656,47 @@ fi
 # --------------------------------------------------------------------------
 
 # The bench prints its windows, and a second run of each dumps its window.
-build_activity() {
-    python3 $cases/make_tiny.py models --netlist $work/tiny_link.v \
-        --top tiny_link --liberty $slow --output $work/tiny_cells.v &&
-    iverilog -g2012 -s tiny_power_tb -o $work/tiny_power.vvp \
-        $work/tiny_cells.v $work/tiny_link.v $cases/tiny_power_tb.sv &&
-    vvp -n $work/tiny_power.vvp +load > $work/tiny_load.log &&
-    vvp -n $work/tiny_power.vvp > $work/tiny_idle.log &&
+# Arguments are the prefix of the files written and the link netlist.
+bench_activity() {
+    local prefix=$work/$1
+    local netlist=$2
+    python3 $cases/make_tiny.py models --netlist $netlist \
+        --top tiny_link --liberty $slow --output ${prefix}_cells.v &&
+    iverilog -g2012 -s tiny_power_tb -o ${prefix}_power.vvp \
+        ${prefix}_cells.v $netlist $cases/tiny_power_tb.sv &&
+    vvp -n ${prefix}_power.vvp +load > ${prefix}_load.log &&
+    vvp -n ${prefix}_power.vvp > ${prefix}_idle.log &&
     local window &&
     for window in load idle; do
-        python3 $scripts/activity_window.py $work/tiny_$window.log \
+        python3 $scripts/activity_window.py ${prefix}_$window.log \
             --window $window --scope tiny_power_tb.dut \
-            --vcd $work/tiny_$window.vcd \
-            --output $work/tiny_${window}_window.sv &&
+            --vcd ${prefix}_$window.vcd \
+            --output ${prefix}_${window}_window.sv &&
         iverilog -g2012 -s tiny_power_tb -s activity_window \
-            -o $work/tiny_${window}_window.vvp $work/tiny_cells.v \
-            $work/tiny_link.v $cases/tiny_power_tb.sv \
-            $work/tiny_${window}_window.sv || return 1
+            -o ${prefix}_${window}_window.vvp ${prefix}_cells.v \
+            $netlist $cases/tiny_power_tb.sv \
+            ${prefix}_${window}_window.sv || return 1
     done &&
-    vvp -n $work/tiny_load_window.vvp +load &&
-    vvp -n $work/tiny_idle_window.vvp
+    vvp -n ${prefix}_load_window.vvp +load &&
+    vvp -n ${prefix}_idle_window.vvp
+}
+
+build_activity() {
+    bench_activity tiny $work/tiny_link.v
+}
+
+# The link block with a clock tree of three buffers and two spare groups,
+# whose flop and clock gate have their clock pins tied low. The unclocked
+# variant also ties the clock pin of one of the block's own flops.
+build_spares() {
+    local variant
+    for variant in good unclocked; do
+        python3 $cases/make_tiny.py spares $variant --netlist $work/tiny_link.v \
+            --output $work/tiny_spares_$variant.v --map $work/tiny_spares_$variant.csv &&
+        python3 $cases/make_tiny.py spef --netlist $work/tiny_spares_$variant.v \
+            --top tiny_link --liberty $slow --output $work/tiny_spares_$variant.spef &&
+        bench_activity tiny_spares_$variant $work/tiny_spares_$variant.v || return 1
+    done
 }
 
 if wants idle_power; then
@@ -746,6 +767,61 @@ if wants power_breakdown; then
     expect_fail breakdown_clock_port "clock port hclk is not an input of tiny_link" \
         breakdown breakdown_clock_port --scope tiny_power_tb.dut \
         --module registers=_ --clock-port clk hclk
+
+    # Spare cells apart
+    step breakdown_build_spares build_spares
+    spares() {
+        local name=$1
+        local variant=$2
+        shift 2
+        python3 $scripts/power_breakdown.py --netlist $work/tiny_spares_$variant.v \
+            --top tiny_link --verilog $work/tiny_spares_$variant.v --liberty $slow \
+            --sdc $cases/tiny_link.sdc --spef $work/tiny_spares_$variant.spef \
+            --load-activity $work/tiny_spares_${variant}_load.vcd \
+            --idle-activity $work/tiny_spares_${variant}_idle.vcd \
+            --clock-port clk --macro-count 0 --timer sta --scope tiny_power_tb.dut \
+            --module registers=_ --work $work/$name "$@"
+    }
+    expect_pass breakdown_spares_good spares breakdown_spares_good good \
+        --spares $work/tiny_spares_good.csv
+    expect_pass breakdown_spares_group grep -qE \
+        "^ +spare cells +0\.0[0-9]{2} " $work/breakdown_spares_good.log
+    expect_pass breakdown_spares_coverage grep -q \
+        "load activity covers 100.00% of [0-9]* pins, 27 pins of 10 spare cells left out" \
+        $work/breakdown_spares_good.log
+    expect_pass breakdown_clock_fanout grep -qE "^ +4-7 +2 +0$" \
+        $work/breakdown_spares_good.log
+    expect_pass breakdown_clock_leaf grep -qE "^ +leaf buffers +2 +9 " \
+        $work/breakdown_spares_good.log
+    expect_fail breakdown_spares_unjudged "load activity covers 94.44% of pins \(136 of 144\), below 99.0%|1 registers have no clock from clk \(spare_g000_sdfrbpq_1_0\)" \
+        spares breakdown_spares_unjudged good
+    expect_fail breakdown_unclocked "1 registers have no clock from clk \(_[0-9]+_\)" \
+        spares breakdown_unclocked unclocked --spares $work/tiny_spares_unclocked.csv
+    expect_pass breakdown_unclocked_alone test "$(grep -c '^FAIL' $work/breakdown_unclocked.log)" = 1
+    { cat $work/tiny_spares_good.csv
+      echo "g009,0.0,0.0,link,spare_g009_inv_1_0,sg13g2_inv_1,0.0,0.0,free"; } \
+        > $work/tiny_spares_stray.csv
+    expect_fail breakdown_spares_stray "spare map names 1 cells that the layout lacks \(spare_g009_inv_1_0\)" \
+        spares breakdown_spares_stray good --spares $work/tiny_spares_stray.csv
+    sed 's/spare_g001_inv_1_0,sg13g2_inv_1/spare_g001_inv_1_0,sg13g2_inv_2/' \
+        $work/tiny_spares_good.csv > $work/tiny_spares_master.csv
+    expect_fail breakdown_spares_master "spare_g001_inv_1_0 is sg13g2_inv_1, not sg13g2_inv_2" \
+        spares breakdown_spares_master good --spares $work/tiny_spares_master.csv
+
+    # Clock wire length from a routed DEF
+    route_lengths() {
+        python3 -c "import sys; sys.path.insert(0, '$scripts')
+from power_breakdown import route_lengths
+lengths = route_lengths('$1', {'clk', 'c_root', 'c_a[0]'})
+print(' '.join(f'{name}={value:g}' for name, value in sorted(lengths.items())))"
+    }
+    expect_pass breakdown_routes_run route_lengths $cases/clock_routes.def
+    expect_pass breakdown_routes grep -qx "c_a\[0\]=0 c_root=12 clk=17" \
+        $work/breakdown_routes_run.log
+    sed 's/( 20000 20000 ) ( 20000 26000 )/( * 20000 ) ( 20000 26000 )/' \
+        $cases/clock_routes.def > $work/clock_routes_relative.def
+    expect_fail breakdown_routes_relative "the net c_root starts a path at \* 20000" \
+        route_lengths $work/clock_routes_relative.def
 fi
 
 # --------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -224,6 +225,87 @@ def row_netlist(block):
 
 
 # --------------------------------------------------------------------------
+# Link block with spare cells
+# --------------------------------------------------------------------------
+
+SPARE_GROUPS = {
+    "g000": ["tielo", "tiehi", "inv_1", "nand2_1", "sdfrbpq_1", "slgcp_1"],
+    "g001": ["tielo", "tiehi", "inv_1", "nand2_1"],
+}
+SPARE_PINS = {
+    "tielo": ("", "L_LO"), "tiehi": ("", ""),
+    "inv_1": (".A({low})", ""), "nand2_1": (".A({low}), .B({low})", ""),
+    "sdfrbpq_1": (".CLK({low}), .D({low}), .RESET_B({low}), .SCD({low}), "
+                  ".SCE({low})", ""),
+    "slgcp_1": (".GATE({low}), .SCE({low}), .CLK({low})", ""),
+}
+MAP_HEADER = ("group,group_x_um,group_y_um,region,cell,master,x_um,y_um,"
+              "state")
+
+
+# The synthesized link block gets a root and two leaf clock buffers and two
+# spare groups. In the unclocked variant the last flop on clk, at the end of
+# the credit chain, has its clock pin tied low, so no gate clock turns
+# unknown with it.
+def spare_netlist(source, variant):
+    cells = []
+    rows = []
+    for group, types in SPARE_GROUPS.items():
+        low = f"spare_{group}_low_0"
+        for kind in types:
+            name = f"spare_{group}_{kind}_0"
+            inputs, output = SPARE_PINS[kind]
+            pins = inputs.format(low=low)
+            if output:
+                pins = f".{output}({low})"
+            cells.append(f"  sg13g2_{kind} {name} ({pins});")
+            rows.append(f"{group},0.0,0.0,link,{name},sg13g2_{kind},0.0,0.0,"
+                        f"free")
+    cells.append("  sg13g2_buf_4 clk_root (.A(clk), .X(clk_trunk));")
+    cells.append("  sg13g2_buf_2 clk_leaf0 (.A(clk_trunk), .X(clk_leaf[0]));")
+    cells.append("  sg13g2_buf_2 clk_leaf1 (.A(clk_trunk), .X(clk_leaf[1]));")
+    wires = ["  wire clk_trunk;", "  wire [1:0] clk_leaf;"] + \
+        [f"  wire spare_{group}_low_0;" for group in SPARE_GROUPS]
+    if variant == "unclocked":
+        cells.append("  sg13g2_tielo stray_tie (.L_LO(stray_low));")
+        wires.append("  wire stray_low;")
+
+    masters = re.findall(r"^\s*(sg13g2_\w+)\s+\S+\s*\(\n\s*\.CLK\(clk\)",
+                         source, re.M)
+    last = len([name for name in masters
+                if not name.startswith("sg13g2_slgcp")]) - 1
+    lines = []
+    master = None
+    flops = 0
+    for line in source.splitlines():
+        found = re.match(r"^\s*(sg13g2_\w+)\s+\S+\s*\($", line)
+        if found:
+            if master is None:
+                lines += wires
+            master = found.group(1)
+        if ".CLK(clk)" in line:
+            if master.startswith("sg13g2_slgcp"):
+                clock = "clk_trunk"
+            elif variant == "unclocked" and flops == last:
+                clock = "stray_low"
+            else:
+                clock = f"clk_leaf[{flops % 2}]"
+            if not master.startswith("sg13g2_slgcp"):
+                flops += 1
+            line = line.replace(".CLK(clk)", f".CLK({clock})")
+        if line.strip() == "endmodule":
+            lines += cells
+        lines.append(line)
+    if master is None or flops == 0:
+        raise SystemExit("no flop on clk in the source netlist")
+    text = (banner(f"tiny_spares_{variant}.v", "Link block with spare "
+                   "cells, generated") + "\n".join(lines) + "\n")
+    spare_map = ("# spare map of tiny_link, written by make_tiny.py\n" +
+                 MAP_HEADER + "\n" + "\n".join(rows) + "\n")
+    return text, spare_map
+
+
+# --------------------------------------------------------------------------
 # Parasitics
 # --------------------------------------------------------------------------
 
@@ -314,6 +396,11 @@ def main():
     reset = commands.add_parser("reset")
     reset.add_argument("variant", choices=["good", "noclear"])
     reset.add_argument("output")
+    spares = commands.add_parser("spares")
+    spares.add_argument("variant", choices=["good", "unclocked"])
+    spares.add_argument("--netlist", required=True)
+    spares.add_argument("--output", required=True)
+    spares.add_argument("--map", required=True)
     row = commands.add_parser("row")
     row.add_argument("block")
     row.add_argument("output")
@@ -335,7 +422,12 @@ def main():
         used = netlist_cells(read_verilog(args.netlist), args.top)
         write_cell_models(args.liberty, used, args.output)
         return
-    if args.command == "scan":
+    if args.command == "spares":
+        with open(args.netlist) as handle:
+            text, spare_map = spare_netlist(handle.read(), args.variant)
+        with open(args.map, "w") as handle:
+            handle.write(spare_map)
+    elif args.command == "scan":
         text = scan_netlist(args.variant)
     elif args.command == "clock":
         text = clock_netlist(args.variant)
