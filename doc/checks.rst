@@ -141,11 +141,16 @@ only on a pass.
        --may-change MASK...``
    * - ``power_breakdown``
      - Power under load and at idle by group and module at the typical
-       corner, with the share of clock cycles that the gates remove (``make
+       corner, with the share of clock cycles that the gates remove, the
+       clock buffers by the clock pins they drive, the power of leaf and
+       other clock buffers and the routed clock wire length (``make
        power-breakdown``, a measurement and not part of ``check-block``)
-     - Full activity annotation, every module group found
+     - Activity on 99% of the pins outside the spare map, every register
+       outside it clocked from ``clk`` or ``hclk``, every module group
+       found
      - ``power_breakdown.py --def DEF --lef LEF... --liberty LIB... --sdc
-       SDC --spef SPEF --verilog V --scope PATH --bench TB --sim CMD``
+       SDC --spef SPEF --verilog V --spares CSV --scope PATH --bench TB
+       --sim CMD``
 
 In the row commands, ROW stands for ``--top-netlist V --top omp_row`` and
 BLOCK for ``--block-netlist V --block omp`` with ``--kit-lib``,
@@ -276,6 +281,10 @@ pattern or no clear pin is found, when the SRAM instances differ from
 The power check fails when the activity covers less than 90% of the pins
 (usually a wrong ``--scope``) or when the macros found differ from
 ``--macro-count``.
+The power breakdown leaves the cells of its spare map out of the activity
+coverage and the register clock item, because their outputs are open and
+their flops' clock pins are tied. It stops when the map names a cell that
+the layout lacks or gives a cell another master.
 The join DRC fails when the deck ends without its verdict line, when one
 of its tables fails, and when its report is missing, unreadable or lists no
 rule.
