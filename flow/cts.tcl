@@ -37,6 +37,7 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size $cluster_size \
     -sink_clustering_max_diameter $cluster_diameter \
+    -max_slew $clock_max_slew \
     -max_skew $max_skew \
     -balance_levels
 repair_clock_nets

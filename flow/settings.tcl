@@ -60,8 +60,13 @@ set column_pitch     75.6
 
 set place_density     0.58
 set cluster_size      8
-set cluster_diameter  60
 set max_skew          0.3
+
+# Leaves of up to 8 sinks within 100 um at a clock slew of 0.15 ns. The
+# builder's own aim of 84 ps gave 2,405 leaves of 3.5 sinks on average,
+# and the tree took 4.4 of the block's 26.2 mW (run 013).
+set cluster_diameter  100
+set clock_max_slew    0.15
 set hold_margin       0.1
 set setup_margin      0.0
 
