@@ -38,17 +38,21 @@ fi
 # --------------------------------------------------------------------------
 
 # Writes the RTL with a mutant's edit under a folder, by the same edit code
-# as the equivalence proof, so that both read one mutant file alike.
+# as the equivalence proof, so that both read one mutant file alike. The
+# revision's file list goes with it, since files are added over releases.
 write_mutant() {
     python3 - "$1" "$2" <<'PYTHON'
+import json
 import os
 import sys
 sys.path.insert(0, "scripts")
-from mutant_proof import apply_edits, read_mutant, read_revision
+from mutant_proof import DESIGN, apply_edits, read_mutant, read_revision
 
 mutant = read_mutant(sys.argv[1])
-_, sources = read_revision(mutant["revision"])
-for name, text in apply_edits(mutant, sources).items():
+design, sources = read_revision(mutant["revision"])
+files = dict(apply_edits(mutant, sources))
+files[DESIGN] = json.dumps(design, indent=2) + "\n"
+for name, text in files.items():
     path = os.path.join(sys.argv[2], name)
     os.makedirs(os.path.dirname(path), exist_ok=True)
     with open(path, "w") as handle:
@@ -56,8 +60,9 @@ for name, text in apply_edits(mutant, sources).items():
 PYTHON
 }
 
+# design files listed under a root folder
 design_files() {
-    python3 -c "import json; print(' '.join(json.load(open('designs/omp.json'))['files']))"
+    python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1] + '/designs/omp.json'))['files']))" "$1"
 }
 
 # build and run one harness on the RTL under a root folder
@@ -65,7 +70,7 @@ simulate() {
     local name=$1 root=$2 folder=$3
     local list=${rtl_of[$name]}
     if [ "$list" = all ]; then
-        list=$(design_files)
+        list=$(design_files "$root")
     fi
     local sources=()
     for file in $list; do
