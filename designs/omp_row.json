@@ -11,6 +11,7 @@
     "rtl/omp_result_fifo.sv",
     "rtl/omp_ahb.sv",
     "rtl/omp_residual.sv",
+    "rtl/omp_lane_control.sv",
     "rtl/omp_lane.sv",
     "rtl/omp_argmax.sv",
     "rtl/omp_refit.sv",
