@@ -40,7 +40,9 @@ Module                 Clock     Function
                                  stop tests, result hand-over
 ``omp_residual``       clk       Residual file, update, 12-bit broadcast,
                                  energy
-``omp_lane``           clk       Bank read, capture, complex MAC, one score
+``omp_lane_control``   clk       Read count and count tags shared by the
+                                 lanes
+``omp_lane``           clk       Bank port, capture, complex MAC, one score
                                  per atom
 ``omp_argmax``         clk       Squared magnitude, running maximum, picked
                                  atoms skipped
@@ -191,13 +193,16 @@ target number i-1, with ``final`` on the word of target K.
 ===========================
 
 A dictionary pass broadcasts residual samples 0 to 15 in turn, one a cycle,
-32 times over, through two register stages (select, then rounding) and the
-held register to every lane, where an operand register takes it beside the
-multipliers. Lane l reads bank l at address 16m+n in the cycle in which
+32 times over, through two register stages (select, then rounding) to every
+lane, where an operand register takes it beside the multipliers. Lane l reads bank l at address 16m+n in the cycle in which
 sample n of atom 32l+m is broadcast, captures the word at the macro pins,
 takes it into the same operand register, multiplies and accumulates, and
 hands one C to the argmax every 16 cycles. A pass is 512 cycles of broadcast and never stalls. The
-lanes run on their own counters from one start pulse.
+lanes run in step from one start pulse, so the read count and its three
+pipeline tags are held once for all four in ``omp_lane_control``. Each lane
+keeps its own bank port registers and valid bits, because a dictionary
+access reaches one bank alone, and its own flag for the first product of an
+atom, which stays beside its adders.
 
 Refit reads the picked atom through its lane's bank port into a working
 register, sums the projections in one sweep of the basis SRAM and subtracts
@@ -624,12 +629,13 @@ framing takes a header in that cycle and whose staging slot returns the
 credit. The intake takes its reset from a second copy of the synchronizer's
 last stage, placed among its registers, because its clears reach the queue
 SRAM's pins within the cycle in which the compute reset asserts (section
-6.2), and a tree across the block left that path 0.086 ns short at slow. Every other unit (sequencer, residual file, argmax, each lane with
-its banks, the refit with the basis, and the result buffer) takes a release
+6.2), and a tree across the block left that path 0.086 ns short at slow. Every other unit (sequencer, residual file, argmax, the lanes' read
+control, each lane with its banks, the refit with the basis, and the result
+buffer) takes a release
 register of its own on the ungated ``clk``, which the compute reset clears
 asynchronously and which releases its unit one edge after the compute reset
 rises. Assertion stays asynchronous through that clear. The release of
-``rst_n`` then reaches the link, the intake and nine release registers, and
+``rst_n`` then reaches the link, the intake and ten release registers, and
 each unit's release is a register-to-register path inside its own region. No unit but the link and
 the intake can see a transfer in the first cycle, since a cell needs nine
 beats before it reaches the queue and the result buffer is empty after
@@ -652,3 +658,20 @@ typical corner on the sustained workload is release 1.2's 22.80 mW times
 gives 8,593 registers against 7,561 for the same netlist flow on release
 1.2's RTL, so the grade adds 1,032 flops, most of them data behind gates that
 open only in the cycles in which their units work. Idle stays at most 15% of the load.
+
+Registers that are the same in all four lanes are held once. The read count
+and its three tags stand in ``omp_lane_control``, and the broadcast count
+starts with ``lane_start``, one cycle after ``start1``, so that the rounding
+stage feeds the lanes' operand registers directly and the held register of
+release 2.0 is gone. Synthesis of flow run 013 gives 8,466 registers, 128
+fewer than release 2.0's 8,594. By the register power of release 2.0's
+breakdown, the removed registers drew about 0.75 mW in clock and data pins
+under the load, and their share of the clock buffers, split by count, is
+about 0.3 mW more. The shared nets that now cross the lane columns take an
+estimated 0.1 mW back. These figures are estimates until a power run on a
+routed layout with the change (``runs/013-lane-registers.rst``).
+
+The four copies of the broadcast sample in the operand registers stay,
+because the multiply-accumulate path kept only 0.28 ns at the slow corner
+in release 2.0's routed layout, and one copy for two lanes would add the
+wire between lane columns, about 340 um, to that path.

@@ -43,3 +43,4 @@ S21-block-signoff,2026-12-21,ccf42a5,sign-off PASS,+0.154,0,+0.091,0,0,1157682,0
 S22-row-signoff,2026-12-21,ccf42a5,sign-off FAIL (gatesim),-1.098 (ideal edge; flat +0.179),,-2.123 (ideal edge; flat +0.104),0,0,14737,
 S24-block-release,2026-12-21,ccf42a5,sign-off PASS (release),+0.154,0,+0.091,0,0,1157682,0.611
 S25-row-signoff,2026-12-21,6cf087c,sign-off OPEN,-1.098 (ideal edge; flat +0.179),,-2.123 (ideal edge; flat +0.104),0,0,14737,
+013-lane-registers,2026-12-21,da797fc,placement,+0.171,0.000,-0.628 (ideal clocks),,,1078517,0.578
