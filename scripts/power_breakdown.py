@@ -31,7 +31,7 @@ GROUP_HEADS = {"clock_buffers": "clk_buf", "clock_gates": "clk_gate",
                "register_clock": "reg_clk", "register_data": "reg_data",
                "logic": "logic", "sram": "sram", "other_buffers": "buf"}
 
-MODULES = ("lanes=g_lane\\[\\d+\\]\\.",
+MODULES = ("lanes=(g_lane\\[\\d+\\]|u_read)\\.",
            "banks=u_bank\\d+\\.",
            "refit=u_refit\\.",
            "residual=u_residual\\.",
