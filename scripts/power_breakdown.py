@@ -34,7 +34,7 @@ GROUP_HEADS = {"clock_buffers": "clk_buf", "clock_gates": "clk_gate",
                "logic": "logic", "sram": "sram", "other_buffers": "buf",
                "spare": "spare"}
 
-MODULES = ("lanes=g_lane\\[\\d+\\]\\.",
+MODULES = ("lanes=(g_lane\\[\\d+\\]|u_read)\\.",
            "banks=u_bank\\d+\\.",
            "refit=u_refit\\.",
            "residual=u_residual\\.",
