@@ -119,7 +119,7 @@ foreach left [lrange $south_row 0 end-1] right [lrange $south_row 1 end] {
 }
 
 # So does the strip east of the last of them. It leads nowhere, and the
-# lane cells that filled it overflowed its mouth in global routing (run 013).
+# lane cells that filled it overflowed its mouth in global routing (run 014).
 set last [lindex $south_row end]
 if {$core_x1 - [lindex $last 1] > $macro_halo} {
     create_blockage -region [list [lindex $last 1] $core_y0 $core_x1 [expr {[lindex $last 2] + $pin_halo}]]

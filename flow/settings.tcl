@@ -64,7 +64,7 @@ set max_skew          0.3
 
 # Leaves of up to 8 sinks within 100 um at a clock slew of 0.15 ns. The
 # builder's own aim of 84 ps gave 2,405 leaves of 3.5 sinks on average,
-# and the tree took 4.4 of the block's 26.2 mW (run 013).
+# and the tree took 4.4 of the block's 26.2 mW (run 014).
 set cluster_diameter  100
 set clock_max_slew    0.15
 set hold_margin       0.1
