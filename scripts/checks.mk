@@ -2,7 +2,7 @@
 # checks.mk   Targets of the project's own checks
 # ==========================================================================
 
-.PHONY: check-block check-block-eco check-row ci
+.PHONY: check-block check-block-eco check-row ci reset-tests
 
 # --------------------------------------------------------------------------
 # Kit views
@@ -357,6 +357,11 @@ CI_EARLY_ROW = mkdir -p $(CI_DIR)/row && \
     cat $(CI_DIR)/early_row.out; test $$status -eq 0 && \
     $(call signoff_verdict,PARTIAL,$(CI_DIR)/early_row.out)
 
+# The row testbench from power-up and random starts. RESET_TEST_REVISION
+# takes the RTL of that commit instead of the working tree's.
+reset-tests:
+	tests/reset/run.sh $(if $(RESET_TEST_REVISION),--revision $(RESET_TEST_REVISION))
+
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/results
@@ -366,6 +371,7 @@ ci:
 	$(call run_check,$(CI_DIR),check_tests,$(CI_CHECK_TESTS))
 	$(call run_check,$(CI_DIR),signoff_function,$(CI_SIGNOFF))
 	$(call run_check,$(CI_DIR),mutant_tests,tests/mutants/run.sh)
+	$(call run_check,$(CI_DIR),reset_tests,tests/reset/run.sh)
 	$(call run_check,$(CI_DIR),flow,$(MAKE) --no-print-directory ci-flow)
 	$(call run_check,$(CI_DIR),floorplan,$(CI_FLOORPLAN))
 	$(call run_check,$(CI_DIR),equivalence,$(MAKE) --no-print-directory $(EQUIVALENCE_TARGET))

@@ -68,8 +68,9 @@ module omp_row_tb #(
 
   logic        clk           = 1'b0;
   logic        hclk          = 1'b0;
-  logic        rst_n         = 1'b1;
-  logic        hresetn       = 1'b1;
+  // With +power_up both resets are low from time zero, as at power-up
+  logic        rst_n         = !$test$plusargs("power_up");
+  logic        hresetn       = !$test$plusargs("power_up");
   logic        scan_en       = 1'b0;
   logic        test_mode     = 1'b0;
   logic [31:0] scan_in       = 32'd0;
@@ -613,6 +614,11 @@ module omp_row_tb #(
 
   always @(negedge hresetn)
     for (int k = 0; k < INSTANCES; k++) note_enable(k, 1'b0);
+
+  // hresetn low from time zero counts as a fall
+  initial
+    if (!hresetn)
+      for (int k = 0; k < INSTANCES; k++) note_enable(k, 1'b0);
 
   // The cycle after the 16th queue write of a cell. A write waits while the
   // solver reads the queue, in the 16 cycles after an earlier cell starts.
@@ -1744,8 +1750,8 @@ module omp_row_tb #(
   // Resets
   // ========================================================================
 
-  // Both resets fall 1 ns into the run, before any clock edge, so that every
-  // register with an asynchronous reset sees an edge whatever it held.
+  // Both resets fall 1 ns into the run, before any clock edge, unless they
+  // start low. The design must clear from any start in either case.
   initial begin : power_up
     #1;
     rst_n   = 1'b0;
