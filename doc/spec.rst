@@ -652,3 +652,79 @@ typical corner on the sustained workload is release 1.2's 22.80 mW times
 gives 8,593 registers against 7,561 for the same netlist flow on release
 1.2's RTL, so the grade adds 1,032 flops, most of them data behind gates that
 open only in the cycles in which their units work. Idle stays at most 15% of the load.
+
+12.2 Clears from any power-up state
+-----------------------------------
+
+Every unit must reach its reset state from any power-up state of its
+registers, also when ``rst_n`` and ``hresetn`` are low from the first cycle.
+A release register or a flop of the ``rst_n`` synchronizer can power up at 0.
+The clear that it drives is then low from power-up and never falls. A
+register behind a clock gate that stays closed then sees neither a falling
+clear nor a clock edge, and both the RTL and the kit's cell models act on an
+asynchronous clear only at one of those events. Release 2.0 failed in this
+way in the row's gate-level runs from a random start (run S22, where the
+``CELLS`` counter of instance 2 kept its start value) and in the RTL row
+testbench from random starts. An AND of the release register with the
+compute reset does not help, because it is low from power-up as well.
+
+Every clock gate ahead of registers with a clear, asynchronous or
+synchronous, therefore passes the clock while that clear is low. Each unit's
+gates take the term in the following table. Within a unit, ``rst_n`` is the
+unit's own clear, which is its region's release register in functional mode
+and ``core_rst_n`` under ``test_mode``.
+
+==============  ===================================================  =========================
+Unit            Gates with the term                                  Term in the enable
+==============  ===================================================  =========================
+Sequencer       Control, configuration, picks, cells, handshake,     ``~rst_n``
+                bank and stopped
+Residual file   Update control, energy control and broadcast         ``~rst_n``
+Residual file   Module                                               ``~reset_seen``
+Argmax          Control                                              ``~rst_n``
+Lane            Control, write and pipeline                          ``~rst_n``
+Lane            Module                                               ``~reset_seen``
+Refit           Command, control, fetch, access, basis port, and     ``~rst_n``
+                the control of the product, wide multiplier, use,
+                complex multiplier and update stages
+Refit           Module                                               ``~reset_seen``
+Result buffer   Control                                              ``~rst_n``
+Intake          Module, control, pointer and drop counter            ``~reset_seen_intake``
+Bus slave       Settle, control, enable and defaults                 ``~hresetn``
+Link            None                                                 None
+SRAM wrappers   None                                                 None
+==============  ===================================================  =========================
+
+An open gate gives the registers behind it a clock edge in every cycle in
+which their clear is low. In silicon the asynchronous clears act on their
+level and the synchronous clears of the bank and basis pins act at that
+edge. An edge-triggered model evaluates the register at the edge, finds the
+clear low and loads the reset value. Every clear has such an edge, because
+``clk`` runs for at least three cycles while ``rst_n`` is low (section 6.2)
+and ``hresetn`` is low for at least four ``hclk`` cycles.
+
+The link and the SRAM wrappers take no term. Each cleared valid and credit
+register of the link, and the read strobe register of each SRAM wrapper, is
+part of its own gate's enable, so a register away from its reset value opens
+its gate and clears at the next edge. The last and tag registers of link
+stage 3 keep their power-up value until the first beat passes, and they are
+don't-care while ``cell_out_valid`` is low. The clears of the link and the
+intake follow the ``rst_n`` port, whose release would reach a gate enable
+early in the clock tree, as it reached the module gates in release 1.1
+(design review R22). The intake's gates therefore take its register copy of
+``reset_seen``, which stays low for the first two edges after ``rst_n``
+rises. On those edges a gate of the intake that its own enable would close
+loads every register with its own value, except ``frame_beats`` and
+``frame_claim``, which are read only inside a frame. The drop counter adds
+``drop_event`` rather than one for this reason. Every other term is exactly
+the clear of the registers behind the gate, so no unit behaves differently
+once its reset ends.
+
+The assertion of the compute reset stays asynchronous through the clears,
+each region is still released by its own retimed release register (section
+11.6), and under ``test_mode`` every unit still takes ``core_rst_n`` from the
+port. The test enables stay on ``scan_en``. In functional mode ``rst_n``
+reaches no gate enable, since the region terms come from the release
+registers and the module and intake terms from ``reset_seen`` and its copy.
+The row testbench is run from power-up and random starts by ``make
+reset-tests``.
