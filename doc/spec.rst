@@ -659,6 +659,89 @@ gives 8,593 registers against 7,561 for the same netlist flow on release
 1.2's RTL, so the grade adds 1,032 flops, most of them data behind gates that
 open only in the cycles in which their units work. Idle stays at most 15% of the load.
 
+12 Release 2.1
+==============
+
+Release 2.1 keeps every limit of release 2.0 (section 11.1) and replaces it
+in the row and in the SoC. It brings the block's power on the sustained
+workload under the grade's bound of 25.33 mW at the typical corner, lets
+every unit clear from any power-up state, and routes without global-route
+overflow.
+
+12.1 Power plan
+---------------
+
+Sign-off measured 28.20 mW on release 2.0 (run S21): SRAMs 7.03, registers
+8.48, logic 7.51 and clock nets 5.18 mW. The project's breakdown
+(``make power-breakdown``, run B1 of ``runs/power-breakdown-2.0.rst``) reads
+the same layout and activity with its own timer and gives 26.23 mW, which
+it splits by group and by module. Sign-off reads 1.075 times the
+breakdown's figure on that layout, so the bound is about 23.56 mW in the
+breakdown's terms. The groups are listed in the following table.
+
+===============================  ==========  ==========
+Group (release 2.0, run B1)      Load (mW)   Idle (mW)
+===============================  ==========  ==========
+Clock buffers and inverters      4.429       1.317
+Clock gates                      0.418       0.110
+Register clock pins              3.412       0.119
+Register data                    4.120       0.324
+Logic                            4.665       0.005
+SRAMs                            7.011       0.001
+Other buffers and inverters      2.169       0.272
+Spare cells                      0.001       0.001
+Total                            26.225      2.149
+===============================  ==========  ==========
+
+The modules are listed in the following table.
+
+==========  =========  =========  =========  =========  =======  =======  =======  =======
+Module      Clock      Clock      Register   Register   Logic    SRAM     Other    Total
+            buffers    gates      clock      data                         buffers
+==========  =========  =========  =========  =========  =======  =======  =======  =======
+Lanes       1.937      0.162      1.857      2.085      3.350    0.000    1.380    10.771
+Banks       0.467      0.046      0.217      0.290      0.000    6.928    0.082    8.031
+Refit       0.433      0.040      0.437      0.590      0.487    0.082    0.191    2.260
+Residual    0.297      0.059      0.251      0.295      0.133    0.000    0.064    1.099
+Argmax      0.294      0.019      0.284      0.331      0.617    0.000    0.175    1.719
+Intake      0.235      0.038      0.012      0.010      0.000    0.001    0.003    0.300
+Link        0.219      0.018      0.001      0.323      0.000    0.000    0.273    0.833
+Bus slave   0.054      0.007      0.013      0.000      0.000    0.000    0.000    0.074
+Sequencer   0.306      0.023      0.192      0.037      0.077    0.000    0.002    0.637
+Top         0.187      0.006      0.147      0.160      0.000    0.000    0.000    0.502
+==========  =========  =========  =========  =========  =======  =======  =======  =======
+
+The clock buffers are the largest group that the layout sets. The tree had
+3,071 buffers for 8,444 sinks, and 2,405 of them were leaves that drove 3.5
+sinks on average, because the tree builder aimed at a slew of 84 ps at the
+registers. The lanes are the largest module, and several of their
+registers held the same value in all four lanes. The SRAMs take 7.0 mW in
+reads that every pass needs: the macros draw 19.6 pJ a read at typical and
+nothing on a clock edge with the enables low, so no enable outside a read
+or write cycle costs power.
+
+The changes are listed in the following table with the saving expected in
+the breakdown's terms.
+
+==========================================  ==========  ==============================
+Change                                      Expected    Basis
+==========================================  ==========  ==============================
+Clock leaves of up to 8 sinks at 0.15 ns    1.8 mW      Layout of the 2.0 netlist with
+slew, within 100 um                                     the new tree (run 014)
+Read count and its tags held once for the   0.74 mW     Register power of the removed
+four lanes (``omp_lane_control``)                       registers in run B1, and their
+                                                        share of the clock buffers
+Held broadcast sample removed               0.24 mW     Register power in run B1
+Total                                       2.8 mW      23.4 mW expected
+==========================================  ==========  ==============================
+
+These ideas were judged and not taken. Sizing cells down after routing
+(``repair_timing -recover_power``) changed 1,017 cells of the 2.0 netlist's
+routed layout, saved 0.3% at the slow corner with default activity, and cost
+0.1 ns of setup slack. One operand copy for two lanes would save about
+0.36 mW, but the multiply-accumulate path kept only 0.28 ns in release
+2.0's routed layout, and the copy would add about 340 um of wire to it.
+
 Registers that are the same in all four lanes are held once. The read count
 and its three tags stand in ``omp_lane_control``, and the broadcast count
 starts with ``lane_start``, one cycle after ``start1``, so that the rounding
@@ -670,8 +753,80 @@ under the load, and their share of the clock buffers, split by count, is
 about 0.3 mW more. The shared nets that now cross the lane columns take an
 estimated 0.1 mW back. These figures are estimates until a power run on a
 routed layout with the change (``runs/013-lane-registers.rst``).
+12.2 Clears from any power-up state
+-----------------------------------
 
-The four copies of the broadcast sample in the operand registers stay,
-because the multiply-accumulate path kept only 0.28 ns at the slow corner
-in release 2.0's routed layout, and one copy for two lanes would add the
-wire between lane columns, about 340 um, to that path.
+Every unit must reach its reset state from any power-up state of its
+registers, also when ``rst_n`` and ``hresetn`` are low from the first cycle.
+A release register or a flop of the ``rst_n`` synchronizer can power up at 0.
+The clear that it drives is then low from power-up and never falls. A
+register behind a clock gate that stays closed then sees neither a falling
+clear nor a clock edge, and both the RTL and the kit's cell models act on an
+asynchronous clear only at one of those events. Release 2.0 failed in this
+way in the row's gate-level runs from a random start (run S22, where the
+``CELLS`` counter of instance 2 kept its start value) and in the RTL row
+testbench from random starts. An AND of the release register with the
+compute reset does not help, because it is low from power-up as well.
+
+Every clock gate ahead of registers with a clear, asynchronous or
+synchronous, therefore passes the clock while that clear is low. Each unit's
+gates take the term in the following table. Within a unit, ``rst_n`` is the
+unit's own clear, which is its region's release register in functional mode
+and ``core_rst_n`` under ``test_mode``.
+
+==============  ===================================================  =========================
+Unit            Gates with the term                                  Term in the enable
+==============  ===================================================  =========================
+Sequencer       Control, configuration, picks, cells, handshake,     ``~rst_n``
+                bank and stopped
+Residual file   Update control, energy control and broadcast         ``~rst_n``
+Residual file   Module                                               ``~reset_seen``
+Argmax          Control                                              ``~rst_n``
+Lane            Control, write and pipeline                          ``~rst_n``
+Lane            Module                                               ``~reset_seen``
+Lane read       Control and pipeline                                 ``~rst_n``
+control
+Refit           Command, control, fetch, access, basis port, and     ``~rst_n``
+                the control of the product, wide multiplier, use,
+                complex multiplier and update stages
+Refit           Module                                               ``~reset_seen``
+Result buffer   Control                                              ``~rst_n``
+Intake          Module, control, pointer and drop counter            ``~reset_seen_intake``
+Bus slave       Settle, control, enable and defaults                 ``~hresetn``
+Link            None                                                 None
+SRAM wrappers   None                                                 None
+==============  ===================================================  =========================
+
+An open gate gives the registers behind it a clock edge in every cycle in
+which their clear is low. In silicon the asynchronous clears act on their
+level and the synchronous clears of the bank and basis pins act at that
+edge. An edge-triggered model evaluates the register at the edge, finds the
+clear low and loads the reset value. Every clear has such an edge, because
+``clk`` runs for at least three cycles while ``rst_n`` is low (section 6.2)
+and ``hresetn`` is low for at least four ``hclk`` cycles.
+
+The link and the SRAM wrappers take no term. Each cleared valid and credit
+register of the link, and the read strobe register of each SRAM wrapper, is
+part of its own gate's enable, so a register away from its reset value opens
+its gate and clears at the next edge. The last and tag registers of link
+stage 3 keep their power-up value until the first beat passes, and they are
+don't-care while ``cell_out_valid`` is low. The clears of the link and the
+intake follow the ``rst_n`` port, whose release would reach a gate enable
+early in the clock tree, as it reached the module gates in release 1.1
+(design review R22). The intake's gates therefore take its register copy of
+``reset_seen``, which stays low for the first two edges after ``rst_n``
+rises. On those edges a gate of the intake that its own enable would close
+loads every register with its own value, except ``frame_beats`` and
+``frame_claim``, which are read only inside a frame. The drop counter adds
+``drop_event`` rather than one for this reason. Every other term is exactly
+the clear of the registers behind the gate, so no unit behaves differently
+once its reset ends.
+
+The assertion of the compute reset stays asynchronous through the clears,
+each region is still released by its own retimed release register (section
+11.6), and under ``test_mode`` every unit still takes ``core_rst_n`` from the
+port. The test enables stay on ``scan_en``. In functional mode ``rst_n``
+reaches no gate enable, since the region terms come from the release
+registers and the module and intake terms from ``reset_seen`` and its copy.
+The row testbench is run from power-up and random starts by ``make
+reset-tests``.

@@ -52,7 +52,7 @@ module omp_lane_control #(
 
     omp_clock_gate u_control_gate (
         .clk_in      (clk),
-        .enable      (start | reading),
+        .enable      (start | reading | ~rst_n),
         .test_enable (scan_en),
         .clk_out     (control_clk)
     );
@@ -75,7 +75,7 @@ module omp_lane_control #(
     // take one lane's port in a read cycle. The tags follow every read.
     omp_clock_gate u_pipe_gate (
         .clk_in      (clk),
-        .enable      (reading | reading1 | reading2),
+        .enable      (reading | reading1 | reading2 | ~rst_n),
         .test_enable (scan_en),
         .clk_out     (pipe_clk)
     );
