@@ -18,7 +18,10 @@ of the 133 MHz grade (release 2.0) was reviewed by reading against the
 requirements, which gave G1 to G4, and the timing plan of
 :doc:`spec` section 11 was reviewed a second time, against the requirements
 alone, before its RTL changed, which gave G5 to G12. G13 was found by the
-row's gate-level simulation in sign-off run S22. The
+row's gate-level simulation in sign-off run S22. Release 2.0 was read as
+landed, with one ``make signoff`` of it, which gave V1 to V6, and the plan
+of release 2.1 (:doc:`spec` section 12) was reviewed against the
+requirements alone, which gave W1 to W10. The
 last column names the bench run (``+test=NAME`` of ``tb/omp_tb.sv``), the
 run record or the script that covers it. Severity is Serious where a
 customer requirement or a locked goal fails, and Minor where only a budget
@@ -208,5 +211,85 @@ The findings are listed in the following table.
    * - G13
      - A unit's release register powers up at 0. Its region's clear is then low from power-up and never falls, so a simulator whose clears act on the falling edge never clears the unit, and registers such as the ``CELLS`` counter keep their start values. The row's gate-level runs from random start seed 1 and the RTL row bench from random starts show it.
      - Serious
-     - None in release 2.0. The silicon's clears are level-sensitive and clear the unit. The planned fix lets each region's clear also fall with the compute reset, with the release still taken from the release register and held off the recovery paths of ``rst_n``.
-     - Open (``omp_row:gatesim`` in ``signoff/pending``). The block's gate-level runs in S21 passed from three random starts and all ones.
+     - None in release 2.0. The fix planned then does not work (V1); release 2.1 fixes it as V1 says.
+     - As V1.
+   * - V1
+     - The fix planned for G13, a region clear equal to the release register AND the compute reset, fails G13's own case. From a release register at 0 with ``rst_n`` low from the first cycle the AND is 0 from power-up, never falls, and the registers behind gates that stay closed during reset get no clock edge.
+     - Serious
+     - Every clock gate ahead of registers with a clear passes the clock while that clear is low (:doc:`spec` section 12.2). The release stays retimed per region, assertion stays asynchronous and ``test_mode`` keeps the clears at the port.
+     - ``make reset-tests``: the row bench with every release register and synchronizer flop at 0 and at 1 with ``rst_n`` low from time 0, and from random starts, each seen to fail on release 2.0's RTL. Sign-off ``gatesim`` of ``omp`` and ``omp_row``.
+   * - V2
+     - The grade's power is 28.20 mW against 25.33 mW, and no reduction was tried. The clock nets take 5.18 mW, and the lanes' operand register copies the broadcast sample into all four lanes.
+     - Serious
+     - A plan from the breakdown of the 2.0 layout with each change's figure (:doc:`spec` section 12.1).
+     - Sign-off power on the sustained workload at typical, and ``make power-breakdown`` before and after each change (``runs/014-grade-power.rst``).
+   * - V3
+     - Detailed routing started with 22 overflowed global-route cells, against the flow's rule. They lay east of bank 3, where 63 SRAM tie nets ran along the bank top and lane cells filled the strip between the bank and the core edge.
+     - Minor
+     - Each SRAM tie cell is placed at its pin, and the strip is kept free of cells like the channels between the banks.
+     - The global-route report of the release layout with no overflow (``runs/014-grade-power.rst``).
+   * - V4
+     - ``make power-breakdown`` failed two of its own items on the spare cells, so its figures carried a reservation.
+     - Minor
+     - The script reads the spare map and judges the spares apart.
+     - The script on the release layout, and its cases in ``tests/checks/run.sh``, one of which fails on a real unclocked flop (``runs/power-breakdown-2.0.rst``).
+   * - V5
+     - The README held four releases' view tables in about 33,000 characters.
+     - Minor
+     - The history and the view sums move to :doc:`release_notes`, and the README keeps the design, the picture, the current targets, the open items and how to build.
+     - Reading the README.
+   * - V6
+     - The row bench caught 25 of 30 mutants (bar 26), and S22's survivors were not in the row's proof set.
+     - Minor
+     - Row tests written from the specification for the survivors, and a proof set that follows the current draw.
+     - Sign-off ``mutants`` of ``omp_row`` and ``make check-row`` (``runs/row-bench-mutants.rst``).
+   * - W1
+     - The plan's own figures leave about 0.16 mW of margin, and the lanes' saving rests on register counts. The clock buffers' share of the removed registers, split by count, may be far below 0.3 mW.
+     - Serious
+     - Each change is measured on a routed layout with the breakdown, and more is found where the total stays near the bound.
+     - ``make power-breakdown`` on each layout and sign-off power at typical (``runs/014-grade-power.rst``).
+   * - W2
+     - A clock slew of 0.15 ns at the registers moves clock-to-output, setup, hold and the SRAM clock schedule, and may add hold buffers, which the plan counts only as power.
+     - Serious
+     - The tree is judged by routed timing in both modes at three corners, insertion, skew and the SRAM leads, and its power by the total.
+     - Sign-off ``slack`` and ``clocks``, and ``clock_tree`` of ``make check-block``.
+   * - W3
+     - One read count for four lanes drives four banks' address registers across the lane columns, and the rounding stage now drives all four lanes' operand registers directly.
+     - Serious
+     - Routed slack on those paths at slow; a count per lane if they miss.
+     - Sign-off ``slack`` on the release layout (``runs/014-grade-power.rst`` names the paths).
+   * - W4
+     - Without the held sample, a stall could let a live rounding output into the operand registers, and ``lane_start`` one cycle after ``start1`` could add a cycle to each pass.
+     - Minor
+     - The pass has no stall once it starts, and the residual file takes no write during a pass. The cycle count is held at 2,539.
+     - The locked bench, bit-exact with the model, ``cell_cycles`` 2,539, and the row bench's exact solve counts.
+   * - W5
+     - The bus slave's gates take ``~hresetn`` from the port, as R22's path did for ``rst_n``.
+     - Minor
+     - None. ``hresetn`` is released synchronously to ``hclk`` (:doc:`spec` section 6.2) and constrained at 3.0 ns, so the path to each gate's enable is a timed input path of a 20 ns clock.
+     - Sign-off ``slack`` in ``func`` (clock gating checks at ``hclk``).
+   * - W6
+     - The last and tag registers of link stage 3 keep their power-up value until the first beat, so ``cell_out_last`` and ``cell_out_tag`` are unknown after reset.
+     - Minor
+     - None, as in every release. Both are don't-care while ``cell_out_valid`` is low (:doc:`interface` section 3.2), and that register is cleared.
+     - ``reset_check`` of ``make check-block`` (four-state reset of the outputs that are read).
+   * - W7
+     - The intake's gates open on its copy of ``reset_seen`` for two edges after ``rst_n`` rises, and a register that does not hold its value then would change. The plan excuses ``frame_beats`` and ``frame_claim`` by argument.
+     - Minor
+     - The drop counter adds ``drop_event`` so that it holds, and every other intake register holds its value on those edges except ``frame_beats`` and ``frame_claim``, which are read only inside a frame and are loaded by its first beat (:doc:`spec` section 12.2).
+     - The bench's ``rreset`` run and the row's reset tests put a beat at the west pins in the first cycle after ``rst_n`` rises.
+   * - W8
+     - The fix needs ``reset_seen``, its intake copy, the release registers and the synchronizer on ungated branches, and the module gates pass extra edges while ``reset_seen`` trails the release registers.
+     - Minor
+     - They are on the ungated ``clk`` (:doc:`spec` section 11.6). The extra edges of the module gates stood in releases 1.2 and 2.0 and reach only registers whose own gates are closed.
+     - The reset tests from every start state (``make reset-tests``) and sign-off ``gatesim``. No structural check of the gate terms was written.
+   * - W9
+     - The compute reset asserts asynchronously, so a reset term could change a gate's enable near an edge and give a runt pulse to registers with synchronous clears, such as the SRAM pin registers.
+     - Minor
+     - None. Within the ``clk`` domain the term is the region's release register or ``reset_seen``, which change just after a ``clk`` edge, and the gates are latch-based. The bus slave's registers behind ``~hresetn`` have asynchronous clears.
+     - Sign-off ``slack`` (clock gating checks) and the bench's reset runs during traffic.
+   * - W10
+     - The reset tests cover power-up and random starts in the RTL row bench only.
+     - Serious
+     - Gate-level runs of both levels from random starts, directed starts at 0 and at 1, and the bench's resets of ``rst_n`` and ``hresetn`` alone during traffic with an access in the first cycle after each.
+     - Sign-off ``gatesim`` of ``omp`` and ``omp_row``, ``make reset-tests``, and the bench's ``rreset`` and ``hreset`` runs.
