@@ -661,8 +661,9 @@ registers, also when ``rst_n`` and ``hresetn`` are low from the first cycle.
 A release register or a flop of the ``rst_n`` synchronizer can power up at 0.
 The clear that it drives is then low from power-up and never falls. A
 register behind a clock gate that stays closed then sees neither a falling
-clear nor a clock edge, and both the RTL and the kit's cell models act on an
-asynchronous clear only at one of those events. Release 2.0 failed in this
+clear nor a clock edge, and both the RTL and cell models built from the
+kit's Liberty files act on an asynchronous clear only at one of those
+events. Release 2.0 failed in this
 way in the row's gate-level runs from a random start (run S22, where the
 ``CELLS`` counter of instance 2 kept its start value) and in the RTL row
 testbench from random starts. An AND of the release register with the
@@ -706,9 +707,10 @@ and ``hresetn`` is low for at least four ``hclk`` cycles.
 The link and the SRAM wrappers take no term. Each cleared valid and credit
 register of the link, and the read strobe register of each SRAM wrapper, is
 part of its own gate's enable, so a register away from its reset value opens
-its gate and clears at the next edge. The last and tag registers of link
-stage 3 keep their power-up value until the first beat passes, and they are
-don't-care while ``cell_out_valid`` is low. The clears of the link and the
+its gate and clears at the next edge. In an edge-triggered model whose
+clear never falls, the last and tag registers of link stage 3 keep their
+power-up value until the first beat passes, and they are don't-care while
+``cell_out_valid`` is low. The clears of the link and the
 intake follow the ``rst_n`` port, whose release would reach a gate enable
 early in the clock tree, as it reached the module gates in release 1.1
 (design review R22). The intake's gates therefore take its register copy of
