@@ -255,11 +255,14 @@ when idle. Each lane, the refit, the residual file and the intake also have
 one module gate ahead of their group gates. Its enable is the union of the
 enables behind it, so it never removes an edge that a group gate would pass,
 and the trunk of the tree stops at it while the unit is idle. No register
-sits behind more than two gates in series. The module gates of the lanes and
-the refit open during reset on ``reset_seen``, the second stage of the
-``rst_n`` synchronizer (section 6.2), which is low whenever the compute
-reset is low. ``rst_n`` therefore reaches no module gate's enable. Release
-1.2 made this change on metal alone, and from release 2.0 it is in the RTL.
+sits behind more than two gates in series. The module gates of the lanes,
+the refit and the residual file open during reset on ``reset_seen``, the
+second stage of the ``rst_n`` synchronizer (section 6.2), which is low
+whenever the compute reset is low, and the intake's gates on its own copy
+of that stage. ``rst_n`` therefore reaches no gate's enable. Release 1.2
+made this change on metal alone for the lanes and the refit, and from
+release 2.0 it is in the RTL. From release 2.1 every other gate ahead of
+cleared registers also opens while their clear is low (section 12.2).
 
 The ``clk`` tree has at most 2.7 ns insertion delay and 0.6 ns skew over all
 sinks, SRAM clock pins included, at the slow corner. Each SRAM clock pin is
@@ -639,8 +642,8 @@ rises. Assertion stays asynchronous through that clear. The release of
 each unit's release is a register-to-register path inside its own region. No unit but the link and
 the intake can see a transfer in the first cycle, since a cell needs nine
 beats before it reaches the queue and the result buffer is empty after
-reset. The module gates of the lanes and the refit open during reset on
-``reset_seen``, as in release 1.2. The release registers stand in the scan
+reset. The module gates open during reset on ``reset_seen`` (section 6.1).
+The release registers stand in the scan
 chains, so under ``test_mode`` every unit takes the compute reset directly
 and no scan cell drives a clear during capture.
 
