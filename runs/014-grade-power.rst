@@ -1,0 +1,127 @@
+.. ==========================================================================
+.. 014-grade-power.rst   Power of the 133 MHz grade and routing overflow
+.. ==========================================================================
+
+==================================================
+Flow runs 014 to 016: grade power and route overflow
+==================================================
+
+Release 2.0 drew 28.20 mW at typical on the sustained workload in sign-off
+(S21) against the grade's bound of 25.33 mW, and its global routing left 22
+overflowed cells. The breakdown of that layout (run B1,
+``runs/power-breakdown-2.0.rst``) gave 26.23 mW, with 4.43 mW in clock
+buffers and 10.77 mW in the lanes. The changes were chosen from it
+(:doc:`../doc/spec` section 12.1) and laid out in three runs, each in full,
+each measured with ``make power-breakdown`` and with sign-off's ``power``
+check alone.
+
+==========  ============================  ==================================
+Run         Commit                        Content
+==========  ============================  ==================================
+014         66c0627 RTL, flow of 42cbeab  Release 2.0's RTL with the new
+                                          clock tree, tie cells and strip
+015         7d36d3f                       Shared lane read control, held
+                                          sample removed, clock-gate reset
+                                          terms, with the flow of run 014
+016         9348010 (branch, not merged)  Run 015 with the score registers'
+                                          data held between loads
+==========  ============================  ==================================
+
+1 Clock tree
+============
+
+The tree builder aimed at a slew of 84 ps at the registers and left 2,405
+leaf buffers of 3.5 sinks on average. Five trees were built from release
+2.0's placement with the same skew bound and compared by the timer's clock
+group at the slow corner with default activity, which counts every clock
+net as ungated and so judges the structure only.
+
+===========================  ========  =========  ========  ==========
+Slew aim, cluster diameter   Buffers   Skew (ps)  Wire (mm)  Clock (mW)
+===========================  ========  =========  ========  ==========
+84 ps (own), 60 um           3,071     398        289       8.00
+0.15 ns, 100 um              2,036     353        271       6.27
+0.15 ns, 150 um              1,908     608        261       6.53
+0.17 ns, 100 um              2,137     492        272       6.56
+0.20 ns, 150 um              1,785     522        259       5.93
+===========================  ========  =========  ========  ==========
+
+The tree at 0.15 ns within 100 um was taken. The two wider ones spend the
+skew cap of 0.6 ns before routing, and the tree at 0.17 ns came out larger.
+
+2 Routing overflow
+==================
+
+The 22 overflowed cells of run 012 lay east of bank 3, from x = 1,786 to
+1,879 um along the bank top. Of the 24 nets in the worst cell, 22 were SRAM
+tie nets: the repair gives each tied pin a tie cell, but put all 63 of bank
+3's beside the bank, because the capture region covers the rows over its
+pins, and their nets ran along the bank top. Each tie cell now goes to the
+first row outside the pin halo at its pin, into the region there. That left
+4 cells at the core edge, where lane 3's cells filled the strip between the
+bank and the core edge, which leads nowhere. The strip is now blocked like
+the channels between the banks.
+
+==============================  ==================  ===============
+Run                             Overflowed cells    Setup at grt
+==============================  ==================  ===============
+012 (release 2.0)               22                  +0.154 ns
+014, tie cells at pins only     4                   +0.248 ns
+014                             0                   +0.182 ns
+015                             0                   +0.207 ns
+==============================  ==================  ===============
+
+3 Power
+=======
+
+The breakdowns of the three runs are compared with release 2.0 in the
+following table (load at typical, mW). Runs B2, B3 and B4 are the
+breakdowns of runs 014, 015 and 016.
+
+===============================  ==========  ==========  ==========  ==========
+Group                            B1 (2.0)    B2 (014)    B3 (015)    B4 (016)
+===============================  ==========  ==========  ==========  ==========
+Clock buffers and inverters      4.429       3.151       2.808       3.317
+Clock gates                      0.418       0.398       0.417       0.446
+Register clock pins              3.412       3.385       2.984       2.991
+Register data                    4.120       4.161       3.872       3.550
+Logic                            4.665       4.498       4.496       4.514
+SRAMs                            7.011       7.011       7.011       7.011
+Other buffers and inverters      2.169       1.787       1.862       1.913
+Total                            26.225      24.392      23.450      23.742
+Idle                             2.149       1.747       2.013       2.102
+Sign-off power (typical)         28.20       not run     25.147      25.451
+===============================  ==========  ==========  ==========  ==========
+
+The lanes fell from 10.77 mW in B1 to 9.55 mW in B2 and 8.65 mW in B3. The
+shared read control and the removed held sample gave 0.94 mW in the
+breakdown, against 0.98 mW expected: 0.69 mW in register clock and data
+pins and 0.34 mW in clock buffers, less 0.09 mW more in other buffers and
+clock gates.
+
+Run 016 held the score registers' data at zero between loads. Their data
+power fell as expected, and register data fell by 0.32 mW, but the tree that
+the builder made for that placement used 192 ``sg13g2_buf_16`` above the
+leaves, against 23 in run 015, and its clock buffers took 0.51 mW more. A
+tree without ``sg13g2_buf_16`` built from each placement did not settle it:
+the timer's clock group fell from 7.91 to 7.19 mW on run 016's placement and
+rose from 6.28 to 6.78 mW on run 015's. The tree builder's choice of buffer
+sizes moves the total by about 0.3 mW between placements of nearly the same
+netlist, which is more than the score change saves, so run 016 was not
+taken and release 2.1 is run 015's RTL.
+
+Sizing cells down after routing was tried on run 014's routed layout with
+``repair_timing -recover_power 100``: 1,017 cells changed, the timer's total
+at the slow corner with default activity fell by 0.3%, and setup slack fell
+from +0.116 to +0.011 ns. With a setup margin of 0.3 ns it changed nothing.
+It was not taken.
+
+4 Result
+========
+
+Sign-off's power check alone on run 015 read 25.147 mW, 0.18 mW under the
+bound. The margin is small against the tree's spread between placements,
+so any later change of the netlist must be measured again.
+
+Not checked here: timing, clocks and the project's own checks of runs 014
+and 016, which are development layouts. Run 015's are in the release runs.
