@@ -39,6 +39,7 @@
       "+test=randdict",
       "+test=sparse",
       "+test=credits",
+      "+test=queue",
       "+test=passthru",
       "+test=ahb"
     ]

@@ -1457,6 +1457,7 @@ module omp_row_tb #(
   localparam int STEP_READBACK  = 7;
   localparam int STEP_REGISTERS = 8;
   localparam int STEP_STOPPED   = 9;
+  localparam int STEP_RING      = 10;
 
   task automatic instance_step(int k, int step, int argument);
     case (step)
@@ -1473,6 +1474,7 @@ module omp_row_tb #(
       STEP_READBACK:  read_dictionary(k, argument);
       STEP_REGISTERS: test_registers(k);
       STEP_STOPPED:   wait_stopped(k);
+      STEP_RING:      queue_ring(k);
       default:        abort_run($sformatf("no step %0d", step));
     endcase
   endtask
@@ -2558,6 +2560,56 @@ module omp_row_tb #(
     on_each(STEP_COUNTS);
   endtask
 
+  // The frames queued for instance k have left the dispatcher and reached
+  // the intake
+  task automatic wait_frames(int k);
+    int waited;
+    waited = 0;
+    while (beat_queue[k].size() != 0 || frame_owner == k) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 40 * 80) abort_run($sformatf("instance %0d: no credit for a queued frame", k));
+    end
+    repeat (ROW_CYCLES + 8) @(posedge clk);
+  endtask
+
+  // The solver takes one cell at a time from a full queue while the next
+  // cell waits in the staging slot, so the head of the queue stands at
+  // every place of the ring with a claimed slot behind it
+  task automatic queue_ring(int k);
+    int number;
+
+    for (number = 0; number <= QUEUE_CELLS; number++) queue_quick(k, number);
+    wait_frames(k);
+    for (int place = 0; place < QUEUE_CELLS; place++) begin
+      read_check(k, STATUS, (32'(QUEUE_CELLS) << 8) | 32'd1, STATUS_MASK);
+      queue_quick(k, number++);
+
+      // enable for one hclk cycle
+      add_request(k, 1'b1, CTRL, WORD, 32'd1);
+      expect_response(k, 1'b0, 32'd0, 32'd0, 1'b1);
+      add_request(k, 1'b1, CTRL, WORD, 32'd0);
+      expect_response(k, 1'b0, 32'd0, 32'd0, 1'b1);
+      run_requests(k);
+      wait_frames(k);
+    end
+  endtask
+
+  // Every place of the queue holds the head of a full queue in turn, then
+  // the queues drain in order
+  task automatic run_queue();
+    on_each(STEP_START);
+    on_each(STEP_QUICK);
+    on_each(STEP_RING);
+    on_each(STEP_ENABLE);
+    wait_results(2 * QUEUE_CELLS * 400);
+    for (int k = 0; k < INSTANCES; k++)
+      if (credits_back[k] != 2 * QUEUE_CELLS + 1 || credits[k] != 1)
+        report_error($sformatf("instance %0d: %0d credits back for %0d cells, %0d held", k,
+                               credits_back[k], 2 * QUEUE_CELLS + 1, credits[k]));
+    on_each(STEP_COUNTS);
+  endtask
+
   // Register test on every port, LIMIT and THRESHOLD around hresetn, then
   // the dictionary under rst_n
   task automatic run_ahb();
@@ -2575,7 +2627,7 @@ module omp_row_tb #(
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "workload", "steering", "randdict", "sparse": watchdog_ns = 1.5e6;
-      "credits", "passthru", "ahb":                 watchdog_ns = 4.0e5;
+      "credits", "passthru", "ahb", "queue":        watchdog_ns = 4.0e5;
       default: begin
         watchdog_ns = 1.0e3;
         abort_run($sformatf("unknown test '%s'", test_name));
@@ -2589,6 +2641,7 @@ module omp_row_tb #(
       "randdict": run_randdict();
       "sparse":   run_sparse();
       "credits":  run_credits();
+      "queue":    run_queue();
       "passthru": run_passthru();
       "ahb":      run_ahb();
       default:    abort_run($sformatf("unknown test '%s'", test_name));
