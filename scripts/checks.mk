@@ -299,11 +299,16 @@ JOIN_DRC_CHECK = python3 scripts/join_drc.py --gds $(ROW)/final.gds --top omp_ro
     --block omp --deck $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
     --mp 4 --work $(ROW_CHECK_DIR)/join_drc
 
-# The survivors of the row's mutant draw of release 1.1 (run S15) are proved
-# on one block, each against the RTL revision that its file names. A
-# survivor whose proof is undecided within the limit fails the check. About
-# 4 minutes on 4 processes.
-MUTANT_PROOF_CHECK = python3 scripts/mutant_proof.py tests/cases/mutants/row-1.1 \
+# The survivors of the row's latest draw, read from the sign-off report, are
+# proved on one block, each against the RTL revision that its file names.
+# The check fails on a survivor without a file in the set, on a file that
+# is no survivor there, and on a proof that is not closed, unless the file
+# lists the survivor with its reason. About 4 minutes on 4 processes.
+ROW_MUTANT_REPORT ?= build/signoff/omp_row/mutants/mutants.csv
+ROW_MUTANT_SET    ?= tests/cases/mutants/row-2.0
+
+MUTANT_PROOF_CHECK = python3 scripts/mutant_proof.py $(ROW_MUTANT_SET) \
+    --report $(ROW_MUTANT_REPORT) \
     --liberty $(SLOW_LIBS) --work $(ROW_CHECK_DIR)/mutant_proof --jobs 4 --limit 60
 
 check-row:

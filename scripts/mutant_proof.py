@@ -5,6 +5,7 @@
 
 import argparse
 import concurrent.futures
+import csv
 import hashlib
 import json
 import os
@@ -62,8 +63,55 @@ def read_mutant(path):
         if (not isinstance(edit.get("line"), int) or not isinstance(edit.get("original"), str)
                 or not isinstance(edit.get("mutated"), list)):
             raise CheckError(f"{path} has an edit without line, original and mutated")
+    if "listed" in mutant and not (isinstance(mutant["listed"], str) and mutant["listed"].strip()):
+        raise CheckError(f"{path} has a listed entry without a reason")
     mutant["path"] = path
     return mutant
+
+
+# --------------------------------------------------------------------------
+# Survivors of a draw
+# --------------------------------------------------------------------------
+
+# mutants.csv of a sign-off draw: number, draw, verdict, run and change
+def read_survivors(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"mutant report not found: {path}")
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    header = ["number", "draw", "verdict", "run", "change"]
+    if not rows or rows[0] != header:
+        raise CheckError(f"{path} does not start with the header {','.join(header)}")
+    if len(rows) == 1:
+        raise CheckError(f"{path} lists no mutant")
+    survivors = {}
+    for line, row in enumerate(rows[1:], start=2):
+        if len(row) != len(header) or not row[0].isdigit():
+            raise CheckError(f"line {line} of {path} cannot be read: {','.join(row)}")
+        number, draw, verdict, _, change = row
+        if verdict == "survived":
+            survivors[int(number)] = (draw, change)
+        elif verdict not in ("caught", "proved", "set aside", "replaced"):
+            raise CheckError(f"line {line} of {path} has the verdict '{verdict}'")
+    return survivors
+
+
+# Every survivor of the report needs a file of the same change in the set,
+# and every file of the set must be a survivor there.
+def cover_report(verdict, survivors, mutants, report):
+    by_number = {mutant["number"]: mutant for mutant in mutants}
+    for number, (draw, change) in sorted(survivors.items()):
+        mutant = by_number.get(number)
+        if mutant is None:
+            verdict.fail(f"survivor {number} of {report} ({draw}) has no mutant file, so it "
+                         f"is neither proved nor listed: {change}")
+        elif mutant.get("change") != change:
+            verdict.fail(f"survivor {number} of {report} reads '{change}', but "
+                         f"{mutant['path']} describes '{mutant.get('change')}'")
+    for number, mutant in sorted(by_number.items()):
+        if number not in survivors:
+            verdict.fail(f"{mutant['path']}: mutant {number} is no survivor of {report}")
+    verdict.note(f"{len(survivors)} survivors in {report}, {len(mutants)} mutant files")
 
 
 # --------------------------------------------------------------------------
@@ -289,6 +337,9 @@ def main():
     parser.add_argument("--limit", type=int, default=60,
                         help="seconds of proof for each mutant")
     parser.add_argument("--conflicts", type=int, default=1000)
+    parser.add_argument("--report",
+                        help="mutants.csv of the draw whose survivors the files must cover; "
+                             "a file with a 'listed' reason may then stay unproved")
     args = parser.parse_args()
     verdict = Verdict("mutant_proof")
     work = work_dir(os.path.abspath(args.work))
@@ -301,6 +352,8 @@ def main():
     numbers = [mutant["number"] for mutant in mutants]
     if len(set(numbers)) != len(numbers):
         raise CheckError("two mutant files carry the same number")
+    if args.report:
+        cover_report(verdict, read_survivors(args.report), mutants, args.report)
 
     # Sources of every original and mutant, before anything is built
     revisions = {}
@@ -349,22 +402,34 @@ def main():
                     del proofs[number]
             time.sleep(0.5)
 
+    # With a report, an undecided proof of a listed survivor is accepted. A
+    # counterexample never is, since the listing claims no output changes.
     rows = []
+    proved = 0
+    listed = 0
     for mutant, _ in sorted(ready, key=lambda item: item[0]["number"]):
         result, how, seconds = results[mutant["number"]]
         line = (f"mutant {mutant['number']} ({mutant['revision']}, {mutant['path']}): "
                 f"{result} in {seconds:.0f} s, {how}")
         if result == "PROVED":
+            proved += 1
             verdict.ok(line)
+        elif result == "UNDECIDED" and args.report and "listed" in mutant:
+            listed += 1
+            verdict.ok(f"{line}; listed: {mutant['listed']}")
         else:
             verdict.fail(line)
-        rows.append([str(mutant["number"]), mutant["revision"], result, f"{seconds:.0f}"])
+        rows.append([str(mutant["number"]), mutant["revision"], result,
+                     "yes" if "listed" in mutant else "no", f"{seconds:.0f}"])
 
     if rows:
-        verdict.table("verdicts", ["mutant", "revision", "verdict", "seconds"], rows)
+        verdict.table("verdicts", ["mutant", "revision", "verdict", "listed", "seconds"], rows)
     code = verdict.finish()
-    verdict.figure("mutants_proved", verdict.passes)
-    print(f"mutant proofs: {verdict.passes} of {len(mutants)} proved", flush=True)
+    verdict.figure("mutants_proved", proved)
+    summary = f"mutant proofs: {proved} of {len(mutants)} proved"
+    if args.report:
+        summary += f", {listed} listed as undecided"
+    print(summary, flush=True)
     return code
 
 

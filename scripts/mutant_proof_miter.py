@@ -144,6 +144,17 @@ def literal(literal_of, value):
     return literal_of[value >> 1] ^ (value & 1)
 
 
+# A kit SRAM ignores its address, data, mask and read and write enables
+# while A_MEN is low, so those pins count only where either copy's A_MEN is
+# high. A_MEN itself and the BIST pins are compared in every step.
+IDLE_PINS = re.compile(r"^(.+)\.A_(ADDR|DIN|BM|REN|WEN)(\[\d+\])?$")
+
+
+def idle_pin_enable(name):
+    match = IDLE_PINS.match(name)
+    return f"{match.group(1)}.A_MEN" if match else None
+
+
 # Both models on shared inputs, where the mutant reads the original's copy
 # of every merged register. The outputs compare the next states of merged
 # pairs and then the ports. Without sequential every register is cut into a
@@ -196,11 +207,18 @@ def miter(gold, gate, pairs, merged, sequential):
         checks.append(("register", index))
     gold_outputs = {gold.output_names[index]: literal(gold_of, value)
                     for index, value in enumerate(gold.outputs)}
+    gate_outputs = {gate.output_names[index]: literal(gate_of, value)
+                    for index, value in enumerate(gate.outputs)}
     for index, value in enumerate(gate.outputs):
         name = gate.output_names[index]
         if name not in gold_outputs:
             raise CheckError(f"output {name} of the mutant is no output of the original")
-        builder.outputs.append(builder.difference(gold_outputs[name], literal(gate_of, value)))
+        differs = builder.difference(gold_outputs[name], literal(gate_of, value))
+        enable = idle_pin_enable(name)
+        if enable in gold_outputs and enable in gate_outputs:
+            differs = builder.conjunction(
+                differs, builder.either(gold_outputs[enable], gate_outputs[enable]))
+        builder.outputs.append(differs)
         checks.append(("port", name))
     if len(gold_outputs) != len(gate.outputs):
         raise CheckError("the original and the mutant differ in their outputs")

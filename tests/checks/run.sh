@@ -865,6 +865,27 @@ if wants mutant_proof; then
         mutant_proof $mutants/bad/garbled.json
     expect_fail mutant_missing "mutant file not found" \
         mutant_proof $mutants/absent.json
+
+    # Survivors of a draw's report against the set. Mutant 22 of S22 is
+    # proved, and mutant 27 is listed with an undecided proof.
+    reports=$mutants/reports
+    set=$mutants/row-2.0
+    expect_pass mutant_report \
+        mutant_proof --jobs 2 --limit 60 --report $reports/one.csv $set/22.json
+    expect_pass mutant_listed \
+        mutant_proof --jobs 2 --limit 30 --report $reports/listed.csv $set/22.json $set/27.json
+    expect_fail mutant_unlisted "mutant 27 \(ccf42a5, [^)]*\): UNDECIDED in|mutant proofs: 1 of 2 proved$" \
+        mutant_proof --jobs 2 --limit 30 $set/22.json $set/27.json
+    expect_fail mutant_uncovered "survivor 99 of [^ ]*uncovered.csv \(control\) has no mutant file, so it is neither proved nor listed" \
+        mutant_proof --report $reports/uncovered.csv $set/22.json
+    expect_fail mutant_moved "survivor 22 of [^ ]*moved.csv reads 'rtl/omp_refit.sv:329" \
+        mutant_proof --report $reports/moved.csv $set/22.json
+    expect_fail mutant_not_survivor "mutant 27 is no survivor of [^ ]*one.csv" \
+        mutant_proof --limit 30 --report $reports/one.csv $set/22.json $set/27.json
+    expect_fail mutant_report_garbled "does not start with the header" \
+        mutant_proof --report $reports/garbled.csv $set/22.json
+    expect_fail mutant_report_missing "mutant report not found" \
+        mutant_proof --report $reports/absent.csv $set/22.json
 fi
 
 # --------------------------------------------------------------------------
