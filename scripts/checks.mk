@@ -302,8 +302,8 @@ JOIN_DRC_CHECK = python3 scripts/join_drc.py --gds $(ROW)/final.gds --top omp_ro
 # The survivors of the row's latest draw, read from the sign-off report, are
 # proved on one block, each against the RTL revision that its file names.
 # The check fails on a survivor without a file in the set, on a file that
-# is no survivor there, and on a proof that is not closed, unless the file
-# lists the survivor with its reason. About 4 minutes on 4 processes.
+# is no survivor there, and on every proof that is not closed, listed or
+# not. About 3 minutes on 4 processes.
 ROW_MUTANT_REPORT ?= build/signoff/omp_row/mutants/mutants.csv
 ROW_MUTANT_SET    ?= tests/cases/mutants/row-2.0
 

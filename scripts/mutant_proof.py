@@ -100,9 +100,11 @@ def read_survivors(path):
 # and every file of the set must be a survivor there.
 def cover_report(verdict, survivors, mutants, report):
     by_number = {mutant["number"]: mutant for mutant in mutants}
+    missing = 0
     for number, (draw, change) in sorted(survivors.items()):
         mutant = by_number.get(number)
         if mutant is None:
+            missing += 1
             verdict.fail(f"survivor {number} of {report} ({draw}) has no mutant file, so it "
                          f"is neither proved nor listed: {change}")
         elif mutant.get("change") != change:
@@ -112,6 +114,7 @@ def cover_report(verdict, survivors, mutants, report):
         if number not in survivors:
             verdict.fail(f"{mutant['path']}: mutant {number} is no survivor of {report}")
     verdict.note(f"{len(survivors)} survivors in {report}, {len(mutants)} mutant files")
+    return missing
 
 
 # --------------------------------------------------------------------------
@@ -338,8 +341,7 @@ def main():
                         help="seconds of proof for each mutant")
     parser.add_argument("--conflicts", type=int, default=1000)
     parser.add_argument("--report",
-                        help="mutants.csv of the draw whose survivors the files must cover; "
-                             "a file with a 'listed' reason may then stay unproved")
+                        help="mutants.csv of the draw whose survivors the files must cover")
     args = parser.parse_args()
     verdict = Verdict("mutant_proof")
     work = work_dir(os.path.abspath(args.work))
@@ -352,8 +354,9 @@ def main():
     numbers = [mutant["number"] for mutant in mutants]
     if len(set(numbers)) != len(numbers):
         raise CheckError("two mutant files carry the same number")
+    missing = 0
     if args.report:
-        cover_report(verdict, read_survivors(args.report), mutants, args.report)
+        missing = cover_report(verdict, read_survivors(args.report), mutants, args.report)
 
     # Sources of every original and mutant, before anything is built
     revisions = {}
@@ -402,8 +405,8 @@ def main():
                     del proofs[number]
             time.sleep(0.5)
 
-    # With a report, an undecided proof of a listed survivor is accepted. A
-    # counterexample never is, since the listing claims no output changes.
+    # An undecided proof fails even where the survivor is listed, and the
+    # summary counts the listed ones apart
     rows = []
     proved = 0
     listed = 0
@@ -414,9 +417,9 @@ def main():
         if result == "PROVED":
             proved += 1
             verdict.ok(line)
-        elif result == "UNDECIDED" and args.report and "listed" in mutant:
+        elif result == "UNDECIDED" and "listed" in mutant:
             listed += 1
-            verdict.ok(f"{line}; listed: {mutant['listed']}")
+            verdict.fail(f"{line}; listed: {mutant['listed']}")
         else:
             verdict.fail(line)
         rows.append([str(mutant["number"]), mutant["revision"], result,
@@ -426,9 +429,11 @@ def main():
         verdict.table("verdicts", ["mutant", "revision", "verdict", "listed", "seconds"], rows)
     code = verdict.finish()
     verdict.figure("mutants_proved", proved)
+    unlisted = missing + sum(1 for mutant, _ in ready
+                             if results[mutant["number"]][0] != "PROVED" and "listed" not in mutant)
     summary = f"mutant proofs: {proved} of {len(mutants)} proved"
     if args.report:
-        summary += f", {listed} listed as undecided"
+        summary += f", {listed} listed as undecided, {unlisted} neither proved nor listed"
     print(summary, flush=True)
     return code
 

@@ -867,16 +867,15 @@ if wants mutant_proof; then
         mutant_proof $mutants/absent.json
 
     # Survivors of a draw's report against the set. Mutant 22 of S22 is
-    # proved, and mutant 27 is listed with an undecided proof.
+    # proved, and mutant 27 is listed with an undecided proof, which still
+    # fails.
     reports=$mutants/reports
     set=$mutants/row-2.0
     expect_pass mutant_report \
         mutant_proof --jobs 2 --limit 60 --report $reports/one.csv $set/22.json
-    expect_pass mutant_listed \
+    expect_fail mutant_listed "mutant 27 \(ccf42a5, [^)]*\): UNDECIDED in .*; listed: The residual|mutant proofs: 1 of 2 proved, 1 listed as undecided, 0 neither proved nor listed" \
         mutant_proof --jobs 2 --limit 30 --report $reports/listed.csv $set/22.json $set/27.json
-    expect_fail mutant_unlisted "mutant 27 \(ccf42a5, [^)]*\): UNDECIDED in|mutant proofs: 1 of 2 proved$" \
-        mutant_proof --jobs 2 --limit 30 $set/22.json $set/27.json
-    expect_fail mutant_uncovered "survivor 99 of [^ ]*uncovered.csv \(control\) has no mutant file, so it is neither proved nor listed" \
+    expect_fail mutant_uncovered "survivor 99 of [^ ]*uncovered.csv \(control\) has no mutant file, so it is neither proved nor listed|mutant proofs: 1 of 1 proved, 0 listed as undecided, 1 neither proved nor listed" \
         mutant_proof --report $reports/uncovered.csv $set/22.json
     expect_fail mutant_moved "survivor 22 of [^ ]*moved.csv reads 'rtl/omp_refit.sv:329" \
         mutant_proof --report $reports/moved.csv $set/22.json
