@@ -623,9 +623,9 @@ The row's items stand in ``signoff/pending``.
    * - Row mutants (sign-off)
      - Open. The row bench catches 25 of 30 mutants over all modules
        (bar 26) and 17 of 20 in control logic (run S22). The project's own
-       proof on one block proves three of S15's survivors and leaves seven
-       undecided, and the command's proofs do not finish on the flattened
-       row. The block's bench catches 28 of 30 and 20 of 20, and directed
+       proof on one block proves one of the eight survivors and leaves
+       seven undecided, and the command's proofs do not finish on them in
+       the flattened row. The block's bench catches 28 of 30 and 20 of 20, and directed
        tests catch the other two.
    * - ``scan_en`` at a change of mode
      - Not timed. In the row it reaches the four blocks over one net from

@@ -334,3 +334,164 @@ neither caught nor proved.
 * The first cell after each enable or ``hresetn``, about four a run, is only
   bounded, and for a cell with targets the bench accepts whichever of the
   energy, zero-score and norm-floor counts fits.
+
+7 Draw of release 2.0
+=====================
+
+7.1 Runs
+--------
+
+The row's mutants were run alone, each run with its own output folder, on
+four cores of a shared machine. The RTL is that of release 2.0 (commit
+ccf42a5), unchanged at the commits of these runs. The runs are listed in
+the following table.
+
+=============================  ========  ========================  ===========  ===========
+Run and folder                 Commit    Bench                     All          Control
+=============================  ========  ========================  ===========  ===========
+``--only mutants``,            66c0627   Seven runs                25 of 30     17 of 20
+``build/so_rowmut0``
+``--only mutants --seed 2``,   66c0627   Seven runs                28 of 30     14 of 20
+``build/so_rowmut_seed2``
+``--only bench,mutants``,      b0ef0ce   Eight runs, ``queue``     25 of 30     17 of 20
+``build/so_rowmut1``                     added
+=============================  ========  ========================  ===========  ===========
+
+The first run took 12 min 45 s of wall time (763 s in the check), the run
+with seed 2 took 13 min 28 s (806 s) and the last took 13 min 48 s, of
+which 171 s went to the bench check with its build and 827 s to the
+mutants. The draw of the first and the last run is that of S22, with the
+same survivors. The last run reported::
+
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    pass control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+Its bench check passed 12 of 12 items with ``rtl_simulation_s`` 28.1 s for
+the eight runs. The ``queue`` run took 0.64 s of it.
+
+7.2 Survivors of the draw
+-------------------------
+
+Each survivor was read in the report and traced through the RTL and the
+specification to the row's ports. None changes an output in any cycle, so
+no test at the ports can catch it. The survivors are listed in the following
+table with the proof verdict of ``scripts/mutant_proof.py`` on one block
+(60 s for each, on four processes, run on the report of ``so_rowmut1``).
+
+======  =======================================  ==============================================  ==========
+Number  Change                                   Why no output changes                           Proof
+======  =======================================  ==============================================  ==========
+2       Score gate of lane 2 opens whenever its  The count reads 15 outside a pass only after    Undecided
+        count reads 15                           an abort, and each pass rewrites the score
+                                                 before the argmax takes it
+3       Residual entry 5 loads whenever the      The write index rests at the last update        Undecided
+        write index is 5                         index, which ends at 0 after every sweep
+22      The refit's idle clear of its inner      The inner index is 0 in every state outside     Proved
+        index made in the drain state            the build sweep
+23, 92  Control gate of lane 0 (lane 3) open     The read count runs on in the drain cycles and  Undecided
+        whenever its module gate is              the bank pins move while ``A_MEN`` is low.
+                                                 Every pass restarts the count
+27      The broadcast runs on without end        The lanes take samples only in their own read   Undecided
+                                                 windows, which every pass start restarts
+103     ``valid1`` of lane 3 reads 1             Lane 3's score valid is not used, and its sums  Undecided
+                                                 and score are rewritten before they are taken
+104     ``solve_done`` inverted in the refit's   ``solve_done`` can stay high until the next     Undecided
+        module gate enable                       refit start, and the sequencer reads it only
+                                                 in its solve state
+======  =======================================  ==============================================  ==========
+
+Mutants 23 and 92 first gave a counterexample at the pins of the bank
+macro: the address moved in a cycle with ``A_MEN`` low. The proof now
+compares the address, data, mask and enable pins of a macro only while its
+``A_MEN`` is high in either copy, which is the condition under which the
+kit's model acts on them, and both became undecided. The bar of 26 of 30
+over all modules therefore cannot be met on this draw: the five survivors
+over all modules are equivalent by reading, and one of them is proved. The
+control bar is met.
+
+7.3 Draw of seed 2
+------------------
+
+A second draw (``--seed 2``) was made to look for gaps of the bench beyond
+the sign-off draw. It caught 28 of 30 over all modules, with two others
+proved equivalent by the command and one set aside, and 14 of 20 in
+control logic, at the bar. Its survivors were traced in the same way.
+
+* 97, the gate of tag entry 19 in instance 2 opening whenever the write
+  pointer is 19 and no queue write ends, was a real gap. While the queue is
+  full, the write pointer rests on the head's place, and the tag of a cell
+  waiting in the staging slot overwrites the head's tag. The seven runs
+  filled the queue only from place 0.
+* 29 (``wide_valid`` of the refit without reset), 31 (``~abort`` stuck at
+  1 in the broadcast), 94 (``update_valid`` of the refit without reset),
+  100 (the refit's scale step skipped) and 105 (the norm floor flag set
+  throughout the norm state) change no output by reading.
+* 93 leaves out the abort of a pass that the energy test ends. The pass
+  then runs on until the next cell's pass restarts the lanes, and scores
+  still in the argmax can enter the next cell's running maximum. A stale
+  score only changes a pick where it is larger than every score of the
+  next cell, so a test needs a cell just below the energy test followed by
+  a weaker one. No such test was written.
+* 104, a credit lost when a queue write and a malformed frame that claims
+  the freed slot end in the same cycle, needs a one-beat frame in exactly
+  that cycle. No test was written.
+
+7.4 Queue run
+-------------
+
+The ``queue`` run fills every instance's queue with 32 quick cells and one
+more in the staging slot with the solvers disabled. It then enables each
+solver for one ``hclk`` cycle at a time, 32 times, so that one cell leaves
+the queue, the waiting cell takes its place and a new cell waits behind
+it. The head of a full queue with a claimed slot behind it thus stands at
+every place of the ring. ``STATUS`` must read 32 cells before each step, and
+every result word, credit and count is checked as in the other runs. The
+run takes 45 us of simulated time.
+
+The seed-2 netlist with the new bench (the command's build of the draw,
+repeated by hand with the bench of commit b0ef0ce) passes the run without a
+mutant and fails it on mutant 97 with::
+
+    BENCH FAIL queue: clk cycle 3698, 27731.2 ns: instance 2: result word expected
+      a8009c0000000000 (tag 150013 ...) seen a8019c0000000000 (tag 150033 ...)
+
+The other survivors of that draw pass it. The run does not catch any
+survivor of the sign-off draw, and the draw of seed 2 was not repeated
+through the command with the new bench.
+
+7.5 Proof set
+-------------
+
+``make check-row`` now reads the survivors from the row's latest draw
+(``build/signoff/omp_row/mutants/mutants.csv``, or ``ROW_MUTANT_REPORT``)
+and proves the set ``tests/cases/mutants/row-2.0``, whose files carry the
+report's own description of each survivor. The check fails on a survivor
+without a file, on a file that is no survivor of the report and on every
+proof that does not close. A file may list its survivor with the reason it
+stays, and the last line counts listed survivors apart from those neither
+proved nor listed, but a listed survivor with an undecided proof still
+fails. On the report of ``so_rowmut1`` the check failed, as it must while
+proofs are open, in 3 min 29 s on four processes::
+
+    mutant proofs: 1 of 8 proved, 7 listed as undecided, 0 neither proved nor listed
+
+``tests/checks/run.sh mutant_proof`` passed 13 of 13 in 5 min. Its new cases
+are a report whose one survivor is proved (the check passes), a listed
+survivor with an undecided proof, the same without a report, a survivor
+without a file, a survivor described by another draw, a file that is no
+survivor, a garbled header and a missing report, and each of the last
+seven fails with the expected line, for example::
+
+    FAIL mutant_proof: survivor 99 of tests/cases/mutants/reports/uncovered.csv (control)
+      has no mutant file, so it is neither proved nor listed: ...
+    mutant proofs: 1 of 1 proved, 0 listed as undecided, 1 neither proved nor listed
+
+7.6 Not done
+------------
+
+* The bar of 26 of 30 is not met, and ``omp_row:mutants`` stays a listed
+  miss. Seven of the eight survivors stay unproved within 60 s, and their
+  equivalence rests on reading of the RTL.
+* Survivors 93 and 104 of the draw of seed 2 have no test.
+* The proof holds ``scan_en`` and ``test_mode`` at 0 and starts every
+  register at zero.
