@@ -355,12 +355,14 @@ Run and folder                 Commit    Bench                     All          
 ``build/so_rowmut_seed2``
 ``--only bench,mutants``,      b0ef0ce   Eight runs, ``queue``     25 of 30     17 of 20
 ``build/so_rowmut1``                     added
+``--only mutants --seed 2``,   63fab7c   Eight runs                28 of 30     15 of 20
+``build/so_rowmut_seed2b``
 =============================  ========  ========================  ===========  ===========
 
 The first run took 12 min 45 s of wall time (763 s in the check), the run
-with seed 2 took 13 min 28 s (806 s) and the last took 13 min 48 s, of
-which 171 s went to the bench check with its build and 827 s to the
-mutants. The draw of the first and the last run is that of S22, with the
+with seed 2 took 13 min 28 s (806 s), the third took 13 min 48 s, of which
+171 s went to the bench check with its build and 827 s to the mutants, and
+the second run with seed 2 took 14 min 16 s (854 s). The draw of the first and the last run is that of S22, with the
 same survivors. The last run reported::
 
     fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
@@ -455,9 +457,10 @@ mutant and fails it on mutant 97 with::
     BENCH FAIL queue: clk cycle 3698, 27731.2 ns: instance 2: result word expected
       a8009c0000000000 (tag 150013 ...) seen a8019c0000000000 (tag 150033 ...)
 
-The other survivors of that draw pass it. The run does not catch any
-survivor of the sign-off draw, and the draw of seed 2 was not repeated
-through the command with the new bench.
+The other survivors of that draw pass it. The draw of seed 2 repeated
+through the command with the eight runs then caught mutant 97 in the
+``queue`` run and 15 of 20 in control logic, with the other survivors as
+before. The run does not catch any survivor of the sign-off draw.
 
 7.5 Proof set
 -------------
@@ -493,5 +496,10 @@ seven fails with the expected line, for example::
   miss. Seven of the eight survivors stay unproved within 60 s, and their
   equivalence rests on reading of the RTL.
 * Survivors 93 and 104 of the draw of seed 2 have no test.
+* The ``queue`` run reaches every place of the ring only while a one-cycle
+  ``hclk`` enable takes exactly one cell, as the RTL does because a quick
+  cell outlasts the synchronized enable. The specification does not state
+  it, so the run does not check it, and a place skipped would pass
+  unnoticed.
 * The proof holds ``scan_en`` and ``test_mode`` at 0 and starts every
   register at zero.
