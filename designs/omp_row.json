@@ -40,6 +40,7 @@
       "+test=randdict",
       "+test=sparse",
       "+test=credits",
+      "+test=queue",
       "+test=passthru",
       "+test=ahb"
     ]
