@@ -354,6 +354,12 @@ set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
 
+# The row's reset buffers and clock tree take about 0.53 ns of the release
+# of rst_n ahead of this block's pin (flat timing of the row in runs 012
+# and 015), so the repairs give rst_n that much more input delay and keep
+# the row's release above its 0.106 ns.
+set_input_delay {*}$compute_edge -max [expr {3.0 + $row_reset_margin}] [get_ports rst_n]
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

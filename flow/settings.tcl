@@ -68,6 +68,7 @@ set max_skew          0.3
 set cluster_diameter  100
 set clock_max_slew    0.15
 set hold_margin       0.1
+set row_reset_margin  0.7
 set setup_margin      0.0
 
 # Each SRAM clock pin leads the earliest of its capture registers by about
