@@ -370,20 +370,28 @@ CI_EARLY_ROW = mkdir -p $(CI_DIR)/row && \
 reset-tests:
 	tests/reset/run.sh $(if $(RESET_TEST_REVISION),--revision $(RESET_TEST_REVISION))
 
+# The tests and the layout steps run side by side, which keeps CI near 20
+# minutes with the row's reset tests and proof cases.
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/results
 	@date +%s > $(CI_DIR)/start
+	@$(MAKE) --no-print-directory -j 2 ci-tests ci-layout
+	@echo "ci took $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) s"
+	$(call tally,$(CI_DIR))
+
+.PHONY: ci-tests ci-layout
+ci-tests:
 	$(call run_check,$(CI_DIR),model_tests,python3 -m pytest -q tests/test_model.py)
 	$(call run_check,$(CI_DIR),model_cases,python3 model/gen_cases.py --check)
 	$(call run_check,$(CI_DIR),check_tests,$(CI_CHECK_TESTS))
-	$(call run_check,$(CI_DIR),signoff_function,$(CI_SIGNOFF))
 	$(call run_check,$(CI_DIR),mutant_tests,tests/mutants/run.sh)
 	$(call run_check,$(CI_DIR),reset_tests,tests/reset/run.sh)
+
+ci-layout:
+	$(call run_check,$(CI_DIR),signoff_function,$(CI_SIGNOFF))
 	$(call run_check,$(CI_DIR),flow,$(MAKE) --no-print-directory ci-flow)
 	$(call run_check,$(CI_DIR),floorplan,$(CI_FLOORPLAN))
 	$(call run_check,$(CI_DIR),equivalence,$(MAKE) --no-print-directory $(EQUIVALENCE_TARGET))
 	$(call run_check,$(CI_DIR),early_block,$(CI_EARLY_BLOCK))
 	$(call run_check,$(CI_DIR),early_row,$(CI_EARLY_ROW))
-	@echo "ci took $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) s"
-	$(call tally,$(CI_DIR))
