@@ -2,9 +2,9 @@
 .. 014-grade-power.rst   Power of the 133 MHz grade and routing overflow
 .. ==========================================================================
 
-==================================================
-Flow runs 014 to 016: grade power and route overflow
-==================================================
+=============================================================
+Flow runs 014 to 017: grade power, route overflow, row reset
+=============================================================
 
 Release 2.0 drew 28.20 mW at typical on the sustained workload in sign-off
 (S21) against the grade's bound of 25.33 mW, and its global routing left 22
@@ -13,7 +13,8 @@ overflowed cells. The breakdown of that layout (run B1,
 buffers and 10.77 mW in the lanes. The changes were chosen from it
 (:doc:`../doc/spec` section 12.1) and laid out in three runs, each in full,
 each measured with ``make power-breakdown`` and with sign-off's ``power``
-check alone.
+check alone. Run 017 then mended the row's release of ``rst_n``, which run
+015 had broken.
 
 ==========  ============================  ==================================
 Run         Commit                        Content
@@ -25,6 +26,8 @@ Run         Commit                        Content
                                           terms, with the flow of run 014
 016         9348010 (branch, not merged)  Run 015 with the score registers'
                                           data held between loads
+017         7d36d3f RTL, flow of a5f8ba5  Run 015 with the release of
+                                          ``rst_n`` repaired for the row
 ==========  ============================  ==================================
 
 1 Clock tree
@@ -116,12 +119,39 @@ at the slow corner with default activity fell by 0.3%, and setup slack fell
 from +0.116 to +0.011 ns. With a setup margin of 0.3 ns it changed nothing.
 It was not taken.
 
-4 Result
+4 Release of rst_n in the row
+=============================
+
+``make check-row`` on run 015 failed flat timing: the release of ``rst_n``
+missed recovery by 0.115 ns at slow at ``u_link.c1_credit[3]`` of instance
+1, against the row's bar of +0.106 ns and +0.260 ns in release 2.0. The
+block's own release kept +0.42 ns, and the row takes about 0.53 ns ahead of
+the block's pin in its reset buffers and clock tree. Inside the block the
+path ran from the pin down 640 um to the gate that joins ``rst_n`` and
+``reset_seen`` and then 950 um east to the link's stage 3, on 16 repair
+buffers, 12 of them of single or double strength. The tree stage now repairs
+the path with 0.7 ns more input delay on ``rst_n``; the other stages keep
+the constraints as they are.
+
+=====================================  ==========  ==========
+Release of ``rst_n``, slow             Run 015     Run 017
+=====================================  ==========  ==========
+Block, worst register (routed)         +0.42 ns    +1.41 ns
+Flat row, worst register               -0.115 ns   +0.759 ns
+Flat row, worst path of all            -0.115 ns   +0.250 ns
+=====================================  ==========  ==========
+
+Run 017's breakdown (B5) reads 23.392 mW, and sign-off's power check alone
+reads 25.082 mW. The clock tree is that of run 015, since the repair comes
+after it.
+
+5 Result
 ========
 
-Sign-off's power check alone on run 015 read 25.147 mW, 0.18 mW under the
-bound. The margin is small against the tree's spread between placements,
-so any later change of the netlist must be measured again.
+Release 2.1 is run 017. Sign-off's power check alone read 25.082 mW, 0.25 mW
+under the bound. The margin is small against the tree's spread between
+placements, so any later change of the netlist must be measured again.
 
 Not checked here: timing, clocks and the project's own checks of runs 014
-and 016, which are development layouts. Run 015's are in the release runs.
+and 016, which are development layouts. Run 017's are in the release runs
+(``runs/s26-release-2.1.rst``).
