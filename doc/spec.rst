@@ -738,6 +738,13 @@ Held broadcast sample removed               0.24 mW     Register power in run B1
 Total                                       2.8 mW      23.4 mW expected
 ==========================================  ==========  ==============================
 
+The layout of release 2.1 (flow run 017) reads 23.39 mW in the breakdown
+and 25.08 mW in sign-off's power check, against 23.4 mW expected
+(``runs/014-grade-power.rst``). A third change, which held the score
+registers' data pins still between loads, saved 0.32 mW of register data,
+but the tree that the builder made for its placement took 0.51 mW more, so
+it was not taken.
+
 These ideas were judged and not taken. Sizing cells down after routing
 (``repair_timing -recover_power``) changed 1,017 cells of the 2.0 netlist's
 routed layout, saved 0.3% at the slow corner with default activity, and cost
