@@ -11,6 +11,7 @@ cd "$(dirname "$0")/../.."
 
 work=build/mutant_tests
 mutants=tests/cases/mutants/block-2.0
+mutants_now=tests/cases/mutants/block-2.1
 jobs=4
 mkdir -p "$work"
 
@@ -20,8 +21,8 @@ mkdir -p "$work"
 
 # name, mutant file, RTL files the harness takes (all for the whole block)
 declare -A mutant_of=(
-    [residual_reset]=$mutants/03.json
-    [refit_saturation]=$mutants/31.json
+    [residual_reset]="$mutants/03.json $mutants_now/03.json"
+    [refit_saturation]="$mutants/31.json $mutants_now/30.json"
 )
 declare -A rtl_of=(
     [residual_reset]=all
@@ -109,24 +110,28 @@ for name in "${tests[@]}"; do
         continue
     fi
 
-    copy=$work/$name/mutant_rtl
-    rm -rf "$copy"
-    if ! write_mutant "${mutant_of[$name]}" "$copy"; then
-        echo "FAIL $name: cannot apply ${mutant_of[$name]}"
-        failed=$((failed + 1))
-        continue
-    fi
-    echo "$name on the RTL with ${mutant_of[$name]}"
-    simulate "$name" "$copy" "$work/$name/mutant"
-    status=$?
-    if [ $status -eq 0 ]; then
-        echo "FAIL $name: passes on the mutant"
-        failed=$((failed + 1))
-    elif [ $status -eq 2 ]; then
-        failed=$((failed + 1))
-    else
-        echo "PASS $name: passes on the RTL and catches the mutant"
-    fi
+    for file in ${mutant_of[$name]}; do
+        label=$(basename "$(dirname "$file")")_$(basename "$file" .json)
+        copy=$work/$name/$label/mutant_rtl
+        rm -rf "$copy"
+        if ! write_mutant "$file" "$copy"; then
+            echo "FAIL $name: cannot apply $file"
+            failed=$((failed + 1))
+            continue 2
+        fi
+        echo "$name on the RTL with $file"
+        simulate "$name" "$copy" "$work/$name/$label/mutant"
+        status=$?
+        if [ $status -eq 0 ]; then
+            echo "FAIL $name: passes on the mutant of $file"
+            failed=$((failed + 1))
+            continue 2
+        elif [ $status -eq 2 ]; then
+            failed=$((failed + 1))
+            continue 2
+        fi
+    done
+    echo "PASS $name: passes on the RTL and catches the mutants"
 done
 
 echo "mutant tests: $((${#tests[@]} - failed)) of ${#tests[@]} passed"
