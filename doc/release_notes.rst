@@ -21,7 +21,46 @@ runs.
 1 Release 2.1
 =============
 
-Release 2.1 is in preparation.
+1.1 Changes
+-----------
+
+Release 2.1 replaces release 2.0 in the row and in the SoC at the same
+133.3 MHz grade. The outline, all 387 pins and the pin order are those of
+release 1.0, and every limit of 2.0 holds. Its plan is ``doc/spec.rst``
+section 12, reviewed against the requirements in ``doc/design_review.rst``
+(V1 to V6 and W1 to W10).
+
+The block's power on the sustained workload at typical falls from 28.20 mW
+to 25.08 mW (S26), under the grade's bound of 25.33 mW. The clock tree is
+built with leaves of up to eight sinks at 0.15 ns slew, the lanes hold
+their read count and its tags once, in ``omp_lane_control``, and the held
+broadcast sample is gone. Every clock gate ahead of cleared registers
+passes the clock while their clear is low, so every unit clears from any
+power-up state in silicon and in edge-triggered models. The SRAM tie cells
+stand at their pins and the strip east of bank 3 is kept free of cells, so
+global routing ends without overflow. The tree stage repairs the release of
+``rst_n`` with the row's reset buffers allowed for. The flow runs are
+recorded in ``runs/014-grade-power.rst``.
+
+1.2 Commit and tag
+------------------
+
+The design, constraint, layout, sign-off and view files of release 2.1 are
+those of commit @@COMMIT@@, on which S26 to S29 ran. Tag ``v2.1`` marks
+@@TAGCOMMIT@@.
+
+1.3 Sign-off
+------------
+
+@@SIGNOFF@@
+
+1.4 Views
+---------
+
+The views of ``build/omp/release/`` and their SHA-256 sums are listed in
+the following table.
+
+@@VIEWS@@
 
 2 Release 2.0
 =============
