@@ -17,15 +17,20 @@ east and the credit chain east to west, by pins that touch across each join.
 The ports and transfers are specified in :doc:`interface`, and the
 structure, clocking and floorplan in :doc:`spec`.
 
-Release 2.0 runs ``clk`` at 133.3 MHz (7.5 ns), the speed grade of
-:doc:`spec` section 11, where releases 1.0 to 1.2 ran it at 120 MHz. The
-outline, every pin and the pin order are those of release 1.0, so the block
-is a drop-in replacement for release 1.2 in the row and in the SoC, and the
-SoC's clock and reset timing must meet the budgets of sections 4 to 6 at
-the new period. The hand-off views come from flow run 012, which holds the
-spare cells of section 11. Each figure below names the run that made it,
-which is ``make check-block`` on that layout for the figures of the
-project's checks, in the call of ``make signoff`` that ran S21 to S23.
+Release 2.1 runs ``clk`` at 133.3 MHz (7.5 ns), the speed grade of
+:doc:`spec` section 11 that release 2.0 introduced, where releases 1.0 to
+1.2 ran it at 120 MHz. It brings the block's power under the grade's bound
+and lets every unit clear from any power-up state (:doc:`spec` section 12).
+The outline, every pin and the pin order are those of release 1.0, so the
+block is a drop-in replacement for release 2.0 in the row and in the SoC,
+and the SoC's clock and reset timing must meet the same budgets of sections
+4 to 6. The hand-off views come from flow run 017, which holds the spare
+cells of section 11. Each figure below names the run that made it. The
+figures of the project's checks come from ``make check-block`` and ``make
+check-row`` on that layout (together S28), in the call of ``make signoff``
+that ran S26 on the block and S27 on the row. The row is judged again in
+S29 and the block's release run is S30, and no figure here is taken from
+them.
 
 2 Views
 =======
@@ -33,7 +38,7 @@ project's checks, in the call of ``make signoff`` that ran S21 to S23.
 ``make views`` builds the hand-off views and copies them under the
 integrator's names into ``build/omp/release/``, with their SHA-256 sums
 in ``SHA256SUMS``. The views are listed in the following table. The
-abstract, the three models, the pin order and the spare map of run 012 are
+abstract, the three models, the pin order and the spare map of run 017 are
 also committed in ``views/`` by ``make handoff``, and the block's sign-off
 compares them with each build. The Liberty models are written at the
 grade's 7.5 ns ``clk``, so a timer that reads them times the block at
@@ -51,19 +56,19 @@ grade's 7.5 ns ``clk``, so a timer that reads them times the block at
      - ``flow/merge_gds.py``, from the final DEF with the kit's cell and
        SRAM layouts
      - None
-     - Routed layout of flow run 012
+     - Routed layout of flow run 017
    * - ``omp.lef``
      - ``flow/abstract.tcl``, a plain abstract without bloated obstructions
      - None
-     - Routed layout of flow run 012
+     - Routed layout of flow run 017
    * - ``omp.v``
      - ``flow/finish.tcl``, with the scan chains stitched
      - None
-     - Routed layout of flow run 012
+     - Routed layout of flow run 017
    * - ``omp_slow.lib``
      - ``flow/views.tcl``
      - 1.08 V, 125 C
-     - Routed layout of flow run 012 and its SPEF, the kit's slow cell and
+     - Routed layout of flow run 017 and its SPEF, the kit's slow cell and
        SRAM models
    * - ``omp_typ.lib``
      - ``flow/views.tcl``
@@ -93,18 +98,19 @@ grade's 7.5 ns ``clk``, so a timer that reads them times the block at
    * - ``omp_spares.csv``
      - ``scripts/spare_map.py``
      - None
-     - Final DEF of flow run 012
+     - Final DEF of flow run 017
 
 Each Liberty model is written in a separate session with only its
 corner's libraries loaded. Its constraints are the functional ones without
 the port driving cell, which would otherwise count into every input arc. The
 model writer leaves out path exceptions that name an end point (``-to``),
 among them the bounds between ``clk`` and ``hclk``. Where such a bound
-applies, the models may be tighter than the block. Against routed timing of
-two abutted instances the models were within 42 ps at slow, 28 ps at typical
-and 19 ps at fast, each time worst at ``u_omp0/credit_in[0]`` (input, hold),
-where the model is pessimistic (``make check-row`` on the views of flow run
-012, in the call of ``make signoff`` that ran S21 to S23).
+applies, the models may be tighter than the block. Against flat routed
+timing of the row's four abutted instances the models were within 66 ps at
+slow, 45 ps at typical and 28 ps at fast, each time worst at
+``u_omp3/ahb_hrdata[1]`` (output, setup), where the model is pessimistic
+(``make check-row`` on the views of flow run 017, in the call of ``make
+signoff`` that ran S26 and S27).
 
 The kit has one extraction rule set, nominal only. The three SPEF files are
 therefore the same extraction and have the same SHA-256 sum. The sign-off
@@ -148,9 +154,9 @@ Each west pin and its east counterpart have the same y offset, layer
 (Metal3) and width, with ``credit_out[i]`` opposite ``credit_in[i]``. The
 west and east edges carry no supply ring. ``scripts/abutment.py`` checks
 the abstract, the GDS with its pin labels, and the ports of the three
-models. It passed on the views of flow run 012 (137 of 137 pairs), and
+models. It passed on the views of flow run 017 (137 of 137 pairs), and
 ``scripts/pin_compare.py`` found the outline and all 387 pins of the abstract
-equal to those of release 1.0, so release 2.0 takes the place of 1.0 to 1.2
+equal to those of release 1.0, so release 2.1 takes the place of 1.0 to 2.0
 in the row unchanged.
 The wells of two abutted blocks stand 1.36 um apart at a join, and both are
 ``VDD``. ``make check-row`` runs the kit's DRC deck across each join and
@@ -173,24 +179,25 @@ for ``clk``, at the six SRAM ``A_CLK`` pins, with propagated clocks and the
 extracted SPEF. The slow corner uses the final SDC with its
 ``sg13g2_buf_4`` port driver, and typical and fast use an ideal edge at the
 pin. The cells and nets of the trees carry the late derate of 1.05, and
-without it the figures are the given ones divided by 1.05 (2.132 ns for the
+without it the figures are the given ones divided by 1.05 (2.194 ns for the
 latest ``clk`` sink at slow). All figures come from the ``clock_tree*``
-entries of ``make check-block`` on the layout of flow run 012, in the call
-that ran S21 to S23. Each SRAM clock pin arrives 0.056 to 0.154 ns ahead of
-its capture registers at slow and 0.031 to 0.072 ns at fast.
+entries of ``make check-block`` on the layout of flow run 017, in the call
+that ran S26 and S27. Each SRAM clock pin arrives 0.037 to 0.142 ns ahead of
+its capture registers at slow, 0.032 to 0.097 ns at typical and 0.020 to
+0.062 ns at fast.
 
 =======  ========================  ==========  ========================  ==========
 Corner   ``clk`` insertion (ns),   ``clk``     ``hclk`` insertion (ns),  ``hclk``
          earliest to latest        skew (ns)   earliest to latest        skew (ns)
 =======  ========================  ==========  ========================  ==========
-slow     1.789 to 2.239            0.450       0.805 to 0.883            0.078
-typ      1.087 to 1.380            0.293       0.425 to 0.475            0.050
-fast     0.738 to 0.932            0.194       0.289 to 0.326            0.037
+slow     1.869 to 2.304            0.435       0.849 to 0.883            0.035
+typ      1.148 to 1.425            0.277       0.451 to 0.476            0.025
+fast     0.766 to 0.947            0.181       0.312 to 0.327            0.016
 =======  ========================  ==========  ========================  ==========
 
-``clk`` reaches 8,450 sinks, most of them behind two clock gates in
-series (:doc:`spec`, section 6.1). The earliest is the SRAM clock pin of
-bank 1 and the latest a write data register of lane 2. ``hclk`` reaches 151 sinks, the
+``clk`` reaches 8,322 sinks, most of them behind two clock gates in
+series (:doc:`spec`, section 6.1). The earliest is a register of the refit
+and the latest a bank address register of lane 3. ``hclk`` reaches 151 sinks, the
 150 flops of the bus slave and the scan lockup latch, and no SRAM. The
 specification caps the ``clk`` tree at 2.7 ns insertion and 0.6 ns skew at
 the slow corner. It gives no cap for ``hclk``, whose figures are measured
@@ -262,6 +269,15 @@ section 7, and :doc:`spec`, section 6.2).
      - ``LIMIT`` and ``THRESHOLD`` while it is low, dictionary, compute
        domain and queue
 
+Every unit reaches its reset state from any power-up state of its
+registers, also when ``rst_n`` and ``hresetn`` are low from the first cycle
+(:doc:`spec` section 12.2). Each clock gate ahead of cleared registers
+passes the clock while their clear is low, so every clear meets a clock
+edge while the clocks run in reset, as required below. The gate-level runs
+of the block and the row pass from the start states ``seed1`` to ``seed3``
+and ``ones`` (S26 and S27). The requirements on the SoC are those of
+release 2.0.
+
 The SoC must provide the following.
 
 - The release of each reset synchronous to its own clock, within the 3.0 ns
@@ -281,9 +297,9 @@ and ``THRESHOLD`` read as their reset values (3 and 0) from the first
 ``hclk`` cycle and take them on the second ``hclk`` edge, unless a write
 lands on that edge. The dictionary survives a reset of ``rst_n`` alone,
 because no SRAM pin moves between ``clk`` edges when it falls. The
-assertion of the compute reset at the SRAM pins keeps 0.779 ns of setup and
-1.573 ns of hold slack at slow, and 4.532 ns and 0.602 ns at fast
-(``reset_timing`` of ``make check-block`` on the layout of flow run 012).
+assertion of the compute reset at the SRAM pins keeps 0.727 ns of setup and
+2.589 ns of hold slack at slow, and 4.480 ns and 1.063 ns at fast
+(``reset_timing`` of ``make check-block`` on the layout of flow run 017).
 
 In the row, ``rst_n`` and ``hresetn`` each reach the four blocks through a
 balanced tree of ``sg13g2_buf_16`` from a port buffer of the same size.
@@ -327,11 +343,11 @@ table.
 ==================  ======  ===================  ================================
 Level               Share   Measured             Run
 ==================  ======  ===================  ================================
-Block, ``VDD``      2.0%    0.164% (1.96 mV)     Sign-off run S21 on the layout
-                                                 of flow run 012
-Block, ``VSS``      2.0%    0.113% (1.36 mV)     As above
-Row                 1.0%    0.045%, estimate     Sign-off run S22 on the views of
-                                                 flow run 012
+Block, ``VDD``      2.0%    0.125% (1.50 mV)     Sign-off run S26 on the layout
+                                                 of flow run 017
+Block, ``VSS``      2.0%    0.080% (0.96 mV)     As above
+Row                 1.0%    0.044%, estimate     Sign-off run S27 on the views of
+                                                 flow run 017
 ==================  ======  ===================  ================================
 
 The block's drop is static, at the typical corner and the sign-off power of
@@ -343,7 +359,8 @@ estimate.
 =======
 
 Power is taken over the steady window of the testbench's sustained
-four-target workload (``+test=workload``, about 230 to 1,044 us) and over
+four-target workload (``+test=workload``, about 230 to 1,055 us in the
+project's checks and 207 to 950 us in sign-off's own run) and over
 the window of its idle run (``+test=idle``, 1.6 to 21.6 us, clocks running
 and queue empty), on the final netlist with the extracted SPEF. The figures
 are given in the following table.
@@ -360,13 +377,13 @@ are given in the following table.
    * - Four-target load, sign-off
      - typical
      - Standard cells and the six SRAMs, no glitch power
-     - 28.20 mW at 133.3 MHz (22.80 mW in release 1.2 at 120 MHz, over
-       the grade's bound of 25.33 mW, open)
-     - Sign-off run S21 on the layout of flow run 012
+     - 25.08 mW at 133.3 MHz (28.20 mW in release 2.0, under the
+       grade's bound of 25.33 mW)
+     - Sign-off run S26 on the layout of flow run 017
    * - Of which standard cells
      - typical
      - Standard cells
-     - 21.17 mW
+     - 18.05 mW
      - As above
    * - Of which SRAMs
      - typical
@@ -376,26 +393,40 @@ are given in the following table.
    * - Four-target load, standard cells
      - slow
      - Standard cells
-     - 13.80 mW
-     - ``make check-block`` on the layout of flow run 012
+     - 11.68 mW
+     - ``make check-block`` on the layout of flow run 017
    * - Idle, standard cells
      - slow
      - Standard cells
-     - 1.61 mW
+     - 1.48 mW
      - As above
    * - Idle over load
      - slow
      - Standard cells
-     - 11.63% (limit 15%)
+     - 12.66% (limit 15%)
+     - As above
+   * - Four-target load, breakdown
+     - typical
+     - Standard cells and the six SRAMs
+     - 23.39 mW
+     - ``make power-breakdown`` (run B5) on the layout of flow run 017
+   * - Idle, breakdown
+     - typical
+     - Standard cells and the six SRAMs
+     - 2.00 mW
      - As above
 
 The idle check times the block at the slow corner, not at typical, and
 leaves the SRAMs out, because the specification's idle limit counts standard
-cells only. No idle figure has been made at the typical corner. The power
-of release 1.1 was cut from that of 1.0 by the changes recorded in
-``runs/power-recovery.rst``. Release 2.0 draws 28.20 mW against release
-1.2's 22.80 mW, 11% more energy per cycle, and ``make power-breakdown``
-puts 10.8 of its 26.2 mW in the lanes (``runs/s21-release-2.0.rst``).
+cells only. The breakdown reads the same layout with the project's own
+timer at typical, and sign-off reads 1.07 times its load figure. Of the
+breakdown's 23.39 mW, 8.6 mW are in the lanes, 7.9 mW in the banks with
+their SRAMs and 2.8 mW in the clock buffers and inverters. The power of
+release 1.1 was cut from that of 1.0 by the changes recorded in
+``runs/power-recovery.rst``. Release 2.1 draws 25.08 mW against release
+2.0's 28.20 mW and 0.25 mW under the grade's bound, which is about 1% less
+energy per cycle than release 1.2. Its changes and the breakdowns before
+and after them are recorded in ``runs/014-grade-power.rst``.
 
 9 Scan
 ======
@@ -406,16 +437,16 @@ be high throughout scan test, so that every unit takes its clear from
 ``rst_n`` rather than from a release register in a chain. Shift runs at 25 MHz with
 ``clk`` and ``hclk`` from one source (``constraints/omp_shift.sdc``). The
 chains and their lengths are given in the following table (``scan_shift``
-of ``make check-block`` on the layout of flow run 012). No spare flop is in
+of ``make check-block`` on the layout of flow run 017). No spare flop is in
 a chain.
 
 =======  =======  ==========================================================
 Chain    Flops    Content
 =======  =======  ==========================================================
-0        1,075    The 150 ``hclk`` flops of the bus slave, the lockup latch,
-                  then 925 ``clk`` flops
-1        1,075    ``clk`` flops
-2 to 7   1,074    ``clk`` flops
+0        1,059    The 150 ``hclk`` flops of the bus slave, the lockup latch,
+                  then 909 ``clk`` flops
+1        1,059    ``clk`` flops
+2 to 7   1,058    ``clk`` flops
 =======  =======  ==========================================================
 
 The lockup latch ``scan_lockup`` (``sg13g2_dllrq_1``) is open while ``hclk``
@@ -485,8 +516,8 @@ rails off the block's Metal1 obstruction, which reaches the block's edges.
 11 Spare cells and metal-only changes
 =====================================
 
-The layout holds 159 groups of spare cells, 3,582 cells and 39,099 um2
-(3.4% of the standard-cell area), so that a fix after the base layers are
+The layout holds 158 groups of spare cells, 3,561 cells and 38,904 um2
+(3.5% of the standard-cell area), so that a fix after the base layers are
 made needs new metal only. Every group holds the cells of the following
 table, and 81 groups also hold a scan flop (``sg13g2_sdfrbpq_1``) and a
 clock gate (``sg13g2_slgcp_1``).
@@ -513,15 +544,15 @@ of the cells of each 130 um tile, with a second group where the control
 registers are dense, and keep clear of the bus channel (y 523.0 to 751.7
 um), the 70 um band beside each SRAM's pins and the SRAMs' capture regions.
 They are legalized in their own stage and held there. Every standard cell
-outside these bands lies within 89.7 um of a group, cells in a kept band
-within 159.2 um, and every cell within 154.9 um of a spare flop and clock
-gate (``spare_map`` of ``make check-block`` on flow run 012).
+outside these bands lies within 91.9 um of a group, cells in a kept band
+within 160.5 um, and every cell within 155.9 um of a spare flop and clock
+gate (``spare_map`` of ``make check-block`` on flow run 017).
 
 The spare map ``views/omp_spares.csv`` lists every spare of the hand-off
 layout with its group, place, region and state (free, or used by a fix),
-and is written by ``scripts/spare_map.py``. Release 2.0 uses none. Release
-1.2 used 24 spares on its own base layout, and its change is in the RTL of
-release 2.0.
+and is written by ``scripts/spare_map.py``. Release 2.1 uses none. Release
+1.2 used 24 spares on its own base layout, and its change has been in the
+RTL since release 2.0.
 
 A later metal-only fix follows the procedure of release 1.2.
 
@@ -563,12 +594,16 @@ The SRAMs of ``omp.v`` are the kit's macros, whose functional models come
 with the kit.
 
 Every unit but the link and the intake is cleared through its release
-register (section 6). A two-state simulation that starts a release register
-at 0 holds that unit's clear low from power-up, so the clear never falls,
-and flip-flop models that clear on the falling edge keep their start values
-there (``signoff/pending``, ``omp_row:gatesim``). Start such a simulation
-from zeros, or from an unknown state in a four-state simulator, in which the
-clears act. The silicon's clears are level-sensitive.
+register (section 6). A two-state simulation can start a release register
+at 0, which holds that unit's clear low from power-up, so the clear never
+falls. Because each clock gate ahead of cleared registers passes the clock
+while their clear is low, flip-flop models that act on a clear only at its
+falling edge or at a clock edge still clear every unit on the first
+``clk`` and ``hclk`` edges of reset. The last and tag registers of link
+stage 3 keep their start value until the first beat passes, and they are
+don't-care while ``cell_out_valid`` is low. Release 2.0 had to be started
+from zeros, or from an unknown state in a four-state simulator, for its
+clears to act in such models. The silicon's clears are level-sensitive.
 
 13 Known limits
 ===============
@@ -589,8 +624,9 @@ the SoC.
 14 Open items
 =============
 
-The items that are open for integration are listed in the following table.
-The row's items stand in ``signoff/pending``.
+The items that are open for integration, and those of release 2.0 that
+release 2.1 closes, are listed in the following table. The row's open items
+stand in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -599,34 +635,45 @@ The row's items stand in ``signoff/pending``.
    * - Item
      - State and reason
    * - Power bound of the grade
-     - Open. The sustained workload draws 28.20 mW at typical (S21)
-       against 25.33 mW, release 1.2's 22.80 mW at the grade's clock. The
-       SoC's power budget must allow for the measured figure.
+     - Met. The sustained workload draws 25.08 mW at typical (S26) against
+       25.33 mW, release 1.2's 22.80 mW at the grade's clock. The margin of
+       0.25 mW is below the spread of about 0.3 mW that the clock tree
+       builder's choice of buffer sizes gave between placements of nearly
+       the same netlist (``runs/014-grade-power.rst``), so any later change
+       of the netlist must be measured again.
    * - Starting utilization
-     - Open. The grade's RTL fills the outline of release 1.0 to 54.85% at
-       the floorplan against 53%. The outline is unchanged, so integration
-       is not affected.
+     - Open. The RTL of release 2.1 fills the outline of release 1.0 to
+       54.52% at the floorplan against 53% (CI's floorplan check), from
+       54.85% in release 2.0. The outline is unchanged, so integration is
+       not affected.
    * - Row gate-level runs from random starts (sign-off)
-     - Open. A release register that powers up at 0 keeps its unit's clear
-       low, so edge-triggered clear models never clear the unit (section 12,
-       design review G13). The silicon's clears are level-sensitive.
+     - Closed. Every unit clears from any power-up state (section 6), and
+       the row's gate-level runs on the synthesized and the final netlist
+       pass from ``seed1`` to ``seed3`` and ``ones`` (S27).
    * - Row port slack (sign-off)
      - Open as a fault of the command. The row has no registers, so its
        port budgets count from the bare clock edge while the blocks' models
-       carry their own clock insertion (setup -1.098 ns, hold -2.123 ns, run
-       S22). The flat row check passes in both modes at all corners
-       (+0.179 ns setup at slow, +0.104 ns hold at fast).
+       carry their own clock insertion (setup -1.091 ns, hold -2.181 ns, run
+       S27). The flat row check passes in both modes at all corners
+       (+0.250 ns setup at slow, +0.063 ns hold at fast, S28).
    * - Row parasitics (sign-off)
      - Open as a fault of the command. The 411 bus nets between abutted
-       blocks join by touching pins and carry no wire to extract. Routing
-       finds no open, and LVS passes on them.
+       blocks join by touching pins and carry no wire to extract (411 of
+       1,823 loaded nets, run S27). Routing finds no open, and LVS passes on
+       them.
    * - Row mutants (sign-off)
-     - Open. The row bench catches 25 of 30 mutants over all modules
-       (bar 26) and 17 of 20 in control logic (run S22). The project's own
-       proof on one block proves one of the eight survivors and leaves
-       seven undecided, and the command's proofs do not finish on them in
-       the flattened row. The block's bench catches 28 of 30 and 20 of 20, and directed
+     - Met. The row bench catches 27 of 30 mutants over all modules
+       (bar 26) and 18 of 20 in control logic (bar 14, run S27). S27 still
+       failed the check, only because the item stood in ``signoff/pending``
+       with nothing left to fail, and it has since been taken off that list.
+       The block's bench catches 28 of 30 and 20 of 20 (S26), and directed
        tests catch the other two.
+   * - Proof of the row's survivors (``make check-row``)
+     - Open. The proof could not run, because it does not read the verdict
+       ``equivalent`` that S27's report gives one control mutant, so
+       ``make check-row`` passed 4 of its 5 checks (S28). The three
+       survivors over all modules and the two in control logic are not
+       proved equivalent by the project.
    * - ``scan_en`` at a change of mode
      - Not timed. In the row it reaches the four blocks over one net from
        an ``sg13g2_buf_4`` and is held by case analysis in both modes.
