@@ -46,7 +46,7 @@ recorded in ``runs/014-grade-power.rst``.
 ------------------
 
 The design, constraint, layout, sign-off and view files of release 2.1 are
-those of commit @@COMMIT@@, on which S26 to S29 ran. Tag ``v2.1`` marks
+those of commit @@COMMIT@@, on which S26 to S30 ran. Tag ``v2.1`` marks
 @@TAGCOMMIT@@.
 
 1.3 Sign-off
