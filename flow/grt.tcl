@@ -24,6 +24,14 @@ check_placement -verbose
 # the router will see.
 global_route -start_incremental
 detailed_placement
+
+# The router copies the markers of the first route into the report of the
+# incremental one when it stores none of its own, which counted an overflow
+# that the second route had cleared. The old markers go first.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+}
 file delete -force $build_dir/grt_congestion.rpt
 global_route -end_incremental -congestion_iterations 100 -congestion_report_file $build_dir/grt_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
