@@ -18,7 +18,8 @@ import omp_model as model  # noqa: E402
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
-SEEDS = {"basic": 1, "edge": 2, "workload": 3, "limit": 4, "randdict": 5, "sparse": 6}
+SEEDS = {"basic": 1, "edge": 2, "workload": 3, "limit": 4, "randdict": 5, "sparse": 6,
+         "last127": 7}
 
 
 class CoverageError(Exception):
@@ -507,6 +508,41 @@ def build_sparse(rng):
     return dictionary, 3, 0, cells
 
 
+# The argmax takes atom 127 last in every pass, so each pass after its pick
+# ends on an atom that is skipped.
+LAST_ATOM = model.ATOMS - 1
+LAST_POSITIONS = (0, 0, 1, 1, 2, 2)
+RANK_AMPLITUDES = ((50, 60), (32, 42), (20, 28), (10, 16))
+
+
+def last_atom_cell(rng, dictionary, position):
+    # Three other targets away from both ends of the steering range, since
+    # atom 0 lies next to atom 127 in angle
+    for _ in range(200):
+        others = separated_atoms(rng, 3, 10)
+        if min(others) < 8 or max(others) > LAST_ATOM - 8:
+            continue
+        atoms = others[:position] + [LAST_ATOM] + others[position:]
+        targets = [(atom, random_amplitude(rng, *RANK_AMPLITUDES[rank]))
+                   for rank, atom in enumerate(atoms)]
+        samples, _ = target_cell(dictionary, targets, rng, 8)
+        trace = model.run_cell(dictionary, samples, 3, 0)
+        if trace.stop == "limit" and trace.picks[position] == LAST_ATOM:
+            return random_tag(rng), samples
+    raise CoverageError(f"last127: no cell picks atom {LAST_ATOM} at position {position}")
+
+
+def build_last127(rng):
+    dictionary = steering_dictionary()
+
+    # exact target, whose second pass stops on a zero score
+    cells = [(random_tag(rng), [(200 * i, 200 * q) for i, q in dictionary[LAST_ATOM]])]
+
+    for position in LAST_POSITIONS:
+        cells.append(last_atom_cell(rng, dictionary, position))
+    return dictionary, 3, 0, cells
+
+
 BUILDERS = {
     "basic": build_basic,
     "edge": build_edge,
@@ -514,6 +550,7 @@ BUILDERS = {
     "limit": build_limit,
     "randdict": build_randdict,
     "sparse": build_sparse,
+    "last127": build_last127,
 }
 
 
@@ -610,6 +647,20 @@ def check_sparse(traces, cells, dictionary):
         require(changed >= count, f"sparse: {name} changes {changed} cells, fewer than {count}")
 
 
+def check_last127(traces, cells, dictionary):
+    for index, trace in enumerate(traces):
+        require(LAST_ATOM in trace.picks, f"last127 cell {index}: atom {LAST_ATOM} not picked")
+        require(trace.passes > trace.picks.index(LAST_ATOM) + 1,
+                f"last127 cell {index}: no pass after the pick of atom {LAST_ATOM}")
+    require(traces[0].picks == [LAST_ATOM] and traces[0].stop == "zero_score",
+            "last127: exact target does not stop on a zero score")
+    for position in sorted(set(LAST_POSITIONS)):
+        found = [trace for trace in traces
+                 if trace.stop == "limit" and trace.picks.index(LAST_ATOM) == position]
+        require(len(found) == LAST_POSITIONS.count(position),
+                f"last127: {len(found)} four-target cells pick atom {LAST_ATOM} at position {position}")
+
+
 CHECKS = {
     "basic": check_basic,
     "edge": check_edge,
@@ -617,6 +668,7 @@ CHECKS = {
     "limit": check_limit,
     "randdict": check_randdict,
     "sparse": check_sparse,
+    "last127": check_last127,
 }
 
 
