@@ -39,6 +39,7 @@
       "+test=steering",
       "+test=randdict",
       "+test=sparse",
+      "+test=last127",
       "+test=credits",
       "+test=queue",
       "+test=passthru",

@@ -32,13 +32,14 @@ module omp_row_tb #(
   localparam real         HCLK_PERIOD_NS   = 20.0;
   localparam real         HCLK_PHASE_NS    = 3.7;
 
-  localparam int          SETS             = 6;
+  localparam int          SETS             = 7;
   localparam int          SET_BASIC        = 0;
   localparam int          SET_EDGE         = 1;
   localparam int          SET_LIMIT        = 2;
   localparam int          SET_RANDDICT     = 3;
   localparam int          SET_SPARSE       = 4;
   localparam int          SET_WORKLOAD     = 5;
+  localparam int          SET_LAST127      = 6;
 
   localparam logic [12:0] CTRL             = 13'h1000;
   localparam logic [12:0] LIMIT            = 13'h1004;
@@ -264,7 +265,8 @@ module omp_row_tb #(
   // Vector sets
   // ========================================================================
 
-  string       set_names      [SETS] = '{"basic", "edge", "limit", "randdict", "sparse", "workload"};
+  string       set_names      [SETS] = '{"basic", "edge", "limit", "randdict", "sparse", "workload",
+                                         "last127"};
 
   // One bit above the width of each entry stays set where the file gave no
   // line, so a short or missing file is caught.
@@ -2363,6 +2365,23 @@ module omp_row_tb #(
     on_each(STEP_READBACK, SET_SPARSE);
   endtask
 
+  // The last127 set whole on each instance. Every pass after the pick of
+  // atom 127 ends on a take that the argmax skips.
+  task automatic run_last127();
+    load_set(SET_LAST127);
+    on_each(STEP_START);
+    on_each(STEP_LOAD, SET_LAST127);
+    on_each(STEP_CONFIGURE, SET_LAST127);
+    for (int k = 0; k < INSTANCES; k++) plan_cells(k, SET_LAST127, 0, set_cells[SET_LAST127]);
+    upstream_percent = 20;
+    credit_percent   = 2;
+    on_each(STEP_ENABLE);
+    wait_results(set_cells[SET_LAST127] * CELL_TIMEOUT);
+    upstream_percent = 0;
+    credit_percent   = 0;
+    on_each(STEP_COUNTS);
+  endtask
+
   // West words alone, then with own words, then with every slot taken
   task automatic run_passthru();
     int total;
@@ -2634,6 +2653,7 @@ module omp_row_tb #(
     case (test_name)
       "workload", "steering", "randdict", "sparse": watchdog_ns = 1.5e6;
       "credits", "passthru", "ahb", "queue":        watchdog_ns = 4.0e5;
+      "last127":                                    watchdog_ns = 6.0e5;
       default: begin
         watchdog_ns = 1.0e3;
         abort_run($sformatf("unknown test '%s'", test_name));
@@ -2646,6 +2666,7 @@ module omp_row_tb #(
       "steering": run_steering();
       "randdict": run_randdict();
       "sparse":   run_sparse();
+      "last127":  run_last127();
       "credits":  run_credits();
       "queue":    run_queue();
       "passthru": run_passthru();
