@@ -509,27 +509,41 @@ def build_sparse(rng):
 
 
 # The argmax takes atom 127 last in every pass, so each pass after its pick
-# ends on an atom that is skipped.
+# ends on an atom that is skipped. With four lanes the takes before it are
+# atoms 95 and 63, the last atoms of lanes 2 and 1.
 LAST_ATOM = model.ATOMS - 1
-LAST_POSITIONS = (0, 0, 1, 1, 2, 2)
+LANE_ENDS = (LAST_ATOM, 95, 63)
+LAST_ORDERS = ((LAST_ATOM, None, None, None),
+               (None, LAST_ATOM, None, None),
+               (None, LAST_ATOM, None, None),
+               (None, None, LAST_ATOM, None),
+               (None, None, LAST_ATOM, None),
+               LANE_ENDS + (None,))
 RANK_AMPLITUDES = ((50, 60), (32, 42), (20, 28), (10, 16))
 
 
-def last_atom_cell(rng, dictionary, position):
-    # Three other targets away from both ends of the steering range, since
-    # atom 0 lies next to atom 127 in angle
+def ordered_cell(rng, dictionary, order):
+    """Four targets whose amplitudes fall with their place in order, kept
+    when the model picks the given atoms at those places."""
+    fixed = [atom for atom in order if atom is not None]
     for _ in range(200):
-        others = separated_atoms(rng, 3, 10)
-        if min(others) < 8 or max(others) > LAST_ATOM - 8:
+        # Other targets stay clear of both ends of the steering range, since
+        # atom 0 lies next to atom 127 in angle.
+        others = separated_atoms(rng, order.count(None), 10)
+        if any(atom < 8 or atom > LAST_ATOM - 8 for atom in others):
             continue
-        atoms = others[:position] + [LAST_ATOM] + others[position:]
+        if any(abs(atom - other) < 10 for atom in fixed for other in others):
+            continue
+        free = iter(others)
+        atoms = [next(free) if atom is None else atom for atom in order]
         targets = [(atom, random_amplitude(rng, *RANK_AMPLITUDES[rank]))
                    for rank, atom in enumerate(atoms)]
         samples, _ = target_cell(dictionary, targets, rng, 8)
         trace = model.run_cell(dictionary, samples, 3, 0)
-        if trace.stop == "limit" and trace.picks[position] == LAST_ATOM:
+        if trace.stop == "limit" and all(atom is None or pick == atom
+                                         for atom, pick in zip(order, trace.picks)):
             return random_tag(rng), samples
-    raise CoverageError(f"last127: no cell picks atom {LAST_ATOM} at position {position}")
+    raise CoverageError(f"last127: no cell picks the atoms in the order {order}")
 
 
 def build_last127(rng):
@@ -538,10 +552,9 @@ def build_last127(rng):
     # exact target, whose second pass stops on a zero score
     cells = [(random_tag(rng), [(200 * i, 200 * q) for i, q in dictionary[LAST_ATOM]])]
 
-    for position in LAST_POSITIONS:
-        cells.append(last_atom_cell(rng, dictionary, position))
+    for order in LAST_ORDERS:
+        cells.append(ordered_cell(rng, dictionary, order))
     return dictionary, 3, 0, cells
-
 
 BUILDERS = {
     "basic": build_basic,
@@ -654,12 +667,14 @@ def check_last127(traces, cells, dictionary):
                 f"last127 cell {index}: no pass after the pick of atom {LAST_ATOM}")
     require(traces[0].picks == [LAST_ATOM] and traces[0].stop == "zero_score",
             "last127: exact target does not stop on a zero score")
-    for position in sorted(set(LAST_POSITIONS)):
-        found = [trace for trace in traces
-                 if trace.stop == "limit" and trace.picks.index(LAST_ATOM) == position]
-        require(len(found) == LAST_POSITIONS.count(position),
-                f"last127: {len(found)} four-target cells pick atom {LAST_ATOM} at position {position}")
+    four = [trace for trace in traces if trace.stop == "limit"]
+    for position in range(3):
+        require(any(trace.picks.index(LAST_ATOM) == position for trace in four),
+                f"last127: no four-target cell picks atom {LAST_ATOM} at position {position}")
 
+    # a pass that ends on three skipped takes, and one on the last two only
+    require(any(trace.picks[:3] == list(LANE_ENDS) for trace in four),
+            f"last127: no cell picks atoms {LANE_ENDS} in its first three passes")
 
 CHECKS = {
     "basic": check_basic,
