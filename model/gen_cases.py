@@ -18,7 +18,8 @@ import omp_model as model  # noqa: E402
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
-SEEDS = {"basic": 1, "edge": 2, "workload": 3, "limit": 4, "randdict": 5, "sparse": 6}
+SEEDS = {"basic": 1, "edge": 2, "workload": 3, "limit": 4, "randdict": 5, "sparse": 6,
+         "last127": 7}
 
 
 class CoverageError(Exception):
@@ -507,6 +508,54 @@ def build_sparse(rng):
     return dictionary, 3, 0, cells
 
 
+# The argmax takes atom 127 last in every pass, so each pass after its pick
+# ends on an atom that is skipped. With four lanes the takes before it are
+# atoms 95 and 63, the last atoms of lanes 2 and 1.
+LAST_ATOM = model.ATOMS - 1
+LANE_ENDS = (LAST_ATOM, 95, 63)
+LAST_ORDERS = ((LAST_ATOM, None, None, None),
+               (None, LAST_ATOM, None, None),
+               (None, LAST_ATOM, None, None),
+               (None, None, LAST_ATOM, None),
+               (None, None, LAST_ATOM, None),
+               LANE_ENDS + (None,))
+RANK_AMPLITUDES = ((50, 60), (32, 42), (20, 28), (10, 16))
+
+
+def ordered_cell(rng, dictionary, order):
+    """Four targets whose amplitudes fall with their place in order, kept
+    when the model picks the given atoms at those places."""
+    fixed = [atom for atom in order if atom is not None]
+    for _ in range(200):
+        # Other targets stay clear of both ends of the steering range, since
+        # atom 0 lies next to atom 127 in angle.
+        others = separated_atoms(rng, order.count(None), 10)
+        if any(atom < 8 or atom > LAST_ATOM - 8 for atom in others):
+            continue
+        if any(abs(atom - other) < 10 for atom in fixed for other in others):
+            continue
+        free = iter(others)
+        atoms = [next(free) if atom is None else atom for atom in order]
+        targets = [(atom, random_amplitude(rng, *RANK_AMPLITUDES[rank]))
+                   for rank, atom in enumerate(atoms)]
+        samples, _ = target_cell(dictionary, targets, rng, 8)
+        trace = model.run_cell(dictionary, samples, 3, 0)
+        if trace.stop == "limit" and all(atom is None or pick == atom
+                                         for atom, pick in zip(order, trace.picks)):
+            return random_tag(rng), samples
+    raise CoverageError(f"last127: no cell picks the atoms in the order {order}")
+
+
+def build_last127(rng):
+    dictionary = steering_dictionary()
+
+    # exact target, whose second pass stops on a zero score
+    cells = [(random_tag(rng), [(200 * i, 200 * q) for i, q in dictionary[LAST_ATOM]])]
+
+    for order in LAST_ORDERS:
+        cells.append(ordered_cell(rng, dictionary, order))
+    return dictionary, 3, 0, cells
+
 BUILDERS = {
     "basic": build_basic,
     "edge": build_edge,
@@ -514,6 +563,7 @@ BUILDERS = {
     "limit": build_limit,
     "randdict": build_randdict,
     "sparse": build_sparse,
+    "last127": build_last127,
 }
 
 
@@ -610,6 +660,22 @@ def check_sparse(traces, cells, dictionary):
         require(changed >= count, f"sparse: {name} changes {changed} cells, fewer than {count}")
 
 
+def check_last127(traces, cells, dictionary):
+    for index, trace in enumerate(traces):
+        require(LAST_ATOM in trace.picks, f"last127 cell {index}: atom {LAST_ATOM} not picked")
+        require(trace.passes > trace.picks.index(LAST_ATOM) + 1,
+                f"last127 cell {index}: no pass after the pick of atom {LAST_ATOM}")
+    require(traces[0].picks == [LAST_ATOM] and traces[0].stop == "zero_score",
+            "last127: exact target does not stop on a zero score")
+    four = [trace for trace in traces if trace.stop == "limit"]
+    for position in range(3):
+        require(any(trace.picks.index(LAST_ATOM) == position for trace in four),
+                f"last127: no four-target cell picks atom {LAST_ATOM} at position {position}")
+
+    # a pass that ends on three skipped takes, and one on the last two only
+    require(any(trace.picks[:3] == list(LANE_ENDS) for trace in four),
+            f"last127: no cell picks atoms {LANE_ENDS} in its first three passes")
+
 CHECKS = {
     "basic": check_basic,
     "edge": check_edge,
@@ -617,6 +683,7 @@ CHECKS = {
     "limit": check_limit,
     "randdict": check_randdict,
     "sparse": check_sparse,
+    "last127": check_last127,
 }
 
 
