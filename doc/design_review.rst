@@ -21,7 +21,9 @@ alone, before its RTL changed, which gave G5 to G12. G13 was found by the
 row's gate-level simulation in sign-off run S22. Release 2.0 was read as
 landed, with one ``make signoff`` of it, which gave V1 to V6, and the plan
 of release 2.1 (:doc:`spec` section 12) was reviewed against the
-requirements alone, which gave W1 to W10. The
+requirements alone, which gave W1 to W10. X1 was found while the row's
+surviving mutants of release 2.1's first sign-off (S27) were worked through
+by hand. The
 last column names the bench run (``+test=NAME`` of ``tb/omp_tb.sv``), the
 run record or the script that covers it. Severity is Serious where a
 customer requirement or a locked goal fails, and Minor where only a budget
@@ -293,3 +295,8 @@ The findings are listed in the following table.
      - Serious
      - Gate-level runs of both levels from random starts, directed starts at 0 and at 1, and the bench's resets of ``rst_n`` and ``hresetn`` alone during traffic with an access in the first cycle after each.
      - Sign-off ``gatesim`` of ``omp`` and ``omp_row``, ``make reset-tests``, and the bench's ``rreset`` and ``hreset`` runs.
+   * - X1
+     - A cell picks atom 127 and then needs another pass. That pass ends with the take of atom 127, which is skipped because it was picked, so no valid bit follows it, and the argmax's control clock gate, whose enable left out the three last tags, closes one stage before ``done``. The cell never finishes and the queue stalls. The fault stood from release 1.0, and no vector set picked atom 127.
+     - Serious
+     - The gate also opens on the three last tags (``rtl/omp_argmax.sv``).
+     - The row bench's ``last127`` run with a vector set whose cells pick atom 127 and go on, seen to fail on the RTL before the fix (``runs/row-bench.rst``).
