@@ -102,3 +102,66 @@ a beat. The run covers no reset in mid-traffic, no AHB access in the first
 cycle after a reset and no drop without a credit. Those are left to the
 block's own testbench. The gate-level, coverage and mutant checks of the
 row were not run.
+
+7 Pass ending on a picked atom
+==============================
+
+The argmax takes the four lanes' scores one a cycle, and every pass ends
+with the take of atom 127 in the last window of lane 3. The takes just
+before it are atoms 95 and 63, the last atoms of lanes 2 and 1. When atom
+127 was picked in an earlier pass of the same cell, its take is skipped and
+sets no valid bit. In the RTL of release 2.1 the enable of the argmax's
+control clock gate held the valid bits but not the last tags
+(``last1`` to ``last3``). The gate then closed with the tag in ``last3``,
+``done`` never rose and the cell never finished. The enable now holds all
+three last tags. No vector set picked atom 127, so neither testbench ran
+into the hang.
+
+The ``last127`` set of ``tests/cases`` has seven cells on the steering
+dictionary with LIMIT 4. The first is 200 times atom 127 and stops on a
+zero score in its second pass. In the other six atom 127 is picked first,
+second or third of four targets. One of them picks atoms 127, 95 and 63 in
+its first three passes, so its third pass ends on two skipped takes and its
+fourth on three. Without that cell the valid bits of atoms 95 and 63 keep
+the gate open for ``last1`` and ``last2``, and only the ``last3`` term is
+needed. The run ``test=last127`` sends the whole set to each of the four
+instances and checks every result word, the solve cycles of every cell and
+the counters.
+
+The run was made through the sign-off command with ``--only design,bench``
+on the RTL of release 2.1 (``rtl/`` of commit cea2d03) in a copy of the
+tree and on the RTL with the fix (commit d4a9079). The two enables that
+lack one term were run on ``test=last127`` alone in Verilator, also in
+copies of the tree. The results are given in the following table.
+
+=============================  ===============  ===============  ==================
+RTL                            ``last127``      Other runs       Bench time
+=============================  ===============  ===============  ==================
+Release 2.1                    BENCH FAIL       8 of 8 pass      37.2 s
+Enable without ``last1``       BENCH FAIL       not run          not measured
+Enable without ``last2``       BENCH FAIL       not run          not measured
+Fix                            BENCH PASS       8 of 8 pass      27.4 s
+=============================  ===============  ===============  ==================
+
+On the RTL of release 2.1 every instance hung on its first cell::
+
+    instance 0: 25 words missing, next 52e6be7f00c80000 (tag 0a5cd7 final 1 hit 1 target 0 atom 127 amp 200 0), 0 beats unsent
+    BENCH FAIL last127: clk cycle 52695, 395216.2 ns: result words missing after 28000 cycles
+
+The two partial enables finished the first six cells and hung on the cell
+with atoms 127, 95 and 63 (``4 words missing``). Both passed on the set as
+first committed, which had no such cell.
+
+With the fix the run took 309 us of simulated time and 3.7 s of wall time,
+and all 28 cells were timed exactly. It also passed from seeds 2 and 3 with
+``+verilator+rand+reset+2`` and with ``+verilator+rand+reset+1``. The bench
+time is the figure ``rtl_simulation_s`` of the nine runs, against the 40 s
+that the command allows. Earlier on a busier machine, the nine runs with
+the set as first committed took 33.5 s and the eight runs before it took
+28.0 s. The watchdog of the run is 600 us, about twice a passing run.
+
+The cell with atoms 127, 95 and 63 follows the take order of four lanes,
+which the row's instances have. The order at two lanes was not checked.
+The gate-level, coverage and mutant checks of the row were not run with
+the new run, and the block's own testbench, whose vectors are locked, still
+picks no atom 127.
