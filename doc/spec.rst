@@ -738,8 +738,8 @@ Held broadcast sample removed               0.24 mW     Register power in run B1
 Total                                       2.8 mW      23.4 mW expected
 ==========================================  ==========  ==============================
 
-The layout of release 2.1 (flow run 017) reads 23.39 mW in the breakdown
-and 25.08 mW in sign-off's power check, against 23.4 mW expected
+The layout of release 2.1 (flow run 018) reads 23.17 mW in the breakdown
+and 24.85 mW in sign-off's power check, against 23.4 mW expected
 (``runs/014-grade-power.rst``). A third change, which held the score
 registers' data pins still between loads, saved 0.32 mW of register data,
 but the tree that the builder made for its placement took 0.51 mW more, so

@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 =============================================================
-Flow runs 014 to 017: grade power, route overflow, row reset
+Flow runs 014 to 018: grade power, route overflow, row reset
 =============================================================
 
 Release 2.0 drew 28.20 mW at typical on the sustained workload in sign-off
@@ -28,6 +28,8 @@ Run         Commit                        Content
                                           data held between loads
 017         7d36d3f RTL, flow of a5f8ba5  Run 015 with the release of
                                           ``rst_n`` repaired for the row
+018         d4a9079 RTL, flow of 2b5955f  Run 017 with the argmax fix of
+                                          design review X1
 ==========  ============================  ==================================
 
 1 Clock tree
@@ -145,13 +147,41 @@ Run 017's breakdown (B5) reads 23.392 mW, and sign-off's power check alone
 reads 25.082 mW. The clock tree is that of run 015, since the repair comes
 after it.
 
-5 Result
+5 Argmax fix
+============
+
+After the first sign-off of run 017 (S26 to S29), design review X1 found
+that a cell hangs when a pass ends on an atom 127 picked earlier. The fix
+adds the three last tags to the argmax's control gate (commit d4a9079).
+Run 018 lays it out with the flow of run 017. The first global route left
+one cell over by one track, which the incremental route after the repairs
+cleared; the router then copied the first route's marker into its report,
+and the flow counted it. The flow now clears those markers first
+(commit 2b5955f), and the count reads 0.
+
+=====================================  ==========  ==========
+Figure                                 Run 017     Run 018
+=====================================  ==========  ==========
+Setup at slow, final (flow)            +0.250 ns   +0.265 ns
+Hold at fast, final (flow)             +0.063 ns   +0.111 ns
+Clock buffers (tree builder)           2,072       1,976
+Breakdown load (B5, B6)                23.392 mW   23.170 mW
+Of it clock buffers and inverters      2.808 mW    2.616 mW
+Breakdown idle                         2.000 mW    1.759 mW
+Sign-off power check alone             25.082 mW   24.854 mW
+=====================================  ==========  ==========
+
+The three gates' enables add nothing in the load, and the difference is
+that of the tree that the builder made for the new placement (section 3).
+
+6 Result
 ========
 
-Release 2.1 is run 017. Sign-off's power check alone read 25.082 mW, 0.25 mW
-under the bound. The margin is small against the tree's spread between
-placements, so any later change of the netlist must be measured again.
+Release 2.1 is run 018. Sign-off's power check alone read 24.854 mW, 0.48 mW
+under the bound. The tree's spread between placements of nearly the same
+netlist is about 0.3 mW, so any later change of the netlist must be
+measured again.
 
 Not checked here: timing, clocks and the project's own checks of runs 014
-and 016, which are development layouts. Run 017's are in the release runs
-(``runs/s26-release-2.1.rst``).
+and 016, which are development layouts. Runs 017 and 018 are judged in the
+sign-off runs of ``runs/s26-release-2.1.rst``.
