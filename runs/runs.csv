@@ -44,3 +44,11 @@ S22-row-signoff,2026-12-21,ccf42a5,sign-off FAIL (gatesim),-1.098 (ideal edge; f
 S24-block-release,2026-12-21,ccf42a5,sign-off PASS (release),+0.154,0,+0.091,0,0,1157682,0.611
 S25-row-signoff,2026-12-21,6cf087c,sign-off OPEN,-1.098 (ideal edge; flat +0.179),,-2.123 (ideal edge; flat +0.104),0,0,14737,
 013-lane-registers,2026-12-21,da797fc,placement,+0.171,0.000,-0.628 (ideal clocks),,,1078517,0.578
+014-tree-ties-strip,2026-12-21,66c0627 RTL with flow of 42cbeab,final,+0.203,0.000,+0.110,0,,1130068,0.599
+015-lanes-reset,2026-12-21,7d36d3f,final,+0.248,0.000,+0.112,0,,,
+016-score-isolation,2026-12-21,9348010 (branch iso),final,+0.271,0.000,+0.101,0,,1132262,0.600
+017-row-reset,2026-12-21,7d36d3f RTL with flow of a5f8ba5,final,+0.250,0.000,+0.063,0,,1123749,0.597
+S26-block-signoff,2026-12-21,1879f4d,sign-off PASS,+0.236,0,+0.040,0,0,1123749,0.597
+S27-row-signoff,2026-12-21,1879f4d,sign-off FAIL (mutants on the pending list),-1.091 (ideal edge; flat +0.250),,-2.181 (ideal edge; flat +0.063),0,0,14737,
+S29-row-signoff,2026-12-21,dadf8b2,sign-off OPEN,-1.091 (ideal edge; flat +0.250),,-2.181 (ideal edge; flat +0.063),0,0,14737,
+018-argmax-fix,2026-12-21,d4a9079 RTL with flow of 2b5955f,final,+0.265,0.000,+0.111,0,,1120018,0.595
