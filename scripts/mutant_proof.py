@@ -91,7 +91,7 @@ def read_survivors(path):
         number, draw, verdict, _, change = row
         if verdict == "survived":
             survivors[int(number)] = (draw, change)
-        elif verdict not in ("caught", "proved", "set aside", "replaced"):
+        elif verdict not in ("caught", "proved", "equivalent", "set aside", "replaced"):
             raise CheckError(f"line {line} of {path} has the verdict '{verdict}'")
     return survivors
 

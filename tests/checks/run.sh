@@ -957,6 +957,10 @@ if wants mutant_proof; then
         mutant_proof --report $reports/moved.csv $set/22.json
     expect_fail mutant_not_survivor "mutant 27 is no survivor of [^ ]*one.csv" \
         mutant_proof --limit 30 --report $reports/one.csv $set/22.json $set/27.json
+    expect_pass mutant_report_equivalent \
+        mutant_proof --jobs 2 --limit 60 --report $reports/equivalent.csv $set/22.json
+    expect_fail mutant_report_verdict "line 5 of [^ ]*verdict.csv has the verdict 'timed out'" \
+        mutant_proof --report $reports/verdict.csv $set/22.json
     expect_fail mutant_report_garbled "does not start with the header" \
         mutant_proof --report $reports/garbled.csv $set/22.json
     expect_fail mutant_report_missing "mutant report not found" \
