@@ -503,3 +503,136 @@ seven fails with the expected line, for example::
   unnoticed.
 * The proof holds ``scan_en`` and ``test_mode`` at 0 and starts every
   register at zero.
+
+8 Draw of release 2.1
+=====================
+
+8.1 Figures
+-----------
+
+Sign-off run S27 (``signoff run signoff/omp_row.toml`` in a fresh clone of
+the release 2.1 candidate, the RTL of commit 7d36d3f) caught 27 of 30
+mutants over all modules and 18 of 20 in control logic, as counted from its
+``mutants.csv``. Both bars are met for the first time. The draw set aside mutants 24, 92 and 98 by the
+command's rule, and the command proved mutant 111 equivalent. The figures
+of the two draws are given in the following table.
+
+=========================  ==============  ==============
+Figure                     S22 (2.0)       S27 (2.1)
+=========================  ==============  ==============
+Mutants, all modules       25 of 30        27 of 30
+Mutants, control logic     17 of 20        18 of 20
+Survivors                  8               5
+=========================  ==============  ==============
+
+8.2 Survivors and proofs
+------------------------
+
+The set ``tests/cases/mutants/row-2.1`` holds one file for each survivor,
+with the report's own description. Mutants 3, 23, 103 and 104 are the
+same changes as 3, 22, 103 and 104 of S22 at the lines of release 2.1.
+Mutant 13 is new, because the read sequence of the lanes moved into its
+own module in release 2.1. The proofs ran as ``make check-row`` runs them,
+with ``ROW_MUTANT_REPORT`` set to the copy of S27's ``mutants.csv`` (60 s
+for each mutant on four processes, 2 min 40 s of wall time). The survivors
+and their verdicts are listed in the following table.
+
+======  =======================================  ==============================================  ==========
+Number  Change                                   Why no output changes                           Proof
+======  =======================================  ==============================================  ==========
+3       Residual entry 5 loads whenever the      The stored update index rests at 0 after        Undecided
+        write index is 5                         every sweep, and ``rst_n`` clears it
+13      Control gate of the shared read          The count differs only while ``reading`` is     Undecided
+        sequence always open                     low. Its tags are used only with valid bits
+                                                 that imply ``reading``, and the bank pins move
+                                                 only while ``A_MEN`` is low
+23      The refit's idle clear of its inner      The inner index is 0 in every state outside     Proved
+        index made in the drain state            the build sweep
+103     ``valid1`` of lane 3 reads 1             None given. The last score of lane 3 in a       Undecided
+                                                 pass is lost (section 8.3)
+104     ``solve_done`` inverted in the refit's   ``solve_done`` can stay high until the next     Undecided
+        module gate enable                       refit start, and the sequencer reads it only
+                                                 in the solve state of a cell with targets
+======  =======================================  ==============================================  ==========
+
+The check failed, as it must while proofs are open::
+
+    ok   mutant_proof: mutant 23 (7d36d3f, tests/cases/mutants/row-2.1/23.json): PROVED in 10 s, PDR, ...
+    FAIL mutant_proof: mutant 103 (7d36d3f, tests/cases/mutants/row-2.1/103.json): UNDECIDED in 60 s,
+      PDR left 158 properties open at its limit; induction step fails at bank_addr, bank_wdata, ...
+    mutant proofs: 1 of 5 proved, 3 listed as undecided, 1 neither proved nor listed
+
+Its first run stopped before any proof, because S27's report gives
+mutant 111 the verdict ``equivalent``, which ``scripts/mutant_proof.py``
+did not know::
+
+    FAIL mutant_proof: line 54 of /var/cache/meshwork-omp/s27/mutants/mutants.csv has the verdict 'equivalent'
+
+The script now takes ``equivalent`` as a verdict that needs no file. The
+report case ``equivalent.csv`` of ``tests/checks/run.sh`` passes with it
+and failed with the old script, and ``verdict.csv`` still fails on a
+verdict that the command does not write.
+
+8.3 Mutant 103 and atom 127
+---------------------------
+
+Mutant 103 of S22 was listed as changing no output. On the RTL of release
+2.1 that reading is wrong. After a whole pass ``count3`` rests at 511, whose low four bits read
+15. With ``valid1`` at 1, lane 3's ``valid3`` stays high, so its score
+registers load a single product in every cycle after the last atom's score.
+The argmax takes lane 3 three cycles after lane 0's score valid, and by
+then the score of atom 127 is gone. No cell of either bench picks atom
+127 (the result words of the six vector sets hold none, and the row
+bench's quick cells pick nothing), so neither bench can see it.
+
+A scratch run showed it. The block bench's ``basic`` test ran on a copy of
+the checkout outside the repository, with the ``basic`` vectors replaced by
+six cells whose one strong target is atom 127 (amplitude 40 to 60, noise 4,
+written with the functions of ``model/gen_cases.py``) and ``LIMIT`` 1.
+The RTL passed, and the RTL with mutant 103 failed with 6 errors, for
+example::
+
+    BENCH FAIL basic: clk cycle 25669, 192513.8 ns: result word expected 8d883e7fffe80023
+      (tag 11b107 final 1 hit 1 target 0 atom 127 ...) seen 8d883e7efff60028 (... atom 126 ...)
+
+Neither the vectors nor a test were added, so the survivor stays open and
+its file lists no reason.
+
+8.4 Hang after a pick of atom 127
+---------------------------------
+
+The same cells with ``LIMIT`` 4 stop the RTL itself. No result word came
+within the bench's 24,000 cycles::
+
+    BENCH FAIL basic: clk cycle 49060, 367946.2 ns: 24 result words missing after 24000 cycles,
+      next expected 8d883a7fffe80024 (tag 11b107 final 0 hit 1 target 0 atom 127 ...)
+
+The first pass picks atom 127 and the refit runs, but the argmax never
+ends the second pass. Its control gate enable (``start | abort | active |
+valid1 | valid2 | valid3 | done | ~rst_n`` in ``rtl/omp_argmax.sv``) does
+not hold ``last1`` to ``last3``. Atom 127 is the last atom taken in a pass,
+and once it is picked it is skipped, so ``valid1`` stays low behind it. The
+gate then closes one cycle after ``last3`` is set, ``done`` never rises and
+the sequencer waits in its run state until a reset. Signals printed from a
+copy of the bench showed ``last3`` held at 1 with the gate enable at 0. The
+same enable stands in every release since 1.0. The RTL is unchanged here.
+On a scratch copy with ``last1 | last2 | last3`` added to the enable, the
+same cells and the ``workload`` test passed. No other test was run on that
+copy. A vector set also needs a cell that picks atom 127 among several
+targets.
+
+8.5 Not done
+------------
+
+* The hang of section 8.4 is not fixed, and no test of the project shows
+  it. It was seen only in the scratch run.
+* Mutant 103 has no test. Mutants 3, 13 and 104 stay undecided at 60 s,
+  and their equivalence rests on reading of the RTL. The reasons given for
+  them were not checked by simulation.
+* The file of mutant 103 in ``row-2.0`` carries the reason now known to be
+  wrong for release 2.1. The RTL of release 2.0 was not checked.
+* ``make check-row`` was not run as a whole. Only its proof step ran, and
+  no layout or sign-off run was made.
+* ``signoff/pending`` still lists ``omp_row:mutants`` with the figures of
+  S22. S27 meets both bars, so that row now has nothing under it that
+  fails. It was left as it is.
