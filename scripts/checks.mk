@@ -308,7 +308,7 @@ JOIN_DRC_CHECK = python3 scripts/join_drc.py --gds $(ROW)/final.gds --top omp_ro
 # is no survivor there, and on every proof that is not closed, listed or
 # not. About 3 minutes on 4 processes.
 ROW_MUTANT_REPORT ?= build/signoff/omp_row/mutants/mutants.csv
-ROW_MUTANT_SET    ?= tests/cases/mutants/row-2.1
+ROW_MUTANT_SET    ?= tests/cases/mutants/row-2.1-s32
 
 MUTANT_PROOF_CHECK = python3 scripts/mutant_proof.py $(ROW_MUTANT_SET) \
     --report $(ROW_MUTANT_REPORT) \
