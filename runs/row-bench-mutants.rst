@@ -636,3 +636,81 @@ targets.
 * ``signoff/pending`` still lists ``omp_row:mutants`` with the figures of
   S22. S27 meets both bars, so that row now has nothing under it that
   fails. It was left as it is.
+
+9 Draw of the release layout
+============================
+
+9.1 Figures
+-----------
+
+Sign-off run S32 (the call of ``make signoff`` on a fresh clone of commit
+3ffe0f3, the RTL of commit c307dea with the argmax fix of design review X1)
+caught 27 of 30 mutants over all modules and 19 of 20 in control logic,
+as counted from its ``mutants.csv``. The draw set aside mutants 24, 92 and
+98 by the command's rule, and the command proved mutant 111 equivalent, as
+in S27. The figures of the three draws are given in the following table.
+
+=========================  ==============  ==============  ==============
+Figure                     S22 (2.0)       S27 (run 017)   S32 (2.1)
+=========================  ==============  ==============  ==============
+Mutants, all modules       25 of 30        27 of 30        27 of 30
+Mutants, control logic     17 of 20        18 of 20        19 of 20
+Survivors                  8               5               4
+=========================  ==============  ==============  ==============
+
+9.2 Mutant 103 and the last127 run
+----------------------------------
+
+The ``last127`` vector set (``model/gen_cases.py``) holds cells whose
+targets include atom 127, among them one that picks atoms 127, 95 and 63,
+and the row bench runs it on every instance (``+test=last127``). It failed
+on the RTL before the argmax fix, with the hang of section 8.4, and passes
+on the fix (``runs/row-bench.rst``). In S32 the run catches mutant 103,
+which S22 and S27 left: with ``valid1`` of lane 3 at 1 the score of atom
+127 is lost, and the result words of the ``last127`` cells change. The
+hang of section 8.4 is fixed in release 2.1, and the items of section 8.5
+on mutant 103 and the hang are closed by this run.
+
+9.3 Survivors and proofs
+------------------------
+
+The survivors of S32 are mutants 3, 13 and 23 over all modules and 104 in
+control logic, the same changes, at the same lines, as those of S27. The
+set ``tests/cases/mutants/row-2.1-s32`` holds them with the revision
+c307dea and the reasons of ``row-2.1``, and ``make check-row`` proves it by
+default (commit f012288). The first ``make check-row`` of the call still
+read the set of S27 and failed on the file of mutant 103, which is no
+survivor of S32, as the check must. Run again in the same clone with the
+new set, it gave::
+
+    mutant  revision  verdict    listed  seconds
+         3  c307dea   UNDECIDED  yes          61
+        13  c307dea   UNDECIDED  yes          60
+        23  c307dea   PROVED     yes           6
+       104  c307dea   UNDECIDED  yes          60
+    mutant proofs: 1 of 4 proved, 3 listed as undecided, 0 neither proved nor listed
+
+The three undecided proofs were run again with 30 times the check's limit
+(``scripts/mutant_proof.py`` with ``--limit 1800`` on a scratch copy of the
+three files, three processes, not a project target)::
+
+    mutant  revision  verdict    listed  seconds
+         3  c307dea   UNDECIDED  yes        1800
+        13  c307dea   UNDECIDED  yes        1800
+       104  c307dea   UNDECIDED  yes        1801
+
+PDR left the same properties open as at 60 s (32, 50 and 3,819), and for
+mutant 3 it stopped in frame 12 with 9,508 of 9,540 proved. The one-step
+induction fails at the registers that the listed reasons name (entry 5 of
+the residual file, the read count, the refit's basis port), so the proofs
+need an invariant of the refit's update order or of the read count that
+the script does not state. The time limit is not what stops them.
+
+9.4 Not done
+------------
+
+* Mutants 3, 13 and 104 stay unproved, and their equivalence rests on
+  reading of the RTL. The reasons given for them were not checked by
+  simulation. ``make check-row`` fails on them, as it must.
+* The locked block bench picks no atom 127, so the argmax fix is tested
+  only by the row bench's ``last127`` run, on all four instances.
