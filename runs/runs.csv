@@ -52,3 +52,5 @@ S26-block-signoff,2026-12-21,1879f4d,sign-off PASS,+0.236,0,+0.040,0,0,1123749,0
 S27-row-signoff,2026-12-21,1879f4d,sign-off FAIL (mutants on the pending list),-1.091 (ideal edge; flat +0.250),,-2.181 (ideal edge; flat +0.063),0,0,14737,
 S29-row-signoff,2026-12-21,dadf8b2,sign-off OPEN,-1.091 (ideal edge; flat +0.250),,-2.181 (ideal edge; flat +0.063),0,0,14737,
 018-argmax-fix,2026-12-21,d4a9079 RTL with flow of 2b5955f,final,+0.265,0.000,+0.111,0,,1120018,0.595
+S31-block-signoff,2026-12-21,3ffe0f3,sign-off PASS,+0.266,0,+0.054,0,0,1120018,0.595
+S32-row-signoff,2026-12-21,3ffe0f3,sign-off OPEN,-1.188 (ideal edge; flat +0.265),,-2.150 (ideal edge; flat +0.021),0,0,14787,
