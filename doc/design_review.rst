@@ -299,4 +299,4 @@ The findings are listed in the following table.
      - A cell picks atom 127 and then needs another pass. That pass ends with the take of atom 127, which is skipped because it was picked, so no valid bit follows it, and the argmax's control clock gate, whose enable left out the three last tags, closes one stage before ``done``. The cell never finishes and the queue stalls. The fault stood from release 1.0, and no vector set picked atom 127.
      - Serious
      - The gate also opens on the three last tags (``rtl/omp_argmax.sv``).
-     - The row bench's ``last127`` run with a vector set whose cells pick atom 127 and go on, seen to fail on the RTL before the fix (``runs/row-bench.rst``).
+     - The row bench's ``last127`` run with a vector set whose cells pick atom 127 and go on, seen to fail on the RTL before the fix (``runs/row-bench.rst``), and run at gate level in sign-off run S32 from four start states. The locked block bench picks no atom 127.

@@ -24,13 +24,12 @@ and lets every unit clear from any power-up state (:doc:`spec` section 12).
 The outline, every pin and the pin order are those of release 1.0, so the
 block is a drop-in replacement for release 2.0 in the row and in the SoC,
 and the SoC's clock and reset timing must meet the same budgets of sections
-4 to 6. The hand-off views come from flow run 017, which holds the spare
+4 to 6. The hand-off views come from flow run 018, which holds the spare
 cells of section 11. Each figure below names the run that made it. The
 figures of the project's checks come from ``make check-block`` and ``make
-check-row`` on that layout (together S28), in the call of ``make signoff``
-that ran S26 on the block and S27 on the row. The row is judged again in
-S29 and the block's release run is S30, and no figure here is taken from
-them.
+check-row`` on that layout (together S33), in the call of ``make signoff``
+that ran S31 on the block and S32 on the row. The block's release run is
+S34, and no figure here is taken from it.
 
 2 Views
 =======
@@ -38,7 +37,7 @@ them.
 ``make views`` builds the hand-off views and copies them under the
 integrator's names into ``build/omp/release/``, with their SHA-256 sums
 in ``SHA256SUMS``. The views are listed in the following table. The
-abstract, the three models, the pin order and the spare map of run 017 are
+abstract, the three models, the pin order and the spare map of run 018 are
 also committed in ``views/`` by ``make handoff``, and the block's sign-off
 compares them with each build. The Liberty models are written at the
 grade's 7.5 ns ``clk``, so a timer that reads them times the block at
@@ -56,19 +55,19 @@ grade's 7.5 ns ``clk``, so a timer that reads them times the block at
      - ``flow/merge_gds.py``, from the final DEF with the kit's cell and
        SRAM layouts
      - None
-     - Routed layout of flow run 017
+     - Routed layout of flow run 018
    * - ``omp.lef``
      - ``flow/abstract.tcl``, a plain abstract without bloated obstructions
      - None
-     - Routed layout of flow run 017
+     - Routed layout of flow run 018
    * - ``omp.v``
      - ``flow/finish.tcl``, with the scan chains stitched
      - None
-     - Routed layout of flow run 017
+     - Routed layout of flow run 018
    * - ``omp_slow.lib``
      - ``flow/views.tcl``
      - 1.08 V, 125 C
-     - Routed layout of flow run 017 and its SPEF, the kit's slow cell and
+     - Routed layout of flow run 018 and its SPEF, the kit's slow cell and
        SRAM models
    * - ``omp_typ.lib``
      - ``flow/views.tcl``
@@ -98,7 +97,7 @@ grade's 7.5 ns ``clk``, so a timer that reads them times the block at
    * - ``omp_spares.csv``
      - ``scripts/spare_map.py``
      - None
-     - Final DEF of flow run 017
+     - Final DEF of flow run 018
 
 Each Liberty model is written in a separate session with only its
 corner's libraries loaded. Its constraints are the functional ones without
@@ -107,10 +106,10 @@ model writer leaves out path exceptions that name an end point (``-to``),
 among them the bounds between ``clk`` and ``hclk``. Where such a bound
 applies, the models may be tighter than the block. Against flat routed
 timing of the row's four abutted instances the models were within 66 ps at
-slow, 45 ps at typical and 28 ps at fast, each time worst at
-``u_omp3/ahb_hrdata[1]`` (output, setup), where the model is pessimistic
-(``make check-row`` on the views of flow run 017, in the call of ``make
-signoff`` that ran S26 and S27).
+slow, 43 ps at typical and 33 ps at fast, each time worst at
+``u_omp0/ahb_hrdata[1]`` (output, setup), where the model is pessimistic
+(``make check-row`` on the views of flow run 018, in the call of ``make
+signoff`` that ran S31 and S32).
 
 The kit has one extraction rule set, nominal only. The three SPEF files are
 therefore the same extraction and have the same SHA-256 sum. The sign-off
@@ -154,7 +153,7 @@ Each west pin and its east counterpart have the same y offset, layer
 (Metal3) and width, with ``credit_out[i]`` opposite ``credit_in[i]``. The
 west and east edges carry no supply ring. ``scripts/abutment.py`` checks
 the abstract, the GDS with its pin labels, and the ports of the three
-models. It passed on the views of flow run 017 (137 of 137 pairs), and
+models. It passed on the views of flow run 018 (137 of 137 pairs), and
 ``scripts/pin_compare.py`` found the outline and all 387 pins of the abstract
 equal to those of release 1.0, so release 2.1 takes the place of 1.0 to 2.0
 in the row unchanged.
@@ -179,25 +178,26 @@ for ``clk``, at the six SRAM ``A_CLK`` pins, with propagated clocks and the
 extracted SPEF. The slow corner uses the final SDC with its
 ``sg13g2_buf_4`` port driver, and typical and fast use an ideal edge at the
 pin. The cells and nets of the trees carry the late derate of 1.05, and
-without it the figures are the given ones divided by 1.05 (2.194 ns for the
+without it the figures are the given ones divided by 1.05 (2.210 ns for the
 latest ``clk`` sink at slow). All figures come from the ``clock_tree*``
-entries of ``make check-block`` on the layout of flow run 017, in the call
-that ran S26 and S27. Each SRAM clock pin arrives 0.037 to 0.142 ns ahead of
-its capture registers at slow, 0.032 to 0.097 ns at typical and 0.020 to
-0.062 ns at fast.
+entries of ``make check-block`` on the layout of flow run 018, in the call
+that ran S31 and S32. Each SRAM clock pin arrives 0.083 to 0.139 ns ahead of
+its capture registers at slow, 0.062 to 0.096 ns at typical and 0.035 to
+0.061 ns at fast.
 
 =======  ========================  ==========  ========================  ==========
 Corner   ``clk`` insertion (ns),   ``clk``     ``hclk`` insertion (ns),  ``hclk``
          earliest to latest        skew (ns)   earliest to latest        skew (ns)
 =======  ========================  ==========  ========================  ==========
-slow     1.869 to 2.304            0.435       0.849 to 0.883            0.035
-typ      1.148 to 1.425            0.277       0.451 to 0.476            0.025
-fast     0.766 to 0.947            0.181       0.312 to 0.327            0.016
+slow     1.806 to 2.321            0.515       0.908 to 0.944            0.036
+typ      1.041 to 1.365            0.325       0.474 to 0.496            0.022
+fast     0.700 to 0.912            0.213       0.329 to 0.342            0.013
 =======  ========================  ==========  ========================  ==========
 
 ``clk`` reaches 8,322 sinks, most of them behind two clock gates in
-series (:doc:`spec`, section 6.1). The earliest is a register of the refit
-and the latest a bank address register of lane 3. ``hclk`` reaches 151 sinks, the
+series (:doc:`spec`, section 6.1). The earliest is a register of the refit at
+slow and typical and of the sequencer at fast, and the latest a bank address
+register of lane 1. ``hclk`` reaches 151 sinks, the
 150 flops of the bus slave and the scan lockup latch, and no SRAM. The
 specification caps the ``clk`` tree at 2.7 ns insertion and 0.6 ns skew at
 the slow corner. It gives no cap for ``hclk``, whose figures are measured
@@ -275,7 +275,7 @@ registers, also when ``rst_n`` and ``hresetn`` are low from the first cycle
 passes the clock while their clear is low, so every clear meets a clock
 edge while the clocks run in reset, as required below. The gate-level runs
 of the block and the row pass from the start states ``seed1`` to ``seed3``
-and ``ones`` (S26 and S27). The requirements on the SoC are those of
+and ``ones`` (S31 and S32). The requirements on the SoC are those of
 release 2.0.
 
 The SoC must provide the following.
@@ -297,9 +297,9 @@ and ``THRESHOLD`` read as their reset values (3 and 0) from the first
 ``hclk`` cycle and take them on the second ``hclk`` edge, unless a write
 lands on that edge. The dictionary survives a reset of ``rst_n`` alone,
 because no SRAM pin moves between ``clk`` edges when it falls. The
-assertion of the compute reset at the SRAM pins keeps 0.727 ns of setup and
-2.589 ns of hold slack at slow, and 4.480 ns and 1.063 ns at fast
-(``reset_timing`` of ``make check-block`` on the layout of flow run 017).
+assertion of the compute reset at the SRAM pins keeps 1.485 ns of setup and
+1.635 ns of hold slack at slow, and 4.868 ns and 0.606 ns at fast
+(``reset_timing`` of ``make check-block`` on the layout of flow run 018).
 
 In the row, ``rst_n`` and ``hresetn`` each reach the four blocks through a
 balanced tree of ``sg13g2_buf_16`` from a port buffer of the same size.
@@ -343,11 +343,11 @@ table.
 ==================  ======  ===================  ================================
 Level               Share   Measured             Run
 ==================  ======  ===================  ================================
-Block, ``VDD``      2.0%    0.125% (1.50 mV)     Sign-off run S26 on the layout
-                                                 of flow run 017
-Block, ``VSS``      2.0%    0.080% (0.96 mV)     As above
-Row                 1.0%    0.044%, estimate     Sign-off run S27 on the views of
-                                                 flow run 017
+Block, ``VDD``      2.0%    0.122% (1.47 mV)     Sign-off run S31 on the layout
+                                                 of flow run 018
+Block, ``VSS``      2.0%    0.086% (1.03 mV)     As above
+Row                 1.0%    0.040%, estimate     Sign-off run S32 on the views of
+                                                 flow run 018
 ==================  ======  ===================  ================================
 
 The block's drop is static, at the typical corner and the sign-off power of
@@ -377,13 +377,13 @@ are given in the following table.
    * - Four-target load, sign-off
      - typical
      - Standard cells and the six SRAMs, no glitch power
-     - 25.08 mW at 133.3 MHz (28.20 mW in release 2.0, under the
+     - 24.85 mW at 133.3 MHz (28.20 mW in release 2.0, under the
        grade's bound of 25.33 mW)
-     - Sign-off run S26 on the layout of flow run 017
+     - Sign-off run S31 on the layout of flow run 018
    * - Of which standard cells
      - typical
      - Standard cells
-     - 18.05 mW
+     - 17.82 mW
      - As above
    * - Of which SRAMs
      - typical
@@ -393,38 +393,39 @@ are given in the following table.
    * - Four-target load, standard cells
      - slow
      - Standard cells
-     - 11.68 mW
-     - ``make check-block`` on the layout of flow run 017
+     - 11.53 mW
+     - ``make check-block`` on the layout of flow run 018
    * - Idle, standard cells
      - slow
      - Standard cells
-     - 1.48 mW
+     - 1.29 mW
      - As above
    * - Idle over load
      - slow
      - Standard cells
-     - 12.66% (limit 15%)
+     - 11.18% (limit 15%)
      - As above
    * - Four-target load, breakdown
      - typical
      - Standard cells and the six SRAMs
-     - 23.39 mW
-     - ``make power-breakdown`` (run B5) on the layout of flow run 017
+     - 23.17 mW
+     - ``make power-breakdown`` on the layout of flow run 018, in the clone
+       of S31 to S34
    * - Idle, breakdown
      - typical
      - Standard cells and the six SRAMs
-     - 2.00 mW
+     - 1.76 mW
      - As above
 
 The idle check times the block at the slow corner, not at typical, and
 leaves the SRAMs out, because the specification's idle limit counts standard
 cells only. The breakdown reads the same layout with the project's own
 timer at typical, and sign-off reads 1.07 times its load figure. Of the
-breakdown's 23.39 mW, 8.6 mW are in the lanes, 7.9 mW in the banks with
-their SRAMs and 2.8 mW in the clock buffers and inverters. The power of
+breakdown's 23.17 mW, 8.6 mW are in the lanes, 7.8 mW in the banks with
+their SRAMs and 2.6 mW in the clock buffers and inverters. The power of
 release 1.1 was cut from that of 1.0 by the changes recorded in
-``runs/power-recovery.rst``. Release 2.1 draws 25.08 mW against release
-2.0's 28.20 mW and 0.25 mW under the grade's bound, which is about 1% less
+``runs/power-recovery.rst``. Release 2.1 draws 24.85 mW against release
+2.0's 28.20 mW and 0.48 mW under the grade's bound, which is about 2% less
 energy per cycle than release 1.2. Its changes and the breakdowns before
 and after them are recorded in ``runs/014-grade-power.rst``.
 
@@ -437,7 +438,7 @@ be high throughout scan test, so that every unit takes its clear from
 ``rst_n`` rather than from a release register in a chain. Shift runs at 25 MHz with
 ``clk`` and ``hclk`` from one source (``constraints/omp_shift.sdc``). The
 chains and their lengths are given in the following table (``scan_shift``
-of ``make check-block`` on the layout of flow run 017). No spare flop is in
+of ``make check-block`` on the layout of flow run 018). No spare flop is in
 a chain.
 
 =======  =======  ==========================================================
@@ -516,10 +517,10 @@ rails off the block's Metal1 obstruction, which reaches the block's edges.
 11 Spare cells and metal-only changes
 =====================================
 
-The layout holds 158 groups of spare cells, 3,561 cells and 38,904 um2
-(3.5% of the standard-cell area), so that a fix after the base layers are
+The layout holds 153 groups of spare cells, 3,450 cells and 37,730 um2
+(3.4% of the standard-cell area), so that a fix after the base layers are
 made needs new metal only. Every group holds the cells of the following
-table, and 81 groups also hold a scan flop (``sg13g2_sdfrbpq_1``) and a
+table, and 79 groups also hold a scan flop (``sg13g2_sdfrbpq_1``) and a
 clock gate (``sg13g2_slgcp_1``).
 
 ==================================  ========  ===============================
@@ -544,9 +545,9 @@ of the cells of each 130 um tile, with a second group where the control
 registers are dense, and keep clear of the bus channel (y 523.0 to 751.7
 um), the 70 um band beside each SRAM's pins and the SRAMs' capture regions.
 They are legalized in their own stage and held there. Every standard cell
-outside these bands lies within 91.9 um of a group, cells in a kept band
-within 160.5 um, and every cell within 155.9 um of a spare flop and clock
-gate (``spare_map`` of ``make check-block`` on flow run 017).
+outside these bands lies within 94.5 um of a group, cells in a kept band
+within 160.4 um, and every cell within 156.2 um of a spare flop and clock
+gate (``spare_map`` of ``make check-block`` on flow run 018).
 
 The spare map ``views/omp_spares.csv`` lists every spare of the hand-off
 layout with its group, place, region and state (free, or used by a fix),
@@ -635,45 +636,47 @@ stand in ``signoff/pending``.
    * - Item
      - State and reason
    * - Power bound of the grade
-     - Met. The sustained workload draws 25.08 mW at typical (S26) against
-       25.33 mW, release 1.2's 22.80 mW at the grade's clock. The margin of
-       0.25 mW is below the spread of about 0.3 mW that the clock tree
-       builder's choice of buffer sizes gave between placements of nearly
-       the same netlist (``runs/014-grade-power.rst``), so any later change
-       of the netlist must be measured again.
+     - Met. The sustained workload draws 24.85 mW at typical (S31) against
+       25.33 mW, release 1.2's 22.80 mW at the grade's clock. The margin is
+       0.48 mW. The clock tree builder's choice of buffer sizes moved the
+       total by about 0.3 mW between placements of nearly the same netlist
+       (``runs/014-grade-power.rst``), so any later change of the netlist
+       must be measured again.
    * - Starting utilization
      - Open. The RTL of release 2.1 fills the outline of release 1.0 to
-       54.52% at the floorplan against 53% (CI's floorplan check), from
+       54.51% at the floorplan against 53% (CI's floorplan check), from
        54.85% in release 2.0. The outline is unchanged, so integration is
        not affected.
    * - Row gate-level runs from random starts (sign-off)
      - Closed. Every unit clears from any power-up state (section 6), and
        the row's gate-level runs on the synthesized and the final netlist
-       pass from ``seed1`` to ``seed3`` and ``ones`` (S27).
+       pass from ``seed1`` to ``seed3`` and ``ones`` (S32).
+   * - Hang after a pick of atom 127
+     - Closed. Since release 1.0 a cell hung when a pass ended on an atom
+       127 picked earlier (``doc/design_review.rst``, X1). Release 2.1
+       fixes it, and the row bench's ``last127`` run, which fails on the
+       old RTL, passes (S32).
    * - Row port slack (sign-off)
      - Open as a fault of the command. The row has no registers, so its
        port budgets count from the bare clock edge while the blocks' models
-       carry their own clock insertion (setup -1.091 ns, hold -2.181 ns, run
-       S27). The flat row check passes in both modes at all corners
-       (+0.250 ns setup at slow, +0.063 ns hold at fast, S28).
+       carry their own clock insertion (setup -1.188 ns, hold -2.150 ns,
+       run S32). The flat row check passes in both modes at all corners
+       (+0.265 ns setup at slow, +0.021 ns hold at fast, S33).
    * - Row parasitics (sign-off)
      - Open as a fault of the command. The 411 bus nets between abutted
        blocks join by touching pins and carry no wire to extract (411 of
-       1,823 loaded nets, run S27). Routing finds no open, and LVS passes on
+       1,827 loaded nets, run S32). Routing finds no open, and LVS passes on
        them.
    * - Row mutants (sign-off)
      - Met. The row bench catches 27 of 30 mutants over all modules
-       (bar 26) and 18 of 20 in control logic (bar 14, run S27). S27 still
-       failed the check, only because the item stood in ``signoff/pending``
-       with nothing left to fail, and it has since been taken off that list.
-       The block's bench catches 28 of 30 and 20 of 20 (S26), and directed
+       (bar 26) and 19 of 20 in control logic (bar 14, run S32). The
+       block's bench catches 28 of 30 and 20 of 20 (S31), and directed
        tests catch the other two.
    * - Proof of the row's survivors (``make check-row``)
-     - Open. The proof could not run, because it does not read the verdict
-       ``equivalent`` that S27's report gives one control mutant, so
-       ``make check-row`` passed 4 of its 5 checks (S28). The three
-       survivors over all modules and the two in control logic are not
-       proved equivalent by the project.
+     - Open. Of the four survivors of S32, mutant 23 is proved equivalent
+       and 3, 13 and 104 stay undecided, so ``make check-row`` passes 4 of
+       its 5 checks (S33). Their equivalence rests on reading of the RTL
+       (``runs/row-bench-mutants.rst``, section 9).
    * - ``scan_en`` at a change of mode
      - Not timed. In the row it reaches the four blocks over one net from
        an ``sg13g2_buf_4`` and is held by case analysis in both modes.
