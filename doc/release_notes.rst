@@ -31,7 +31,7 @@ section 12, reviewed against the requirements in ``doc/design_review.rst``
 (V1 to V6 and W1 to W10).
 
 The block's power on the sustained workload at typical falls from 28.20 mW
-to 25.08 mW (S26), under the grade's bound of 25.33 mW. The clock tree is
+to 24.85 mW (S31), under the grade's bound of 25.33 mW. The clock tree is
 built with leaves of up to eight sinks at 0.15 ns slew, the lanes hold
 their read count and its tags once, in ``omp_lane_control``, and the held
 broadcast sample is gone. Every clock gate ahead of cleared registers
@@ -39,20 +39,81 @@ passes the clock while their clear is low, so every unit clears from any
 power-up state in silicon and in edge-triggered models. The SRAM tie cells
 stand at their pins and the strip east of bank 3 is kept free of cells, so
 global routing ends without overflow. The tree stage repairs the release of
-``rst_n`` with the row's reset buffers allowed for. The flow runs are
-recorded in ``runs/014-grade-power.rst``.
+``rst_n`` with the row's reset buffers allowed for. The argmax keeps its
+control clock running until the last tag of a pass is through, so a cell
+no longer hangs when a pass ends on an atom 127 picked earlier, a fault
+present since release 1.0 (``doc/design_review.rst``, X1). The flow runs
+are recorded in ``runs/014-grade-power.rst``, and the sign-off runs in
+``runs/s26-release-2.1.rst``.
 
 1.2 Commit and tag
 ------------------
 
 The design, constraint, layout, sign-off and view files of release 2.1 are
-those of commit @@COMMIT@@, on which S26 to S30 ran. Tag ``v2.1`` marks
-@@TAGCOMMIT@@.
+those of commit c307dea. S31 to S33 ran on commit 3ffe0f3 and S34 on
+commit 3b615fa, which change none of them and add run records, the row's
+mutant proof sets and the rows of ``signoff/pending`` and
+``runs/signoff.csv``. The views are those committed at 0c14e80. Tag
+``v2.1`` marks the commit that completes this release's records.
 
 1.3 Sign-off
 ------------
 
-@@SIGNOFF@@
+The first candidate, the layout of flow run 017, was judged in S26 to
+S29 and then replaced by the layout of flow run 018 with the fix of X1. The
+release was judged in one call of ``make signoff`` on a fresh clone of
+commit 3ffe0f3 with an empty build folder, which also ran the project's own
+checks (S33). The release run S34 followed in the same clone. The verdicts
+are given in the following table.
+
+====  ======================  ============  ==========================================
+Run   Configuration           Verdict       Checks
+====  ======================  ============  ==========================================
+S26   ``omp``, run 017        SIGNOFF PASS  30 passed
+S27   ``omp_row``, run 017    SIGNOFF FAIL  26 passed, mutants failed only as a
+                                            pending row, parasitics and slack open
+S29   ``omp_row``, run 017    SIGNOFF OPEN  27 passed, parasitics and slack open
+S31   ``omp``                 SIGNOFF PASS  30 passed
+S32   ``omp_row``             SIGNOFF OPEN  27 passed, parasitics and slack open
+S33   Own checks              Fail          ``make check-block`` 15 of 15,
+                                            ``make check-row`` 4 of 5
+S34   ``omp``, release bars   SIGNOFF PASS  31 passed, record 23 of 23
+====  ======================  ============  ==========================================
+
+``make check-row`` fails on its mutant proofs alone: of S32's four
+survivors, mutant 23 is proved and 3, 13 and 104 stay undecided, each
+listed with its reason. CI passed on a fresh clone of commit 3ffe0f3 (11
+of 11, 15 minutes). The block is signed off. The row ends SIGNOFF OPEN on
+the command's two known faults, so the design as a whole is not signed off.
+
+The figures of release 2.0 against those of 2.1 are given in the following
+table.
+
+=================================  ===============  ===============
+Figure                             2.0 (S21)        2.1 (S31)
+=================================  ===============  ===============
+``clk`` period                     7.5 ns           7.5 ns
+Setup, slow                        +0.154 ns        +0.266 ns
+Hold, fast                         +0.091 ns        +0.054 ns
+Power, four-target load, typical   28.20 mW         24.85 mW
+Four-target cell                   2,539 cycles     2,539 cycles
+Idle over load, slow               11.6%            11.2%
+``clk`` insertion and skew, slow   2.239, 0.450 ns  2.321, 0.515 ns
+Static IR drop                     0.16%            0.12%
+Flat row, release of ``rst_n``     +0.260 ns        +1.038 ns
+Row, four blocks (S22, S32)        113.5 mW         100.2 mW
+Row mutants, all and control       25/30, 17/20     27/30, 19/20
+=================================  ===============  ===============
+
+Release 2.1 was handed off with these open items:
+
+- the starting utilization of 53%, against 54.51% at the floorplan in the
+  outline that the limits fixed at release 1.0 (``signoff/pending``)
+- the row's port slack (setup -1.188 ns, hold -2.150 ns in S32) and
+  parasitics, both faults of the command (``signoff/pending``)
+- the proofs of the row's surviving mutants 3, 13 and 104, undecided
+- the power margin of 0.48 mW, against a spread of about 0.3 mW between
+  placements of nearly the same netlist.
 
 1.4 Views
 ---------
@@ -60,7 +121,72 @@ those of commit @@COMMIT@@, on which S26 to S30 ran. Tag ``v2.1`` marks
 The views of ``build/omp/release/`` and their SHA-256 sums are listed in
 the following table.
 
-@@VIEWS@@
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 14 50
+
+   * - File
+     - View
+     - Bytes
+     - SHA-256
+   * - ``omp.gds``
+     - Layout
+     - 79,600,900
+     - ``d823ff033d114abee62bc91f6f71268751d42cb92e895792205a71b0a06a3e1c``
+   * - ``omp.lef``
+     - Abstract
+     - 636,802
+     - ``53f214cc8fe0958904abbb02fc5ef077d72782520d5f77b9064d9ec15a67e540``
+   * - ``omp.v``
+     - Netlist with scan
+     - 11,152,035
+     - ``a68a76d6ace597ae6946b91d9c83f90287abca5853e7de5f1bd88c898f7b3679``
+   * - ``omp_slow.lib``
+     - Liberty, slow
+     - 1,271,662
+     - ``f701f942d1f8094a13ed3bb8ffae0b1c67aa8521328a3310802907f7f46665d8``
+   * - ``omp_typ.lib``
+     - Liberty, typical
+     - 1,297,726
+     - ``9c0ce6286de4c54da77461275c73738d4cf9153f6d494e984fe6b5b199dcbc24``
+   * - ``omp_fast.lib``
+     - Liberty, fast
+     - 1,313,404
+     - ``9a89ef263b1380965e552cbd54d8f3a5d2f29a9548bd87191339cc03afd03e6e``
+   * - ``omp_slow.spef``
+     - Parasitics (slow)
+     - 97,690,004
+     - ``44776046960a837f2b95d0929b2e1cd4ae53efc06c740764f19cfb22f5007181``
+   * - ``omp_typ.spef``
+     - Parasitics (typical)
+     - 97,690,004
+     - ``44776046960a837f2b95d0929b2e1cd4ae53efc06c740764f19cfb22f5007181``
+   * - ``omp_fast.spef``
+     - Parasitics (fast)
+     - 97,690,004
+     - ``44776046960a837f2b95d0929b2e1cd4ae53efc06c740764f19cfb22f5007181``
+   * - ``omp_func.sdc``
+     - Constraints, func
+     - 174,732
+     - ``2c6d7a9c911ca5c47cc758af7f40ca48351ef03a8016c6f53c603e06b39ee2d2``
+   * - ``omp_shift.sdc``
+     - Constraints, shift
+     - 174,000
+     - ``1519d4733a0e095968d7ef981e176a0a15dd6edad725a20232de783261a5d737``
+   * - ``omp.pins``
+     - Pin order
+     - 26,716
+     - ``ce6bcf92aaa26b0b038c11aac0ab8ee8e5b61ee2ff4c5fa7e1e6b8988994250a``
+   * - ``omp_spares.csv``
+     - Spare map
+     - 268,614
+     - ``1a033d7c0225cbb3ad06cf52b4326e2fd11294009b28ac96687063b710fd5629``
+
+The views were built by ``make views`` in the clone of S31 to S34. The
+abstract, the three models, the pin order and the spare map are equal to
+those committed in ``views/`` (``rebuilt`` of S31, 6 of 6), and the pin
+order's sum is that of release 1.0. The three SPEF files are one extraction
+and are identical.
 
 2 Release 2.0
 =============
