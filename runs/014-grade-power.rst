@@ -178,9 +178,68 @@ that of the tree that the builder made for the new placement (section 3).
 ========
 
 Release 2.1 is run 018. Sign-off's power check alone read 24.854 mW, 0.48 mW
-under the bound. The tree's spread between placements of nearly the same
-netlist is about 0.3 mW, so any later change of the netlist must be
-measured again.
+under the bound, and S31, the release call's sign-off of the same layout
+rebuilt in a fresh clone, read the same 24.854 mW. The tree's spread
+between placements of nearly the same netlist is about 0.3 mW, so any later
+change of the netlist must be measured again.
+
+``make power-breakdown`` on that rebuilt layout (run B7, in the clone of
+S31 to S34) passed its 17 items with the figures of B6. Release 2.0 (B1)
+and release 2.1 (B7) are compared by group in the following table (load
+and idle at typical, mW).
+
+===============================  ==========  ==========  ==========  ==========
+Group                            B1 load     B7 load     B1 idle     B7 idle
+===============================  ==========  ==========  ==========  ==========
+Clock buffers and inverters      4.429       2.616       not kept    0.976
+Clock gates                      0.418       0.414       not kept    0.112
+Register clock pins              3.412       2.981       not kept    0.125
+Register data                    4.120       3.917       not kept    0.324
+Logic                            4.665       4.538       not kept    0.005
+SRAMs                            7.011       7.011       not kept    0.001
+Other buffers and inverters      2.169       1.694       not kept    0.215
+Total                            26.225      23.170      2.149       1.759
+===============================  ==========  ==========  ==========  ==========
+
+The modules under load are compared in the following table (mW, B1 from
+``doc/spec.rst`` section 12.1).
+
+==========  ==========  ==========  ==========
+Module      B1 (2.0)    B7 (2.1)    Change
+==========  ==========  ==========  ==========
+Lanes       10.771      8.632       -2.139
+Banks       8.031       7.812       -0.219
+Refit       2.260       2.155       -0.105
+Residual    1.099       1.197       +0.098
+Argmax      1.719       1.627       -0.092
+Intake      0.300       0.280       -0.020
+Link        0.833       0.664       -0.169
+Bus slave   0.074       0.130       +0.056
+Sequencer   0.637       0.534       -0.103
+Top         0.502       0.139       -0.363
+Total       26.225      23.170      -3.055
+==========  ==========  ==========  ==========
+
+Of the 3.06 mW, the new clock tree with the tie cells and the strip gave
+1.83 mW (B1 to B2), the lanes' shared read control and the removed held
+sample 0.94 mW (B2 to B3), and the layouts of runs 017 and 018 another
+0.28 mW (B3 to B6), mostly in their trees' clock buffers. The residual
+rose by 0.10 mW, in register data (+0.14 mW), and the bus slave by
+0.06 mW, in its clock buffers; neither rise was examined further.
+
+The worst path of each class at the slow corner in S31 is::
+
+    setup         func   +0.266 ns  u_intake.u_queue.u_mem/A_DOUT[15] -> u_intake.u_queue.rdata_q[15]
+    output setup  func   +1.644 ns  u_link.s3_res_data[58] -> res_out_data[58]
+    recovery      func   +1.580 ns  rst_n -> u_intake.u_queue.read_q/RESET_B
+    removal       func   +0.647 ns  release_q[1] -> u_residual.lane_abort/RESET_B
+    hold          func   +0.314 ns  g_lane[0].u_lane.bank_addr[1] -> g_lane[0].u_lane.bank_wdata[14]/SCD
+    output hold   func   +0.671 ns  u_link.c3_credit[3] -> credit_out[3]
+    setup         shift  +18.777 ns u_ahb.cfg_threshold[4] -> scan_lockup/D
+    output setup  shift  +17.155 ns inst_id[1] -> ahb_hrdata[1]
+
+The picture ``doc/layout.png`` (``make picture``, committed at 0c14e80) is
+drawn from the final DEF of run 018.
 
 Not checked here: timing, clocks and the project's own checks of runs 014
 and 016, which are development layouts. Runs 017 and 018 are judged in the
