@@ -41,16 +41,16 @@ leaf buffers of 3.5 sinks on average. Five trees were built from release
 group at the slow corner with default activity, which counts every clock
 net as ungated and so judges the structure only.
 
-===========================  ========  =========  ========  ==========
+===========================  ========  =========  =========  ==========
 Slew aim, cluster diameter   Buffers   Skew (ps)  Wire (mm)  Clock (mW)
-===========================  ========  =========  ========  ==========
-84 ps (own), 60 um           3,071     398        289       8.00
-0.15 ns, 100 um              2,036     353        271       6.27
-0.15 ns, 150 um              1,908     608        261       6.53
-0.17 ns, 100 um              2,137     492        272       6.56
-0.20 ns, 150 um              1,785     522        259       5.93
-===========================  ========  =========  ========  ==========
-
+===========================  ========  =========  =========  ==========
+84 ps (own), 60 um           3,071     398        289        8.00
+0.15 ns, 100 um              2,036     353        271        6.27
+0.15 ns, 150 um              1,908     608        261        6.53
+0.17 ns, 100 um              2,137     492        272        6.56
+0.20 ns, 150 um              1,785     522        259        5.93
+===========================  ========  =========  =========  ==========
+ 
 The tree at 0.15 ns within 100 um was taken. The two wider ones spend the
 skew cap of 0.6 ns before routing, and the tree at 0.17 ns came out larger.
 
