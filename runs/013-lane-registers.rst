@@ -2,9 +2,9 @@
 .. 013-lane-registers.rst   Shared lane registers, timed at placement
 .. ==========================================================================
 
-================================================
+=================================================
 Flow run 013: lane registers held once, placement
-================================================
+=================================================
 
 Release 2.0 draws 28.20 mW at typical on the sustained workload (S21)
 against the grade's bound of 25.33 mW. The breakdown of its layout puts
