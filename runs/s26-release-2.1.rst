@@ -195,9 +195,47 @@ Release 1.2 is the metal-only change on release 1.1's base, built in
 
 ``.ci/run`` on a fresh clone of commit 3ffe0f3, with an empty ``HOME``,
 passed 11 of 11 in 920 s (15 minutes) beside the call, the tests and the
-layout steps side by side.
+layout steps side by side. On a fresh clone of commit 0b5d52f, with the
+machine otherwise idle, it passed 11 of 11 in 770 s (13 minutes).
 
-7 Not run
+7 Reset tests on release 2.0
+============================
+
+``tests/reset/run.sh --revision 66c0627`` ran the row bench on the RTL of
+release 2.0 with this checkout's bench and harness, from the same 14
+starts and three runs each as ``make reset-tests`` (``ahb``, ``credits``,
+``passthru``). 12 of 42 runs passed. The starts are given in the following
+table. CI ran the same 42 runs on the RTL of release 2.1 (commits 3ffe0f3
+and 0b5d52f), and all passed.
+
+=============================  ==============================  ==============
+Start                          Registers at start              Release 2.0
+=============================  ==============================  ==============
+``zeros``                      All 0, power-up                 Pass
+``ones``                       All 1, power-up                 Pass
+``release_low``                Release registers and           Fail
+                               synchronizer 0, others 1,
+                               power-up
+``sync_low``                   Release registers 1,            Fail
+                               synchronizer 0, others 1,
+                               power-up
+``seed1`` to ``seed5``         Random                          1, 3, 5 fail;
+                                                               2, 4 pass
+``seed1_power_up`` to          Random, power-up                All fail
+``seed5_power_up``
+=============================  ==============================  ==============
+
+With power-up both resets are low from time 0. The start with every
+release register and synchronizer flop at 0 fails on 2.0, as the fault
+needs. The start with all of them at 1 (``ones``) passes on 2.0 and
+cannot show the fault. By reading of the RTL: the release registers start
+at 1, the synchronizer's output falls two edges into reset, the release
+registers are cleared, and every region's clear falls, which the
+edge-triggered models take. The all-zero start passes on 2.0 too. Its
+reason was not traced. Both stay in the tests as starts that the fix must
+keep.
+
+8 Not run
 =========
 
 The kit's extra DRC rules and density were not run, as in every release
