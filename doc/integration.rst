@@ -208,6 +208,15 @@ figures as the latency behind each clock pin.
 
 In scan shift the tester drives ``clk`` and ``hclk`` at 25 MHz from one
 source. ``scan_en`` and ``test_mode`` must be low in functional operation.
+The block's shift constraints time the two clocks against each other with
+their pin edges aligned and 0.05 ns of hold uncertainty. The closest such
+path, from the bus slave's ``hs_addr[2]`` (``hclk``) to the sequencer's
+``hs_rdata[29]`` (``clk``), keeps +0.084 ns of hold at fast (S31), and a
+``clk`` edge that reaches the block later than its ``hclk`` edge takes from
+that margin one for one. In the row, whose two clock trees reach the blocks
+separately, the same path keeps +0.021 ns in flat timing at fast (S33), so
+a SoC's trees must not let ``clk`` lag ``hclk`` at a block's pins in shift
+by more than the row's trees do.
 
 5 Port timing
 =============
