@@ -158,8 +158,9 @@ bar +0.106 ns); the worst path through an abutted pin +1.131 ns hold at slow
 and +0.429 ns at fast; Liberty against routed timing 66, 43 and 33 ps, each
 at ``u_omp0/ahb_hrdata[1]``, the model pessimistic; abutment of 137 pairs;
 no DRC marker at the three joins and two ends. The flat hold of +0.021 ns
-is 33 ps under the block's own +0.054 ns, so the block's hold margin is
-smaller in the row than alone.
+runs from ``hclk`` to ``clk`` and is 63 ps under the same path in the block
+alone (+0.084 ns at fast in S31's shift timing), because the row's two
+clock trees reach the blocks apart.
 
 4 Views
 =======
