@@ -54,7 +54,7 @@ those of commit c307dea. S31 to S33 ran on commit 3ffe0f3 and S34 on
 commit 3b615fa, which change none of them and add run records, the row's
 mutant proof sets and the rows of ``signoff/pending`` and
 ``runs/signoff.csv``. The views are those committed at 0c14e80. Tag
-``v2.1`` marks commit bd83c6e, which completes this release's records.
+``v2.1`` marks commit ca30ab4. Later commits change only records and documents.
 
 1.3 Sign-off
 ------------
