@@ -815,11 +815,38 @@ from power_breakdown import route_lengths
 lengths = route_lengths('$1', {'clk', 'c_root', 'c_a[0]'})
 print(' '.join(f'{name}={value:g}' for name, value in sorted(lengths.items())))"
     }
-    expect_pass breakdown_routes_run route_lengths $cases/clock_routes.def
+    # A few routed clock nets, written here so that no layout file is kept
+    # in the repository: a tapered route with a rectangle, vias, a mask and
+    # a virtual point, a plain trunk, a data net and an unrouted clock net.
+    cat > $work/clock_routes.def <<'DEF'
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN clock_block ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 100000 100000 ) ;
+NETS 4 ;
+    - clk ( PIN clk ) ( c_top A ) + USE CLOCK + NONDEFAULTRULE CTS_NDR_0
+      + ROUTED Metal2 TAPER ( 5000 1000 ) RECT ( 105 40 135 320 )
+      NEW Metal3 ( 5000 1000 ) ( 15000 * ) Via3_YX
+      NEW Metal4 ( 15000 1000 ) ( * 4000 ) ( 12000 * 60 )
+      NEW Metal2 MASK 1 ( 12000 4000 ) VIRTUAL ( 30000 4000 ) ( 30000 5000 ) ;
+    - c_root ( c_top X ) ( c_left A ) ( c_right A ) + USE CLOCK
+      + ROUTED Metal3 ( 20000 20000 ) ( 20000 26000 )
+      NEW Metal3 ( 20000 20000 ) ( 26000 20000 )
+      + WEIGHT 2 ;
+    - d ( PIN d ) ( r0 D )
+      + ROUTED Metal2 ( 1000 1000 ) ( 90000 1000 ) ;
+    - \c_a[0] ( c_left X ) ( r0 CLK ) + USE CLOCK ;
+END NETS
+
+END DESIGN
+DEF
+    expect_pass breakdown_routes_run route_lengths $work/clock_routes.def
     expect_pass breakdown_routes grep -qx "c_a\[0\]=0 c_root=12 clk=17" \
         $work/breakdown_routes_run.log
     sed 's/( 20000 20000 ) ( 20000 26000 )/( * 20000 ) ( 20000 26000 )/' \
-        $cases/clock_routes.def > $work/clock_routes_relative.def
+        $work/clock_routes.def > $work/clock_routes_relative.def
     expect_fail breakdown_routes_relative "the net c_root starts a path at \* 20000" \
         route_lengths $work/clock_routes_relative.def
 fi
