@@ -219,7 +219,7 @@ The findings are listed in the following table.
      - The fix planned for G13, a region clear equal to the release register AND the compute reset, fails G13's own case. From a release register at 0 with ``rst_n`` low from the first cycle the AND is 0 from power-up, never falls, and the registers behind gates that stay closed during reset get no clock edge.
      - Serious
      - Every clock gate ahead of registers with a clear passes the clock while that clear is low (:doc:`spec` section 12.2). The release stays retimed per region, assertion stays asynchronous and ``test_mode`` keeps the clears at the port.
-     - ``make reset-tests``: the row bench with every release register and synchronizer flop at 0, and with the release registers at 1 and the synchronizer at 0, with ``rst_n`` low from time 0 and every other register at 1; with all registers at 0 and at 1; and from five random seeds with and without power-up. On release 2.0's RTL the first two starts and the five seeds with power-up fail, while the all-zero and all-one starts and seeds 2 and 4 without power-up pass, (``runs/s26-release-2.1.rst``, section 7). Sign-off ``gatesim`` of ``omp`` and ``omp_row``.
+     - ``make reset-tests``: the row bench with every release register and synchronizer flop at 0, and with the release registers at 1 and the synchronizer at 0, with ``rst_n`` low from time 0 and every other register at 1; with all registers at 0 and at 1; and from five random seeds with and without power-up. On release 2.0's RTL the first two starts and the five seeds with power-up fail, while the all-zero and all-one starts and seeds 2 and 4 without power-up pass (``runs/s26-release-2.1.rst``, section 7). Sign-off ``gatesim`` of ``omp`` and ``omp_row``.
    * - V2
      - The grade's power is 28.20 mW against 25.33 mW, and no reduction was tried. The clock nets take 5.18 mW, and the lanes' operand register copies the broadcast sample into all four lanes.
      - Serious

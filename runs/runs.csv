@@ -54,3 +54,4 @@ S29-row-signoff,2026-12-21,dadf8b2,sign-off OPEN,-1.091 (ideal edge; flat +0.250
 018-argmax-fix,2026-12-21,d4a9079 RTL with flow of 2b5955f,final,+0.265,0.000,+0.111,0,,1120018,0.595
 S31-block-signoff,2026-12-21,3ffe0f3,sign-off PASS,+0.266,0,+0.054,0,0,1120018,0.595
 S32-row-signoff,2026-12-21,3ffe0f3,sign-off OPEN,-1.188 (ideal edge; flat +0.265),,-2.150 (ideal edge; flat +0.021),0,0,14787,
+S34-block-release,2026-12-21,3b615fa,sign-off PASS (release),+0.266,0,+0.054,0,0,1120018,0.595

@@ -236,7 +236,37 @@ edge-triggered models take. The all-zero start passes on 2.0 too. Its
 reason was not traced. Both stay in the tests as starts that the fix must
 keep.
 
-8 Not run
+8 Decisions
+===========
+
+- The release is the layout of flow run 018, not run 017 that S26 to S29
+  judged, because design review X1 found the argmax's hang after a pick of
+  atom 127 while S27's survivors were worked through. The whole call of
+  ``make signoff`` was run again on the fix.
+- The score registers' data isolation (run 016, branch ``iso``) was not
+  merged: it saved 0.32 mW of register data, and the tree that the builder
+  made for its placement took 0.51 mW more (``runs/014-grade-power.rst``).
+  Sizing cells down after routing was not taken either, since it spent the
+  setup margin.
+- The row's proof set follows S32's draw in a folder of its own
+  (``row-2.1-s32``), and the set of S27 stays for its draw. The three
+  undecided proofs were run at 30 times the limit to see whether time
+  stopped them; it did not, and no invariant was written for them.
+- The row's port slack and parasitics stay in ``signoff/pending`` as faults
+  of the command after the retry in S32; the flat row check stands in for
+  them.
+- The utilization miss stays listed, because the outline is a locked limit
+  of the drop-in block.
+- The all-zero and all-one starts stay in the reset tests, though they
+  cannot show release 2.0's fault, as starts that the fix must keep.
+- The views of run 018 committed at 0c14e80 were not committed again, as
+  S31's and S34's ``rebuilt`` found them equal to the build.
+- Tag ``v2.1`` marks commit ca30ab4. Later commits change records,
+  documents and the check tests' inputs: the small routed DEF of the power
+  breakdown's wire length test is now written by ``tests/checks/run.sh``,
+  and the check tests pass 200 of 200 with it.
+
+9 Not run
 =========
 
 The kit's extra DRC rules and density were not run, as in every release
