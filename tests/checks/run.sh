@@ -998,14 +998,16 @@ fi
 # Listed misses
 # --------------------------------------------------------------------------
 
-# A listed item may fail, but no other, and a listed item that passes must
-# come off the list.
+# A listed item may fail, with its own figure, but no other, and a listed
+# item that passes must come off the list.
 if wants listed_misses; then
     misses=$cases/misses
     listed() { python3 $scripts/listed_misses.py floorplan "$@" --misses $misses/misses.txt; }
     expect_pass misses_listed listed $misses/listed.out.txt 1
     expect_fail misses_mended "listed miss no longer fails" listed $misses/mended.out.txt 0
     expect_fail misses_unlisted "not listed: FAIL floorplan: pin cell_in_valid" listed $misses/unlisted.out.txt 1
+    expect_fail misses_fuller "not listed: FAIL floorplan: utilization 61.20%" listed $misses/fuller.out.txt 1
+    expect_fail misses_emptier "not listed: FAIL floorplan: utilization 48.00%" listed $misses/emptier.out.txt 1
     expect_fail misses_crashed "status 1 and no failed item" listed $misses/crashed.out.txt 1
     expect_fail misses_garbled "garbled.txt:1: expected CHECK" \
         python3 $scripts/listed_misses.py floorplan $misses/listed.out.txt 1 --misses $misses/garbled.txt
