@@ -139,8 +139,10 @@ A credit stands for the staging slot. The dispatcher holds one credit for
 each instance after ``rst_n`` and sends a cell to instance k only while it
 holds credit k. Instance k returns the credit by a one-cycle pulse on its own
 bit k of the chain, when a good cell in its slot has been written into the
-queue, or when a frame that claimed the slot is dropped as malformed. A frame
-dropped because the slot was busy returns no credit.
+queue, or when a frame that claimed the slot is dropped as malformed. A
+frame dropped because the slot was busy returns no credit. In an idle
+instance the pulse is on ``credit_out`` 21 cycles after the cell's last beat
+is on ``cell_in_*``, and the waits of section 6.3 delay it.
 
 Note that a malformed transfer can make more than one frame. Ten beats with
 ``cell_in_last`` on the tenth, or nine beats with a gap inside, are two
@@ -187,7 +189,8 @@ A word presented on ``res_in_*`` appears unchanged on ``res_out_*`` exactly
 three cycles later. The instance inserts its own word only into a slot that
 holds no upstream word, so upstream words are never delayed, dropped or
 reordered. An own word that is ready waits in the eight-word result buffer
-until a free slot passes.
+until a free slot passes. ``res_out_data`` is don't-care while
+``res_out_valid`` is low.
 
 5 AHB-Lite slave
 ================
@@ -225,6 +228,7 @@ ERROR, and writes to read-only registers are ignored with OKAY.
 
 The registers are listed in the following table. Offsets are from 0x1000.
 Reserved offsets inside 0x1000 to 0x10FF read as zero and ignore writes.
+Bits outside the listed fields read as zero and ignore writes.
 
 =======  ==============  ======  ========  =====================================
 Offset   Name            Access  Reset     Fields
@@ -244,29 +248,37 @@ domain has no cell in progress. It reaches ``STATUS`` a few cycles of each
 clock after the condition changes. ``compute_reset`` is high while ``rst_n``
 holds the compute domain in reset, as seen through the synchronizer.
 
-``LIMIT``, ``THRESHOLD`` and every dictionary access are accepted only while
-``stopped`` is high. Otherwise the transfer gets ERROR and changes nothing.
-``CTRL`` can be written at any time. During the data phase of a ``CTRL``
-write, for seven ``hclk`` cycles after it, and whenever ``enable`` is high,
-the slave takes ``stopped`` as low, so a value of ``stopped`` older than the
-write never lets a guarded access in, even one issued right behind it. ``DROPS`` saturates at 0xFFFF. ``CELLS``
-counts cells whose final result word has entered the result buffer, and
-wraps. ``DROPS``, ``CELLS`` and the queue count are cleared by ``rst_n``.
+``LIMIT`` and ``THRESHOLD`` writes and every dictionary access are accepted
+only while ``stopped`` is high. Otherwise the transfer gets ERROR and changes
+nothing. Reads of ``LIMIT`` and ``THRESHOLD`` are always accepted. ``CTRL``
+can be written at any time. During the data phase of a ``CTRL`` write, for
+seven ``hclk`` cycles after it, and whenever ``enable`` is high, the slave
+takes ``stopped`` as low, so a value of ``stopped`` older than the write
+never lets a guarded access in, even one issued right behind it. Bit 0 of
+``STATUS`` is ``stopped`` as the slave takes it, so it is low whenever
+``enable`` is high, in the data phase of a ``CTRL`` write and for seven
+``hclk`` cycles after it. ``DROPS`` saturates at 0xFFFF. ``CELLS`` counts
+cells whose final result word has entered the result buffer, and wraps.
+``DROPS``, ``CELLS`` and the queue count are cleared by ``rst_n``.
 
 5.3 Accesses that reach the compute domain
 ------------------------------------------
 
-Dictionary reads and writes, and reads of ``STATUS`` bits 13:8, ``DROPS``
-and ``CELLS``, are carried out in the compute domain by a four-phase request
-and acknowledge handshake. The slave holds ``ahb_hreadyout`` low until the
-handshake ends, typically 6 to 10 ``hclk`` cycles. While ``compute_reset``
-is high such a transfer gets ERROR, also when the compute domain enters reset
-during the handshake. A ``STATUS`` read is the exception: while
-``compute_reset`` is high it gets OKAY with no wait states, bit 1 set and
-bits 13:8 zero. A dictionary write whose handshake the compute reset cuts
-gets ERROR and may or may not have reached the bank, so software must
-repeat it. A dictionary transfer that starts while ``compute_reset`` is
-high gets ERROR without a handshake and changes nothing.
+Dictionary reads and writes, and reads of ``STATUS`` bits 13:8, ``DROPS`` and
+``CELLS``, are carried out in the compute domain by a four-phase request and
+acknowledge handshake. The slave holds ``ahb_hreadyout`` low until the
+handshake ends, typically 6 to 10 ``hclk`` cycles. While ``compute_reset`` is
+high such a transfer gets ERROR, also when ``compute_reset`` rises during the
+handshake. A handshake that ends before ``compute_reset`` rises completes
+with OKAY and the value read before the reset. A ``STATUS`` read is the
+exception: while ``compute_reset`` is high it gets OKAY with no wait states,
+bit 1 set and bits 13:8 zero. A ``STATUS`` read gets OKAY also when
+``compute_reset`` rises during its handshake. Bits 1:0 show the state in its
+last data-phase cycle, and bits 13:8 are zero whenever bit 1 is set. A
+dictionary write whose handshake the compute reset cuts gets ERROR and may or
+may not have reached the bank, so software must repeat it. A dictionary
+transfer that starts while ``compute_reset`` is high gets ERROR without a
+handshake and changes nothing.
 
 6 Solver
 ========
@@ -290,9 +302,9 @@ from the queue. The intake keeps accepting cells until the queue is full.
 --------------
 
 A four-target cell takes at most 2,600 ``clk`` cycles from its first queue
-read to its final result word entering the result buffer. With the queue
-never empty and the result bus free, an instance finishes at least 46,000
-four-target cells per second at 120 MHz.
+read to its final result word entering the result buffer when the buffer has
+room for its words. With the queue never empty and the result bus free, an
+instance finishes at least 46,000 four-target cells per second at 120 MHz.
 
 6.3 Solve cycles
 ----------------
@@ -366,22 +378,26 @@ result slots free, which means:
 * The synchronized ``enable`` is high, no other cell waits in the queue, and
   the final word of the cell before has been written into the result buffer
   no later than 18 cycles after the last beat, which is the cycle after the
-  cell's own last queue write.
+  cell's own last queue write, and no load of another cell meets the cell's
+  own queue writes.
 * The result buffer holds no earlier word when the cell's first word is
   pushed, and no upstream word on ``res_in_*`` takes a slot in which one of
   the cell's words is due.
 
 A cell that waits in the queue is taken in the cycle in which the final word
-of the cell before is written into the result buffer, two cycles before
-that word is on ``res_out_*`` if it leaves at once. When both final words
-leave at once, the second comes C - 20 cycles after the first. Queue writes
-give way to the solver's queue reads (section 8), so a frame that ends while
-the solver loads another cell reaches the queue up to 16 cycles later. A
-word waits one cycle for each slot that an upstream word takes, and the
-first word of a cell is not pushed until all of the cell's words fit into
+of the cell before is written into the result buffer, two cycles before that
+word is on ``res_out_*`` if it leaves at once. When both final words leave at
+once, the second comes C - 20 cycles after the first. Queue writes give way
+to the solver's queue reads (section 8), so a frame that ends while the
+solver loads another cell reaches the queue up to 16 cycles later for each
+load that meets its writes, and at most two loads can, so up to 32 cycles
+later. A word waits one cycle for each slot that an upstream word takes, and
+the first word of a cell is not pushed until all of the cell's words fit into
 the free entries of the result buffer. These waits add to C, while the solve
-itself keeps its count. A cell that waits for ``enable`` starts when the
-synchronized ``enable`` rises.
+itself keeps its count. A cell that waits for ``enable`` gives its final word
+C - 16 cycles after the first ``clk`` edge that follows the end of the
+enabling ``CTRL`` write, or one cycle later when the two edges nearly
+coincide.
 
 At the ports of ``omp_row`` every count grows by nine cycles, because a beat
 for instance k passes k instances and the words of instance k pass 3 - k, at
@@ -405,12 +421,12 @@ A reset of ``hresetn`` alone clears the slave and ``CTRL``, so the solver is
 disabled. ``LIMIT`` and ``THRESHOLD`` keep their values while ``hresetn`` is
 low, so the compute domain never copies a value that is changing. They read
 as their reset values from the first ``hclk`` cycle after ``hresetn`` rises
-and take them on the second ``hclk`` edge, unless a write lands on that
-edge. The
-compute domain finishes the cell in progress with its own copy of the
+and take them on the second ``hclk`` edge, unless a write lands on that edge.
+The compute domain finishes the cell in progress with its own copy of the
 configuration, emits its results, and then takes no more cells from the
 queue. The intake keeps accepting cells. A handshake cut by either reset
-neither repeats nor invents a transfer.
+neither repeats nor invents a transfer. A dictionary write cut by ``hresetn``
+gets no response and may or may not have reached the bank.
 
 8 Ordering
 ==========

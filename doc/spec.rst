@@ -245,7 +245,7 @@ shift      40 ns       0.6 ns and 0.05 ns             Both, from one tester sour
 
 In ``shift`` the tester drives ``clk`` and ``hclk`` at 25 MHz from one
 source, and the constraints time them as one group. The hclk flops form the
-tail of one chain behind a lockup latch.
+head of chain 0, and a lockup latch stands between them and its clk flops.
 
 Every register group has one clock gate (``sg13g2_slgcp_1``, test enable on
 ``scan_en``) whose enable combines the unit's activity with the group's own
@@ -370,7 +370,7 @@ The lane count is 4. The trial synthesis at two lanes gave 50,546 cells and
 7,442 flops, 8.5% fewer than four lanes, because the refit, the queue path
 and the link dominate the count. Both settings lie more than 50% above the
 plan's estimate of about 33,000 cells, so the estimate cannot choose between
-them. Two lanes would take about 4,544 cycles for a four-target cell against
+them. Two lanes would take 4,599 cycles for a four-target cell against
 the goal of 2,600, and would miss the throughput goal of 46,000 cells per
 second, for an area saving that the outline barely notices.
 
