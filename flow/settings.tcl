@@ -162,3 +162,8 @@ set spare_bus_margin  0.0
 # A group moved out of a band stands this many rows clear of its edge, since
 # legalization spreads a group over a few rows.
 set spare_band_rows   8
+
+# A group within spare_fence_snap um of a fence joins it, and legalization
+# may move a group at most spare_drift um from its row.
+set spare_fence_snap  5.0
+set spare_drift       30.0

@@ -296,19 +296,29 @@ puts "spares: [llength $sites] groups, $added added for reach, farthest cell out
 # Groups
 # --------------------------------------------------------------------------
 
-# A group inside a fence joins that fence, so that legalization keeps it
-# where it was put.
-proc fence_group {x y} {
+# A group at or beside a fence joins it, and its row is kept inside the
+# fence box. Two lane fences leave a sliver of a quarter micron between them,
+# and a group whose site fell into it joined neither, so legalization lifted
+# the whole group 190 um out of both.
+proc fence_of {x y} {
+    set found ""
+    set nearest $::spare_fence_snap
     foreach region [[ord::get_db_block] getRegions] {
         foreach box [$region getBoundaries] {
-            if {[inside $x $y [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]]} {
-                foreach group [[ord::get_db_block] getGroups] {
-                    if {[$group getRegion] eq $region} { return $group }
-                }
+            set x0 [um [$box xMin]]
+            set y0 [um [$box yMin]]
+            set x1 [um [$box xMax]]
+            set y1 [um [$box yMax]]
+            set distance [expr {hypot(max($x0 - $x, 0.0, $x - $x1), max($y0 - $y, 0.0, $y - $y1))}]
+            if {$distance > $nearest || ($found ne "" && $distance >= $nearest)} continue
+            foreach group [[ord::get_db_block] getGroups] {
+                if {[$group getRegion] ne $region} continue
+                set found [list $group $x0 $y0 $x1 $y1]
+                set nearest $distance
             }
         }
     }
-    return ""
+    return $found
 }
 
 proc short_name {master} {
@@ -318,6 +328,7 @@ proc short_name {master} {
 set spare_count 0
 set group_index 0
 set spare_names {}
+set row_centres {}
 foreach site $sites {
     lassign $site kind x y sequential
     set prefix [format "spare_g%03d" $group_index]
@@ -362,20 +373,30 @@ foreach site $sites {
         lappend members $tie
     }
 
-    # The row of cells is centred on the group's point.
+    # The row of cells is centred on the group's point, inside the core and
+    # inside its fence.
     set total 0.0
     foreach inst $members {
         set total [expr {$total + [um [[$inst getMaster] getWidth]]}]
     }
-    set cursor [expr {max($core_x0, min($x - $total / 2.0, [um [$core xMax]] - $total))}]
+    set low $core_x0
+    set high [um [$core xMax]]
+    set fence [fence_of $x $y]
+    if {$fence ne ""} {
+        lassign $fence group fence_x0 fence_y0 fence_x1 fence_y1
+        set low [expr {max($low, $fence_x0)}]
+        set high [expr {min($high, $fence_x1)}]
+        set y [expr {max($fence_y0, min($y, $fence_y1 - $row_height))}]
+    }
+    set cursor [expr {max($low, min($x - $total / 2.0, $high - $total))}]
+    dict set row_centres $prefix [list [expr {$cursor + $total / 2.0}] $y]
     foreach inst $members {
         $inst setLocation [dbu $cursor] [dbu $y]
         set cursor [expr {$cursor + [um [[$inst getMaster] getWidth]]}]
     }
 
-    set fence [fence_group $x $y]
     foreach inst $members {
-        if {$fence ne ""} { $fence addInst $inst }
+        if {$fence ne ""} { [lindex $fence 0] addInst $inst }
         lappend spare_names [$inst getName]
     }
     incr spare_count [llength $members]
@@ -400,6 +421,31 @@ puts "spares: $spare_count cells in $group_index groups"
 detailed_placement
 foreach name $spare_names {
     [$block findInst $name] setPlacementStatus FIRM
+}
+
+# No group may leave its row by more than spare_drift um, since the reach
+# of the groups was judged at their rows.
+set worst_drift 0.0
+dict for {prefix centre} $row_centres {
+    set xs {}
+    set ys {}
+    foreach name $spare_names {
+        if {[string first ${prefix}_ $name] != 0} continue
+        set box [[$block findInst $name] getBBox]
+        lappend xs [um [$box xMin]] [um [$box xMax]]
+        lappend ys [um [$box yMin]]
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set y [expr {[tcl::mathfunc::min {*}$ys]}]
+    set drift [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+    if {$drift > $worst_drift} {
+        set worst_drift $drift
+        set worst_group $prefix
+    }
+}
+puts "spares: largest drift of a group from its row [format %.1f $worst_drift] um ($worst_group)"
+if {$worst_drift > $spare_drift} {
+    error "spares: legalization moved group $worst_group [format %.1f $worst_drift] um, more than $spare_drift"
 }
 
 run_hook spares
