@@ -67,7 +67,8 @@
       "+test=hreset",
       "+test=rreset",
       "+test=ahb",
-      "+test=idle"
+      "+test=idle",
+      "+test=status_reset"
     ]
   },
   "spec": "doc/spec.rst",
