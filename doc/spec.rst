@@ -392,8 +392,8 @@ The macros are placed from the data flow.
 - The basis SRAM is flush against the north and east core edges with its pins
   facing south and the refit logic below it. Its 784 um width with halos does
   not fit in the east half of the north edge otherwise.
-- Each lane's registers are fenced in a column 260 um tall directly north of
-  its bank.
+- Each lane's registers are fenced in a column 130 um tall directly north of
+  its bank. The lane's logic stands above the fence, south of the cell bus.
 - The residual file stands in the west half and the argmax in the east half
   of the core, left to the placer. A fence over lanes 1 and 2 congested the
   bus channel at mid-height (run 003), and the broadcast and score paths meet

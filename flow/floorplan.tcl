@@ -357,8 +357,12 @@ make_fence link_east [list [list [expr {$core_x1 - $link_width}] $link_y0 $core_
 
 # Each lane's registers stand in a column directly north of its own bank,
 # as wide as the bank and half of each gap beside it, around the bank's
-# capture region. Neighbouring lanes stop halfway between their banks.
-set lane_height 260.0
+# capture region. Neighbouring lanes stop halfway between their banks. A
+# fence keeps every other cell out, so the lane's logic gathers along its
+# top edge. At 130 um that edge lies well south of the cell bus, which
+# crosses at the height of the west pins; at 260 um the two met above
+# lane 1 and overflowed global routing (flow run 020).
+set lane_height 130.0
 foreach entry $banks {
     lassign $entry lane inst
     set box [$inst getBBox]

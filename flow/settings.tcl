@@ -60,7 +60,11 @@ set column_pitch     75.6
 
 set place_density     0.58
 set cluster_size      8
-set max_skew          0.3
+
+# The builder undoes a round of its clock cell sizing that ends over
+# max_skew. At 0.3 ns it kept the first tree's large buffers at 0.28 ns of
+# skew (flow run 022), 0.44 mW more than the sized tree at 0.38 ns (run 023).
+set max_skew          0.4
 
 # Leaves of up to 8 sinks within 100 um at a clock slew of 0.15 ns. The
 # builder's own aim of 84 ps gave 2,405 leaves of 3.5 sinks on average,
@@ -164,6 +168,7 @@ set spare_bus_margin  0.0
 set spare_band_rows   8
 
 # A group within spare_fence_snap um of a fence joins it, and legalization
-# may move a group at most spare_drift um from its row.
+# may move a group at most spare_drift um from its row. A group is wider
+# than the 60 um link fences, so there it folds into rows above one another.
 set spare_fence_snap  5.0
-set spare_drift       30.0
+set spare_drift       60.0
