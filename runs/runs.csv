@@ -55,3 +55,8 @@ S29-row-signoff,2026-12-21,dadf8b2,sign-off OPEN,-1.091 (ideal edge; flat +0.250
 S31-block-signoff,2026-12-21,3ffe0f3,sign-off PASS,+0.266,0,+0.054,0,0,1120018,0.595
 S32-row-signoff,2026-12-21,3ffe0f3,sign-off OPEN,-1.188 (ideal edge; flat +0.265),,-2.150 (ideal edge; flat +0.021),0,0,14787,
 S34-block-release,2026-12-21,3b615fa,sign-off PASS (release),+0.266,0,+0.054,0,0,1120018,0.595
+019-status-relayout,2026-12-21,57e8322,final (spare map failed),+0.237,0.000,+0.110,0,0,1134991,0.601
+020-status-relayout,2026-12-21,859f518,final,+0.251,0.000,+0.103,2,0,1130745,0.600
+021-status-relayout,2026-12-21,859f518 with a 50% band above the lane fences,global route,+0.186,0.000,+0.100,0,,1132064,0.600
+022-status-relayout,2026-12-21,859f518 with 130 um lane fences,final,+0.258,0.000,+0.106,0,0,1133575,0.601
+023-status-relayout,2026-12-21,9a3f4be,final,+0.253,0.000,+0.113,0,0,1124594,0.597
