@@ -67,8 +67,7 @@
       "+test=hreset",
       "+test=rreset",
       "+test=ahb",
-      "+test=idle",
-      "+test=status_reset"
+      "+test=idle"
     ]
   },
   "spec": "doc/spec.rst",
