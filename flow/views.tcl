@@ -35,4 +35,10 @@ write_spef $build_dir/final_$corner.spef
 read_spef $build_dir/final_$corner.spef
 
 report_checks -path_delay min_max -format full_clock_expanded -digits 3 > $build_dir/views_$corner.rpt
+
+# The model must time its arcs as path timing does, which the router's own
+# setting in the views hook makes sure of.
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/views.tcl]} {
+    source $::env(FLOW_HOOKS)/views.tcl
+}
 write_timing_model -library_name omp_$corner -cell_name omp $build_dir/omp_$corner.lib
