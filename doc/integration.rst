@@ -17,19 +17,21 @@ east and the credit chain east to west, by pins that touch across each join.
 The ports and transfers are specified in :doc:`interface`, and the
 structure, clocking and floorplan in :doc:`spec`.
 
-Release 2.1 runs ``clk`` at 133.3 MHz (7.5 ns), the speed grade of
+Release 2.2 runs ``clk`` at 133.3 MHz (7.5 ns), the speed grade of
 :doc:`spec` section 11 that release 2.0 introduced, where releases 1.0 to
-1.2 ran it at 120 MHz. It brings the block's power under the grade's bound
-and lets every unit clear from any power-up state (:doc:`spec` section 12).
+1.2 ran it at 120 MHz. Its block keeps the power under the grade's bound,
+every unit clears from any power-up state (:doc:`spec` section 12), and a
+``STATUS`` read shows no queue count while ``compute_reset`` is set
+(:doc:`interface` section 5.3).
 The outline, every pin and the pin order are those of release 1.0, so the
-block is a drop-in replacement for release 2.0 in the row and in the SoC,
+block is a drop-in replacement for release 2.1 in the row and in the SoC,
 and the SoC's clock and reset timing must meet the same budgets of sections
-4 to 6. The hand-off views come from flow run 018, which holds the spare
+4 to 6. The hand-off views come from flow run 023, which holds the spare
 cells of section 11. Each figure below names the run that made it. The
 figures of the project's checks come from ``make check-block`` and ``make
-check-row`` on that layout (together S33), in the call of ``make signoff``
-that ran S31 on the block and S32 on the row. The block's release run is
-S34, and no figure here is taken from it.
+check-row`` on that layout (together S41), in the call of ``make signoff``
+that ran S39 on the block and S40 on the row. The block's release run is
+S42, and no figure here is taken from it.
 
 2 Views
 =======
@@ -37,7 +39,7 @@ S34, and no figure here is taken from it.
 ``make views`` builds the hand-off views and copies them under the
 integrator's names into ``build/omp/release/``, with their SHA-256 sums
 in ``SHA256SUMS``. The views are listed in the following table. The
-abstract, the three models, the pin order and the spare map of run 018 are
+abstract, the three models, the pin order and the spare map of run 023 are
 also committed in ``views/`` by ``make handoff``, and the block's sign-off
 compares them with each build. The Liberty models are written at the
 grade's 7.5 ns ``clk``, so a timer that reads them times the block at
@@ -55,19 +57,19 @@ grade's 7.5 ns ``clk``, so a timer that reads them times the block at
      - ``flow/merge_gds.py``, from the final DEF with the kit's cell and
        SRAM layouts
      - None
-     - Routed layout of flow run 018
+     - Routed layout of flow run 023
    * - ``omp.lef``
      - ``flow/abstract.tcl``, a plain abstract without bloated obstructions
      - None
-     - Routed layout of flow run 018
+     - Routed layout of flow run 023
    * - ``omp.v``
      - ``flow/finish.tcl``, with the scan chains stitched
      - None
-     - Routed layout of flow run 018
+     - Routed layout of flow run 023
    * - ``omp_slow.lib``
      - ``flow/views.tcl``
      - 1.08 V, 125 C
-     - Routed layout of flow run 018 and its SPEF, the kit's slow cell and
+     - Routed layout of flow run 023 and its SPEF, the kit's slow cell and
        SRAM models
    * - ``omp_typ.lib``
      - ``flow/views.tcl``
@@ -97,22 +99,24 @@ grade's 7.5 ns ``clk``, so a timer that reads them times the block at
    * - ``omp_spares.csv``
      - ``scripts/spare_map.py``
      - None
-     - Final DEF of flow run 018
+     - Final DEF of flow run 023
 
 Each Liberty model is written in a separate session with only its
 corner's libraries loaded. Its constraints are the functional ones without
 the port driving cell, which would otherwise count into every input arc. The
 model writer leaves out path exceptions that name an end point (``-to``),
 among them the bounds between ``clk`` and ``hclk``. Where such a bound
-applies, the models may be tighter than the block. Against flat routed
-timing of the row's four abutted instances the models were within 66 ps at
-slow, 43 ps at typical and 33 ps at fast, each time worst at
-``u_omp0/ahb_hrdata[1]`` (output, setup), where the model is pessimistic
-(``make check-row`` on the views of flow run 018, in the call of ``make
-signoff`` that ran S31 and S32).
+applies, the models may be tighter than the block. The model writer times
+the inputs of each gate one by one, as path timing does. Against flat routed
+timing of the row's four abutted instances the models were within 39 ps at
+slow, 21 ps at typical and 15 ps at fast, each time worst at
+``u_omp0/credit_in[0]`` (input, hold), where the model is pessimistic
+(``make check-row`` on the views of flow run 023, in the call of ``make
+signoff`` that ran S39 and S40).
 
 The kit has one extraction rule set, nominal only. The three SPEF files are
-therefore the same extraction and have the same SHA-256 sum. The sign-off
+extracted with it, each in its corner's session, and differ only in the last
+digits of a few values (7 and 11 of 67,490 nets against the slow file). The sign-off
 command derives its slow and fast RC from it as 1.12 and 0.88 times the
 capacitance. The kit provides each SRAM model at all three corners, and no
 figure here rests on a typical-only SRAM model. Its fast SRAM models are
@@ -153,9 +157,9 @@ Each west pin and its east counterpart have the same y offset, layer
 (Metal3) and width, with ``credit_out[i]`` opposite ``credit_in[i]``. The
 west and east edges carry no supply ring. ``scripts/abutment.py`` checks
 the abstract, the GDS with its pin labels, and the ports of the three
-models. It passed on the views of flow run 018 (137 of 137 pairs), and
+models. It passed on the views of flow run 023 (137 of 137 pairs), and
 ``scripts/pin_compare.py`` found the outline and all 387 pins of the abstract
-equal to those of release 1.0, so release 2.1 takes the place of 1.0 to 2.0
+equal to those of release 1.0, so release 2.2 takes the place of 1.0 to 2.1
 in the row unchanged.
 The wells of two abutted blocks stand 1.36 um apart at a join, and both are
 ``VDD``. ``make check-row`` runs the kit's DRC deck across each join and
@@ -178,26 +182,25 @@ for ``clk``, at the six SRAM ``A_CLK`` pins, with propagated clocks and the
 extracted SPEF. The slow corner uses the final SDC with its
 ``sg13g2_buf_4`` port driver, and typical and fast use an ideal edge at the
 pin. The cells and nets of the trees carry the late derate of 1.05, and
-without it the figures are the given ones divided by 1.05 (2.210 ns for the
+without it the figures are the given ones divided by 1.05 (2.158 ns for the
 latest ``clk`` sink at slow). All figures come from the ``clock_tree*``
-entries of ``make check-block`` on the layout of flow run 018, in the call
-that ran S31 and S32. Each SRAM clock pin arrives 0.083 to 0.139 ns ahead of
-its capture registers at slow, 0.062 to 0.096 ns at typical and 0.035 to
-0.061 ns at fast.
+entries of ``make check-block`` on the layout of flow run 023, in the call
+that ran S39 and S40. Each SRAM clock pin arrives 0.092 to 0.152 ns ahead of
+its capture registers at slow, 0.064 to 0.101 ns at typical and 0.039 to
+0.068 ns at fast.
 
 =======  ========================  ==========  ========================  ==========
 Corner   ``clk`` insertion (ns),   ``clk``     ``hclk`` insertion (ns),  ``hclk``
          earliest to latest        skew (ns)   earliest to latest        skew (ns)
 =======  ========================  ==========  ========================  ==========
-slow     1.806 to 2.321            0.515       0.908 to 0.944            0.036
-typ      1.041 to 1.365            0.325       0.474 to 0.496            0.022
-fast     0.700 to 0.912            0.213       0.329 to 0.342            0.013
+slow     1.730 to 2.266            0.537       0.881 to 0.917            0.036
+typ      1.056 to 1.395            0.339       0.461 to 0.490            0.029
+fast     0.722 to 0.922            0.200       0.322 to 0.338            0.016
 =======  ========================  ==========  ========================  ==========
 
 ``clk`` reaches 8,322 sinks, most of them behind two clock gates in
-series (:doc:`spec`, section 6.1). The earliest is a register of the refit at
-slow and typical and of the sequencer at fast, and the latest a bank address
-register of lane 1. ``hclk`` reaches 151 sinks, the
+series (:doc:`spec`, section 6.1). The earliest is the clock pin of bank 3's
+SRAM at every corner, and the latest a bank address register of lane 2. ``hclk`` reaches 151 sinks, the
 150 flops of the bus slave and the scan lockup latch, and no SRAM. The
 specification caps the ``clk`` tree at 2.7 ns insertion and 0.6 ns skew at
 the slow corner. It gives no cap for ``hclk``, whose figures are measured
@@ -210,13 +213,14 @@ In scan shift the tester drives ``clk`` and ``hclk`` at 25 MHz from one
 source. ``scan_en`` and ``test_mode`` must be low in functional operation.
 The block's shift constraints time the two clocks against each other with
 their pin edges aligned and 0.05 ns of hold uncertainty. The closest such
-path, from the bus slave's ``hs_addr[2]`` (``hclk``) to the sequencer's
-``hs_rdata[29]`` (``clk``), keeps +0.084 ns of hold at fast (S31), and a
-``clk`` edge that reaches the block later than its ``hclk`` edge takes from
-that margin one for one. In the row, whose two clock trees reach the blocks
-separately, the same path keeps +0.021 ns in flat timing at fast (S33), so
-a SoC's trees must not let ``clk`` lag ``hclk`` at a block's pins in shift
-by more than the row's trees do.
+path, from the bus slave's ``hs_dict`` (``hclk``) to the sequencer's
+``hs_ack`` (``clk``), keeps +0.186 ns of hold at fast in the block alone,
+and a ``clk`` edge that reaches the block later than its ``hclk`` edge
+takes from that margin one for one. In the row, whose two clock trees reach
+the blocks separately, the same path keeps +0.160 ns in flat timing at fast
+(both timed on the views of flow run 023, ``runs/s35-release-2.2.rst``
+section 3), so a SoC's trees must not let ``clk`` lag ``hclk`` at a
+block's pins in shift by more than the row's trees do.
 
 5 Port timing
 =============
@@ -284,7 +288,7 @@ registers, also when ``rst_n`` and ``hresetn`` are low from the first cycle
 passes the clock while their clear is low, so every clear meets a clock
 edge while the clocks run in reset, as required below. The gate-level runs
 of the block and the row pass from the start states ``seed1`` to ``seed3``
-and ``ones`` (S31 and S32). The requirements on the SoC are those of
+and ``ones`` (S39 and S40). The requirements on the SoC are those of
 release 2.0.
 
 The SoC must provide the following.
@@ -306,9 +310,9 @@ and ``THRESHOLD`` read as their reset values (3 and 0) from the first
 ``hclk`` cycle and take them on the second ``hclk`` edge, unless a write
 lands on that edge. The dictionary survives a reset of ``rst_n`` alone,
 because no SRAM pin moves between ``clk`` edges when it falls. The
-assertion of the compute reset at the SRAM pins keeps 1.485 ns of setup and
-1.635 ns of hold slack at slow, and 4.868 ns and 0.606 ns at fast
-(``reset_timing`` of ``make check-block`` on the layout of flow run 018).
+assertion of the compute reset at the SRAM pins keeps 0.906 ns of setup and
+2.099 ns of hold slack at slow, and 4.557 ns and 0.867 ns at fast
+(``reset_timing`` of ``make check-block`` on the layout of flow run 023).
 
 In the row, ``rst_n`` and ``hresetn`` each reach the four blocks through a
 balanced tree of ``sg13g2_buf_16`` from a port buffer of the same size.
@@ -352,11 +356,11 @@ table.
 ==================  ======  ===================  ================================
 Level               Share   Measured             Run
 ==================  ======  ===================  ================================
-Block, ``VDD``      2.0%    0.122% (1.47 mV)     Sign-off run S31 on the layout
-                                                 of flow run 018
-Block, ``VSS``      2.0%    0.086% (1.03 mV)     As above
-Row                 1.0%    0.040%, estimate     Sign-off run S32 on the views of
-                                                 flow run 018
+Block, ``VDD``      2.0%    0.077% (0.93 mV)     Sign-off run S39 on the layout
+                                                 of flow run 023
+Block, ``VSS``      2.0%    0.120% (1.44 mV)     As above
+Row                 1.0%    0.044%, estimate     Sign-off run S40 on the views of
+                                                 flow run 023
 ==================  ======  ===================  ================================
 
 The block's drop is static, at the typical corner and the sign-off power of
@@ -386,13 +390,12 @@ are given in the following table.
    * - Four-target load, sign-off
      - typical
      - Standard cells and the six SRAMs, no glitch power
-     - 24.85 mW at 133.3 MHz (28.20 mW in release 2.0, under the
-       grade's bound of 25.33 mW)
-     - Sign-off run S31 on the layout of flow run 018
+     - 24.87 mW at 133.3 MHz, under the grade's bound of 25.33 mW
+     - Sign-off run S39 on the layout of flow run 023
    * - Of which standard cells
      - typical
      - Standard cells
-     - 17.82 mW
+     - 17.84 mW
      - As above
    * - Of which SRAMs
      - typical
@@ -403,40 +406,40 @@ are given in the following table.
      - slow
      - Standard cells
      - 11.53 mW
-     - ``make check-block`` on the layout of flow run 018
+     - ``make check-block`` on the layout of flow run 023
    * - Idle, standard cells
      - slow
      - Standard cells
-     - 1.29 mW
+     - 1.50 mW
      - As above
    * - Idle over load
      - slow
      - Standard cells
-     - 11.18% (limit 15%)
+     - 12.99% (limit 15%)
      - As above
    * - Four-target load, breakdown
      - typical
      - Standard cells and the six SRAMs
-     - 23.17 mW
-     - ``make power-breakdown`` on the layout of flow run 018, in the clone
-       of S31 to S34
+     - 23.21 mW
+     - ``make power-breakdown`` on the layout of flow run 023, in the clone
+       of S39 to S42
    * - Idle, breakdown
      - typical
      - Standard cells and the six SRAMs
-     - 1.76 mW
+     - 2.03 mW
      - As above
 
 The idle check times the block at the slow corner, not at typical, and
 leaves the SRAMs out, because the specification's idle limit counts standard
 cells only. The breakdown reads the same layout with the project's own
 timer at typical, and sign-off reads 1.07 times its load figure. Of the
-breakdown's 23.17 mW, 8.6 mW are in the lanes, 7.8 mW in the banks with
-their SRAMs and 2.6 mW in the clock buffers and inverters. The power of
+breakdown's 23.21 mW, 8.4 mW are in the lanes, 7.8 mW in the banks with
+their SRAMs and 2.8 mW in the clock buffers and inverters. The power of
 release 1.1 was cut from that of 1.0 by the changes recorded in
-``runs/power-recovery.rst``. Release 2.1 draws 24.85 mW against release
-2.0's 28.20 mW and 0.48 mW under the grade's bound, which is about 2% less
-energy per cycle than release 1.2. Its changes and the breakdowns before
-and after them are recorded in ``runs/014-grade-power.rst``.
+``runs/power-recovery.rst``, and that of release 2.1 from 2.0's by those of
+``runs/014-grade-power.rst``. The layout of release 2.2 and the clock tree
+settings that keep it under the bound are recorded in
+``runs/019-status-relayout.rst``.
 
 9 Scan
 ======
@@ -447,7 +450,7 @@ be high throughout scan test, so that every unit takes its clear from
 ``rst_n`` rather than from a release register in a chain. Shift runs at 25 MHz with
 ``clk`` and ``hclk`` from one source (``constraints/omp_shift.sdc``). The
 chains and their lengths are given in the following table (``scan_shift``
-of ``make check-block`` on the layout of flow run 018). No spare flop is in
+of ``make check-block`` on the layout of flow run 023). No spare flop is in
 a chain.
 
 =======  =======  ==========================================================
@@ -526,10 +529,10 @@ rails off the block's Metal1 obstruction, which reaches the block's edges.
 11 Spare cells and metal-only changes
 =====================================
 
-The layout holds 153 groups of spare cells, 3,450 cells and 37,730 um2
-(3.4% of the standard-cell area), so that a fix after the base layers are
+The layout holds 147 groups of spare cells, 3,315 cells and 36,261 um2
+(3.2% of the standard-cell area), so that a fix after the base layers are
 made needs new metal only. Every group holds the cells of the following
-table, and 79 groups also hold a scan flop (``sg13g2_sdfrbpq_1``) and a
+table, and 76 groups also hold a scan flop (``sg13g2_sdfrbpq_1``) and a
 clock gate (``sg13g2_slgcp_1``).
 
 ==================================  ========  ===============================
@@ -553,14 +556,15 @@ are tied, so none is a sink of the clock tree. Groups stand at the centre
 of the cells of each 130 um tile, with a second group where the control
 registers are dense, and keep clear of the bus channel (y 523.0 to 751.7
 um), the 70 um band beside each SRAM's pins and the SRAMs' capture regions.
+A group joins the fence at its site, and its row stays inside that fence.
 They are legalized in their own stage and held there. Every standard cell
-outside these bands lies within 94.5 um of a group, cells in a kept band
-within 160.4 um, and every cell within 156.2 um of a spare flop and clock
-gate (``spare_map`` of ``make check-block`` on flow run 018).
+outside these bands lies within 92.3 um of a group, cells in a kept band
+within 159.8 um, and every cell within 160.8 um of a spare flop and clock
+gate (``spare_map`` of ``make check-block`` on flow run 023).
 
 The spare map ``views/omp_spares.csv`` lists every spare of the hand-off
 layout with its group, place, region and state (free, or used by a fix),
-and is written by ``scripts/spare_map.py``. Release 2.1 uses none. Release
+and is written by ``scripts/spare_map.py``. Release 2.2 uses none. Release
 1.2 used 24 spares on its own base layout, and its change has been in the
 RTL since release 2.0.
 
@@ -634,9 +638,8 @@ the SoC.
 14 Open items
 =============
 
-The items that are open for integration, and those of release 2.0 that
-release 2.1 closes, are listed in the following table. The row's open items
-stand in ``signoff/pending``.
+The items of integration and their state are listed in the following
+table. The row's open items stand in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -645,46 +648,45 @@ stand in ``signoff/pending``.
    * - Item
      - State and reason
    * - Power bound of the grade
-     - Met. The sustained workload draws 24.85 mW at typical (S31) against
+     - Met. The sustained workload draws 24.87 mW at typical (S39) against
        25.33 mW, release 1.2's 22.80 mW at the grade's clock. The margin is
-       0.48 mW. The clock tree builder's choice of buffer sizes moved the
-       total by about 0.3 mW between placements of nearly the same netlist
-       (``runs/014-grade-power.rst``), so any later change of the netlist
-       must be measured again.
+       0.46 mW. The clock tree builder's sizing moved the total by 0.44 mW
+       between two placements of the same netlist
+       (``runs/019-status-relayout.rst``), so any later change of the
+       netlist must be measured again.
    * - Starting utilization
-     - Open. The RTL of release 2.1 fills the outline of release 1.0 to
-       54.51% at the floorplan against 53% (CI's floorplan check), from
-       54.85% in release 2.0. The outline is unchanged, so integration is
-       not affected.
+     - Open. The RTL fills the outline of release 1.0 to 54.53% at the
+       floorplan against 53% (CI's floorplan check). The outline is
+       unchanged, so integration is not affected.
    * - Row gate-level runs from random starts (sign-off)
      - Closed. Every unit clears from any power-up state (section 6), and
        the row's gate-level runs on the synthesized and the final netlist
-       pass from ``seed1`` to ``seed3`` and ``ones`` (S32).
+       pass from ``seed1`` to ``seed3`` and ``ones`` (S40).
    * - Hang after a pick of atom 127
-     - Closed. Since release 1.0 a cell hung when a pass ended on an atom
-       127 picked earlier (``doc/design_review.rst``, X1). Release 2.1
-       fixes it, and the row bench's ``last127`` run, which fails on the
-       old RTL, passes (S32).
+     - Closed. Releases 1.0 to 2.0 hung a cell when a pass ended on an atom
+       127 picked earlier (``doc/design_review.rst``, X1). The row bench's
+       ``last127`` run, which fails on the RTL of those releases, passes
+       (S40).
    * - Row port slack (sign-off)
      - Open as a fault of the command. The row has no registers, so its
        port budgets count from the bare clock edge while the blocks' models
-       carry their own clock insertion (setup -1.188 ns, hold -2.150 ns,
-       run S32). The flat row check passes in both modes at all corners
-       (+0.265 ns setup at slow, +0.021 ns hold at fast, S33).
+       carry their own clock insertion (setup -1.294 ns, hold -2.066 ns,
+       run S40). The flat row check passes in both modes at all corners
+       (+0.253 ns setup at slow, +0.113 ns hold at fast, S41).
    * - Row parasitics (sign-off)
      - Open as a fault of the command. The 411 bus nets between abutted
        blocks join by touching pins and carry no wire to extract (411 of
-       1,827 loaded nets, run S32). Routing finds no open, and LVS passes on
+       1,823 loaded nets, run S40). Routing finds no open, and LVS passes on
        them.
    * - Row mutants (sign-off)
      - Met. The row bench catches 27 of 30 mutants over all modules
-       (bar 26) and 19 of 20 in control logic (bar 14, run S32). The
-       block's bench catches 28 of 30 and 20 of 20 (S31), and directed
+       (bar 26) and 19 of 20 in control logic (bar 14, run S40). The
+       block's bench catches 28 of 30 and 20 of 20 (S39), and directed
        tests catch the other two.
    * - Proof of the row's survivors (``make check-row``)
-     - Open. Of the four survivors of S32, mutant 23 is proved equivalent
+     - Open. Of the four survivors of S40, mutant 23 is proved equivalent
        and 3, 13 and 104 stay undecided, so ``make check-row`` passes 4 of
-       its 5 checks (S33). Their equivalence rests on reading of the RTL
+       its 5 checks (S41). Their equivalence rests on reading of the RTL
        (``runs/row-bench-mutants.rst``, section 9).
    * - ``scan_en`` at a change of mode
      - Not timed. In the row it reaches the four blocks over one net from

@@ -18,10 +18,176 @@ GDS differs from build to build only in the time stamps of its structures,
 so the sum given for it is that of the build behind the release's sign-off
 runs.
 
-1 Release 2.1
+1 Release 2.2
 =============
 
 1.1 Changes
+-----------
+
+Release 2.2 replaces release 2.1 in the row and in the SoC at the same
+133.3 MHz grade. The outline, all 387 pins and the pin order are those of
+release 1.0, and every limit of 2.1 holds.
+
+A ``STATUS`` read whose handshake ended at the ``hclk`` edge at which the
+synchronized ``compute_reset`` rose returned bit 1 set together with the
+queue count captured at that edge (0x0000_0303 with three cells queued).
+The bus slave now returns bits 13:8 as zero whenever the returned bit 1 is
+set (:doc:`interface` section 5.3). The block bench's ``rreset`` run sweeps
+the fall of ``rst_n`` across a ``STATUS`` read in quarter ``hclk`` steps
+and fails on the RTL of release 2.1.
+
+The block was laid out anew (flow run 023). Each lane's fence is 130 um
+tall instead of 260 um, which keeps the lanes' logic off the cell bus and
+global routing free of overflow, spare groups stay inside the fence at
+their site, and the clock tree builder keeps its sizing rounds under a skew
+bound of 0.4 ns. The timing models time the inputs of each gate one by
+one, as path timing does. The flow runs are recorded in
+``runs/019-status-relayout.rst``, and the sign-off runs in
+``runs/s35-release-2.2.rst``.
+
+1.2 Commit and tag
+------------------
+
+The design, constraint, layout, sign-off and view files of release 2.2 are
+those of commit 9583ad6, on which S39 to S42 ran. Later commits change only
+records and documents. Tag ``v2.2`` marks the commit that names it here.
+
+1.3 Sign-off
+------------
+
+The release was judged in one call of ``make signoff`` on a fresh clone of
+commit 9583ad6 with an empty build folder, which also ran the project's own
+checks (S41). The release run S42 followed in the same clone. Two earlier
+calls on the same layout were stopped or replaced (S35 to S38, see the run
+record). The verdicts are given in the following table.
+
+====  ======================  ============  ==========================================
+Run   Configuration           Verdict       Checks
+====  ======================  ============  ==========================================
+S39   ``omp``                 SIGNOFF PASS  30 passed
+S40   ``omp_row``             SIGNOFF OPEN  27 passed, parasitics and slack open
+S41   Own checks              Fail          ``make check-block`` 15 of 15,
+                                            ``make check-row`` 4 of 5
+S42   ``omp``, release bars   SIGNOFF PASS  31 passed, record 23 of 23
+====  ======================  ============  ==========================================
+
+``make check-row`` fails on its mutant proofs alone: of S40's four
+survivors, the same as S32's, mutant 23 is proved and 3, 13 and 104 stay
+undecided, each listed with its reason. CI passed on a fresh clone of
+commit 9583ad6 (11 of 11, 12 minutes). The block is signed off. The row
+ends SIGNOFF OPEN on the command's two known faults, so the design as a
+whole is not signed off.
+
+The figures of release 2.1 against those of 2.2 are given in the following
+table.
+
+=================================  ===============  ===============
+Figure                             2.1 (S31)        2.2 (S39)
+=================================  ===============  ===============
+``clk`` period                     7.5 ns           7.5 ns
+Setup, slow                        +0.266 ns        +0.254 ns
+Hold, fast                         +0.054 ns        +0.100 ns
+Power, four-target load, typical   24.85 mW         24.87 mW
+Four-target cell                   2,539 cycles     2,539 cycles
+Idle over load, slow               11.2%            13.0%
+``clk`` insertion and skew, slow   2.321, 0.515 ns  2.266, 0.537 ns
+Static IR drop                     0.12%            0.12%
+Cells, synthesized                 56,026           56,121
+Standard-cell area, placed         1,120,018 um2    1,124,594 um2
+Liberty against flat row timing    66 / 43 / 33 ps  39 / 21 / 15 ps
+Flat row, release of ``rst_n``     +1.038 ns        +0.451 ns
+Row, four blocks (S32, S40)        100.2 mW         100.2 mW
+Row mutants, all and control       27/30, 19/20     27/30, 19/20
+=================================  ===============  ===============
+
+Release 2.2 was handed off with these open items:
+
+- the starting utilization of 53%, against 54.53% at the floorplan in the
+  outline that the limits fixed at release 1.0 (``signoff/pending``)
+- the row's port slack (setup -1.294 ns, hold -2.066 ns in S40) and
+  parasitics, both faults of the command (``signoff/pending``)
+- the proofs of the row's surviving mutants 3, 13 and 104, undecided
+- the power margin of 0.46 mW, against a spread of 0.44 mW between two
+  placements of the same netlist.
+
+1.4 Views
+---------
+
+The views of ``build/omp/release/`` and their SHA-256 sums are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 14 50
+
+   * - File
+     - View
+     - Bytes
+     - SHA-256
+   * - ``omp.gds``
+     - Layout
+     - 79,531,784
+     - ``ed8043bd8c826c9181de3839db281f0ae4c2aaef5ee68c8ff8959997b0579cca``
+   * - ``omp.lef``
+     - Abstract
+     - 670,987
+     - ``af82ad87acf31f7266e002769325f213c637b0a6ce9c131e7c67f6e6ceef69db``
+   * - ``omp.v``
+     - Netlist with scan
+     - 11,285,568
+     - ``418d273e87687776058165cd2fb802f8ac10db579058fe0eba60b0440ab9bbe7``
+   * - ``omp_slow.lib``
+     - Liberty, slow
+     - 1,264,100
+     - ``12829f22529f18a9c16a142c2c30c5b574c18276dbbdf85aea2c1c5b5933152c``
+   * - ``omp_typ.lib``
+     - Liberty, typical
+     - 1,267,287
+     - ``09fb6283bf803ba0791cb6d053c7d68e5bd87746dbb74c37eec192452e675881``
+   * - ``omp_fast.lib``
+     - Liberty, fast
+     - 1,277,237
+     - ``017b917d7d51859af8b68f5a2e59015f9a1d3c79312812ebf554ee2bc342c370``
+   * - ``omp_slow.spef``
+     - Parasitics (slow)
+     - 95,848,624
+     - ``9444191d5b48637a024da72dd3439600213f1d0a499d696f0eba50d324856050``
+   * - ``omp_typ.spef``
+     - Parasitics (typical)
+     - 95,848,626
+     - ``8e6d2731a184f0cede2deb132bab4935455cf4382b4e5df89d3a9765411913aa``
+   * - ``omp_fast.spef``
+     - Parasitics (fast)
+     - 95,848,620
+     - ``1005b331dadf0dffa60222cab759721fb0881b7760cec522b74c5e4e07cbbf55``
+   * - ``omp_func.sdc``
+     - Constraints, func
+     - 169,112
+     - ``c5d634e0fe904da968101817044e672cccd8df0b4105a0f94073d25e65494b58``
+   * - ``omp_shift.sdc``
+     - Constraints, shift
+     - 168,400
+     - ``b0d31faa953e6f8f9b34d1bbe8df06eb1ca27a8ed0fe318a31e6cb1733c308c4``
+   * - ``omp.pins``
+     - Pin order
+     - 26,716
+     - ``ce6bcf92aaa26b0b038c11aac0ab8ee8e5b61ee2ff4c5fa7e1e6b8988994250a``
+   * - ``omp_spares.csv``
+     - Spare map
+     - 257,951
+     - ``384b11ffdc66075bf395064834bf4231857280560fb3a99c60946cbe287cfb44``
+
+The views were built by ``make views`` in the clone of S39 to S42. The
+abstract, the three models, the pin order and the spare map are equal to
+those committed in ``views/`` (``rebuilt`` of S39, 6 of 6), and the pin
+order's sum is that of release 1.0. The three SPEF files are extracted with
+the kit's one rule set, each in its corner's session, and differ only in the
+last digits of a few values.
+
+2 Release 2.1
+=============
+
+2.1 Changes
 -----------
 
 Release 2.1 replaces release 2.0 in the row and in the SoC at the same
@@ -46,7 +212,7 @@ present since release 1.0 (``doc/design_review.rst``, X1). The flow runs
 are recorded in ``runs/014-grade-power.rst``, and the sign-off runs in
 ``runs/s26-release-2.1.rst``.
 
-1.2 Commit and tag
+2.2 Commit and tag
 ------------------
 
 The design, constraint, layout, sign-off and view files of release 2.1 are
@@ -56,7 +222,7 @@ mutant proof sets and the rows of ``signoff/pending`` and
 ``runs/signoff.csv``. The views are those committed at 0c14e80. Tag
 ``v2.1`` marks commit ca30ab4. Later commits change only records and documents.
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 The first candidate, the layout of flow run 017, was judged in S26 to
@@ -115,7 +281,7 @@ Release 2.1 was handed off with these open items:
 - the power margin of 0.48 mW, against a spread of about 0.3 mW between
   placements of nearly the same netlist.
 
-1.4 Views
+2.4 Views
 ---------
 
 The views of ``build/omp/release/`` and their SHA-256 sums are listed in
@@ -188,10 +354,10 @@ those committed in ``views/`` (``rebuilt`` of S31, 6 of 6), and the pin
 order's sum is that of release 1.0. The three SPEF files are one extraction
 and are identical.
 
-2 Release 2.0
+3 Release 2.0
 =============
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Release 2.0 hands off the block ``omp`` at the 133.3 MHz (7.5 ns) speed
@@ -228,7 +394,7 @@ The sign-off configuration keeps 66,000 cells as the block's size. The RTL
 of 2.0 synthesizes to 56,197 cells (S21) with 8,594 registers, 1,032 more
 than the same synthesis of release 1.2's RTL.
 
-2.2 Commit and tag
+3.2 Commit and tag
 ------------------
 
 The design, constraint, layout, sign-off and view files of release 2.0 are
@@ -239,7 +405,7 @@ Makefile rule that draws the README's picture at 800 pixels, the rows of
 ``signoff/pending`` and ``runs/signoff.csv``, run records and documents.
 Tag ``v2.0`` marks commit 66c0627.
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The block and the row were judged in one call of ``make signoff`` on a
@@ -311,7 +477,7 @@ Release 2.0 was handed off with these open items, each kept in
 The run records of the release are ``runs/s21-release-2.0.rst`` and
 ``runs/012-speed-grade.rst``.
 
-2.4 Views
+3.4 Views
 ---------
 
 The views were built by ``make views`` in the clone of S21 to S24 and are
@@ -384,10 +550,10 @@ examined.
      - 278,876
      - ``b8dedd080a0b20ba206d2490f8e62325841b8c66c561b556265be5b0412b4ff6``
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Release 1.2 hands off the block ``omp`` as a metal-only change of a new
@@ -415,14 +581,14 @@ Via4, and it added, moved, resized or removed no cell
 the flat row went from +0.043 ns to +0.226 ns. From release 2.0 the change
 is part of the RTL.
 
-3.2 Commit and tag
+4.2 Commit and tag
 ------------------
 
 The design, constraint, flow, sign-off and view files of release 1.2 are
 those of commit 269a393, on which S17 to S20 ran, and the later commits
 add records and documents. Tag ``v1.2`` marks commit 11d42a0.
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 The base, the change and the row were judged in one call of ``make
@@ -468,7 +634,7 @@ in release 1.1, on the read path of bank 0 (``runs/010-spare-cells.rst``).
 The run records of the release are ``runs/s17-release-1.2.rst``,
 ``runs/010-spare-cells.rst`` and ``runs/011-metal-only-change.rst``.
 
-3.4 Views
+4.4 Views
 ---------
 
 The views were built by ``make views`` in the clone of S17 to S20 and are
@@ -539,10 +705,10 @@ has one nominal rule set.
      - 253,881
      - ``f00aaedd1b3e13a2ccd78c19eb51b2eb8ba6bed56c5c40e2e3f8d31c15275fbe``
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 1.1 hands off the block ``omp`` at 22.51 mW under the four-target
@@ -554,14 +720,14 @@ four-target cell takes 2,520 cycles from its last beat to its final word
 against 2,524 (``doc/interface.rst``, section 6.3), and the clock
 insertion at slow is 2.252 ns against 1.893 ns.
 
-4.2 Commit and tag
+5.2 Commit and tag
 ------------------
 
 Release 1.1 is commit 87ef584, marked by tag ``v1.1``. The views were
 built from commit ebbb30f, whose design, constraint and flow files equal
 those of the release.
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
 The block and the row were judged in one call of ``make signoff`` on a
@@ -599,7 +765,7 @@ S15)
 The run records of the release are ``runs/s14-release-1.1.rst``,
 ``runs/power-recovery.rst`` and ``runs/row-bench-mutants.rst``.
 
-4.4 Views
+5.4 Views
 ---------
 
 The views are listed in the following table with the names under which
@@ -667,10 +833,10 @@ the kit has one nominal rule set.
      - 26,716
      - ``ce6bcf92aaa26b0b038c11aac0ab8ee8e5b61ee2ff4c5fa7e1e6b8988994250a``
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Changes
+6.1 Changes
 -----------
 
 Release 1.0 is the first hand-off of the block ``omp`` at 120 MHz. Its
@@ -684,14 +850,14 @@ fence there congested the bus channel (run 003). Both differences stand
 in release 2.0 as well. The integration datasheet is
 ``doc/integration.rst``.
 
-5.2 Commit and tag
+6.2 Commit and tag
 ------------------
 
 Release 1.0 is commit d89257e, marked by tag ``v1.0``, and it stays
 buildable from that commit. The views were built from commit 2919119,
 whose design, constraint and flow files equal those of the release.
 
-5.3 Sign-off
+6.3 Sign-off
 ------------
 
 The block and the row were judged in one call of ``make signoff`` on a
@@ -715,7 +881,7 @@ four-target load at typical (S11), and the row of four blocks 124.6 mW
 the release are ``runs/s10-closure-signoff.rst`` and
 ``runs/008-reset-and-skew.rst``.
 
-5.4 Views
+6.4 Views
 ---------
 
 The views are listed in the following table with the names under which

@@ -60,3 +60,9 @@ S34-block-release,2026-12-21,3b615fa,sign-off PASS (release),+0.266,0,+0.054,0,0
 021-status-relayout,2026-12-21,859f518 with a 50% band above the lane fences,global route,+0.186,0.000,+0.100,0,,1132064,0.600
 022-status-relayout,2026-12-21,859f518 with 130 um lane fences,final,+0.258,0.000,+0.106,0,0,1133575,0.601
 023-status-relayout,2026-12-21,9a3f4be,final,+0.253,0.000,+0.113,0,0,1124594,0.597
+S35-block-signoff,2026-12-21,6f07f1a,stopped (design check failed: 13 bench runs),,,,,,,
+S36-block-signoff,2026-12-21,2816556,sign-off PASS,+0.254,0,+0.100,0,0,1124594,0.597
+S37-row-signoff,2026-12-22,2816556,sign-off OPEN,-1.294 (ideal edge; flat +0.253),,-2.066 (ideal edge; flat +0.113),0,0,14737,
+S39-block-signoff,2026-12-22,9583ad6,sign-off PASS,+0.254,0,+0.100,0,0,1124594,0.597
+S40-row-signoff,2026-12-22,9583ad6,sign-off OPEN,-1.294 (ideal edge; flat +0.253),,-2.066 (ideal edge; flat +0.113),0,0,14737,
+S42-block-release,2026-12-22,9583ad6,sign-off PASS (release),+0.254,0,+0.100,0,0,1124594,0.597

@@ -167,7 +167,7 @@ clock trees reach the blocks apart.
 
 ``make views`` in the clone built the views that are committed in
 ``views/`` since commit 0c14e80 (``rebuilt`` of S31, 6 of 6). Their sums
-are tabled in ``doc/release_notes.rst``, section 1.4, and the pin order's
+are tabled in ``doc/release_notes.rst``, section 2.4, and the pin order's
 SHA-256 is that of release 1.0.
 
 5 Older releases
