@@ -50,7 +50,7 @@ one, as path timing does. The flow runs are recorded in
 
 The design, constraint, layout, sign-off and view files of release 2.2 are
 those of commit 9583ad6, on which S39 to S42 ran. Later commits change only
-records and documents. Tag ``v2.2`` marks the commit that names it here.
+records and documents. Tag ``v2.2`` marks commit 1597c71.
 
 1.3 Sign-off
 ------------
