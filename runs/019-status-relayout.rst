@@ -81,25 +81,27 @@ the finished tree has 0.512 ns of skew at slow against the cap of 0.6 ns.
 =========
 
 The runs are compared in the following table. Setup and hold are the
-flow's own at slow and fast after the last repair, and power is
-``signoff run signoff/omp.toml --only power`` on the run's layout.
+flow's own at slow and fast after the last repair (run 021 at global
+routing), the cell area is that of the final layout (run 021 at global
+routing), power is ``signoff run signoff/omp.toml --only power`` on the
+run's layout, and the breakdown is ``make power-breakdown`` (run 023's in
+the clone of the release call).
 
-======================  ===========  ===========  ===========  ===========  ===========
-Figure                  019          020          021          022          023
-======================  ===========  ===========  ===========  ===========  ===========
-Change                  STATUS mend  Spare fence  Band 50%     Fence 130    Skew 0.4 ns
-Stage reached           Final        Final        Global rt.   Final        Final
-Overflow, tightest      0, 107%      2, 104%      0, 109%      0, 94%       0, 96%
-Setup, slow             +0.237 ns    +0.251 ns    +0.186 (grt) +0.258 ns    +0.253 ns
-Hold, fast              +0.110 ns    +0.103 ns    +0.100 (grt) +0.106 ns    +0.113 ns
-Cell area, final        1,134,991    1,130,745    1,132,064    1,133,575    1,124,594
-                                                  (grt)
-``clk`` skew, slow      0.384 ns     0.449 ns     not run      0.399 ns     0.512 ns
-Spare reach             113.4 um     90.2 um      not run      92.3 um      92.3 um
-Power, typical          24.88 mW     not run      not run      25.313 mW    24.87 mW
-Breakdown total         not run      23.291 mW    not run      23.614 mW    not run
-DRC after routing       0            0            not run      0            0
-======================  ===========  ===========  ===========  ===========  ===========
+======================  =============  =============  =============  =============  =============
+Figure                  019            020            021            022            023
+======================  =============  =============  =============  =============  =============
+Change                  STATUS mend    Spare fence    Band 50%       Fence 130      Skew 0.4 ns
+Stage reached           Final          Final          Global route   Final          Final
+Overflow, tightest      0, 107%        2, 104%        0, 109%        0, 94%         0, 96%
+Setup, slow             +0.237 ns      +0.251 ns      +0.186 (grt)   +0.258 ns      +0.253 ns
+Hold, fast              +0.110 ns      +0.103 ns      +0.100 (grt)   +0.106 ns      +0.113 ns
+Cell area (um2)         1,134,991      1,130,745      1,132,064      1,133,575      1,124,594
+``clk`` skew, slow      0.384 ns       0.449 ns       not run        0.399 ns       0.512 ns
+Spare reach             113.4 um       90.2 um        not run        92.3 um        92.3 um
+Power, typical          24.88 mW       not run        not run        25.313 mW      24.87 mW
+Breakdown total         not run        23.291 mW      not run        23.614 mW      23.212 mW
+DRC after routing       0              0              not run        0              0
+======================  =============  =============  =============  =============  =============
 
 Run 023 is the layout of release 2.2. A second build from commit 9a3f4be
 gave the same final DEF and netlist, and ``make check-block`` on it passed
