@@ -129,7 +129,8 @@ session and differ from the slow one in 7 (typical) and 11 (fast) of
 ====
 
 ``.ci/run`` with an empty ``HOME`` passed 11 of 11 on fresh clones of
-commit 2816556 (636 s) and of commit 9583ad6 (695 s), each beside a call.
+commit 2816556 (636 s) and of commit 9583ad6 (695 s), each beside a call,
+and of commit 8fb8ef8 (644 s) after the release run.
 
 6 Decisions
 ===========
@@ -145,6 +146,20 @@ commit 2816556 (636 s) and of commit 9583ad6 (695 s), each beside a call.
 - The 130 um lane fences and the skew bound of 0.4 ns were judged at
   global routing and at sign-off power (runs 021 to 023); the band of
   lower density above the fences was dropped.
+- The call on 2816556 was not reused for the release: once the views
+  changed, the whole call was run again on 9583ad6 (S39 to S41), and the
+  release run S42 followed in its clone.
+- The row's port slack and parasitics stay in ``signoff/pending`` as faults
+  of the command after the retry in S40; the flat row check stands in for
+  them.
+- The utilization miss stays listed, now with its one figure, 54.53%,
+  because the outline is a locked limit of the drop-in block.
+- The sentence of ``doc/interface.rst`` section 5.3 that gives a handshake
+  of typically 6 to 10 ``hclk`` cycles was left, since the documents of
+  this release were changed only where named; the bench sees 4 or 5 wait
+  states on a ``STATUS`` read, and the README lists it.
+- Tag ``v2.2`` marks commit 1597c71. The commits after it name the tag,
+  mend a table of ``runs/019-status-relayout.rst`` and add these records.
 
 7 Not run
 =========
