@@ -267,18 +267,19 @@ cells whose final result word has entered the result buffer, and wraps.
 Dictionary reads and writes, and reads of ``STATUS`` bits 13:8, ``DROPS`` and
 ``CELLS``, are carried out in the compute domain by a four-phase request and
 acknowledge handshake. The slave holds ``ahb_hreadyout`` low until the
-handshake ends, typically 6 to 10 ``hclk`` cycles. While ``compute_reset`` is
-high such a transfer gets ERROR, also when ``compute_reset`` rises during the
-handshake. A handshake that ends before ``compute_reset`` rises completes
-with OKAY and the value read before the reset. A ``STATUS`` read is the
-exception: while ``compute_reset`` is high it gets OKAY with no wait states,
-bit 1 set and bits 13:8 zero. A ``STATUS`` read gets OKAY also when
-``compute_reset`` rises during its handshake. Bits 1:0 show the state in its
-last data-phase cycle, and bits 13:8 are zero whenever bit 1 is set. A
-dictionary write whose handshake the compute reset cuts gets ERROR and may or
-may not have reached the bank, so software must repeat it. A dictionary
-transfer that starts while ``compute_reset`` is high gets ERROR without a
-handshake and changes nothing.
+handshake ends, typically 7 to 10 ``hclk`` cycles for a dictionary access and
+4 to 6 for a register read, with ``hclk`` at 50 MHz and ``clk`` at 120 MHz.
+While ``compute_reset`` is high such a transfer gets ERROR, also when
+``compute_reset`` rises during the handshake. A handshake that ends before
+``compute_reset`` rises completes with OKAY and the value read before the
+reset. A ``STATUS`` read is the exception: while ``compute_reset`` is high it
+gets OKAY with no wait states, bit 1 set and bits 13:8 zero. A ``STATUS`` read
+gets OKAY also when ``compute_reset`` rises during its handshake. Bits 1:0
+show the state in its last data-phase cycle, and bits 13:8 are zero whenever
+bit 1 is set. A dictionary write whose handshake the compute reset cuts gets
+ERROR and may or may not have reached the bank, so software must repeat it. A
+dictionary transfer that starts while ``compute_reset`` is high gets ERROR
+without a handshake and changes nothing.
 
 6 Solver
 ========
