@@ -157,7 +157,9 @@ and of commit 8fb8ef8 (644 s) after the release run.
 - The sentence of ``doc/interface.rst`` section 5.3 that gives a handshake
   of typically 6 to 10 ``hclk`` cycles was left, since the documents of
   this release were changed only where named; the bench sees 4 or 5 wait
-  states on a ``STATUS`` read, and the README lists it.
+  states on a ``STATUS`` read, and the README listed it. The sentence was
+  corrected after the release, in commit 3dd31a2
+  (``runs/handshake-length.rst``).
 - Tag ``v2.2`` marks commit 1597c71. The commits after it name the tag,
   mend a table of ``runs/019-status-relayout.rst`` and add these records.
 
