@@ -21,7 +21,7 @@ include flow/eco/eco.mk
 include flow/row/row.mk
 include scripts/checks.mk
 
-COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk $(sort $(wildcard $(FLOW_HOOKS)/*.tcl))
+COMMON := flow/common.tcl flow/settings.tcl flow/diodes.tcl tools/tools.mk $(sort $(wildcard $(FLOW_HOOKS)/*.tcl))
 
 export BUILD_DIR  := $(BUILD)
 export NETLIST    := $(BUILD)/synth.v

@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/settings.tcl
+source flow/diodes.tcl
 
 set build_dir $::env(BUILD_DIR)
 set_thread_count $thread_count
@@ -166,6 +167,20 @@ proc route_antennas {drc_name report_name} {
             -droute_end_iter 64
     }
     puts "antenna violations: 0"
+}
+
+# Diodes at the block's inputs and at the SRAMs' inputs, added where a
+# repair left a target without one. The caller legalizes the placement.
+proc input_diodes {} {
+    add_input_diodes $::diode_cell $::diode_reach $::macro_diode_reach 1
+}
+
+# Stops the stage if any input is left without a diode in reach.
+proc check_diodes {name} {
+    set missing [check_input_diodes $::diode_cell $::diode_reach $::macro_diode_reach 1 $::build_dir/${name}_diodes.rpt]
+    if {$missing} {
+        error "$missing inputs without a diode in reach, see ${name}_diodes.rpt"
+    }
 }
 
 proc save_stage {name} {

@@ -59,7 +59,9 @@ global_route -start_incremental
 remove_fillers
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin
+input_diodes
 detailed_placement
+check_diodes route
 filler_placement $fill_cells
 check_placement -verbose
 global_route -end_incremental -allow_congestion

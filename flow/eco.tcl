@@ -77,8 +77,10 @@ foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
         }
     }
 }
+input_diodes
 detailed_placement
 check_placement -verbose
+check_diodes $output
 
 set changed [expr {[cell_signature] ne $before}]
 puts "eco: cells [expr {$changed ? "changed" : "unchanged"}]"

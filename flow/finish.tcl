@@ -20,6 +20,7 @@ set antennas [check_antennas -report_file $build_dir/final_antennas.rpt]
 if {$antennas != 0} {
     error "$antennas antenna violations in the final layout, see final_antennas.rpt"
 }
+check_diodes final
 
 # --------------------------------------------------------------------------
 # Extracted timing

@@ -95,7 +95,9 @@ lappend placed $basis
 
 # Halos as hard placement blockages, clipped to the core. The pin side gets
 # the wider halo, because the pins' escape wires and the dictionary buses
-# along the bank tops need routing room where Metal2 to Metal4 end.
+# along the bank tops need routing room where Metal2 to Metal4 end. From
+# global routing on, the rows of the pin halo beyond the cut rows hold the
+# pins' antenna diodes, fenced for them alone (flow/diodes.tcl).
 foreach inst $placed {
     set box [$inst getBBox]
     set south [expr {[$inst getOrient] eq "R0" ? $pin_halo : $macro_halo}]

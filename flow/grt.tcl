@@ -17,23 +17,25 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+input_diodes
 detailed_placement
 check_placement -verbose
+check_diodes grt_repair
 
-# Route again over the repaired placement, so overflow is judged on what
-# the router will see.
-global_route -start_incremental
-detailed_placement
-
+# Route again from the start over the repaired placement and its diodes,
+# as the detailed routing stage does, so overflow is judged on what the
+# router will see. An incremental route would keep the first route's
+# wires, which the diodes' new pins leave over capacity in places.
+#
 # The router copies the markers of the first route into the report of the
-# incremental one when it stores none of its own, which counted an overflow
+# second one when it stores none of its own, which counted an overflow
 # that the second route had cleared. The old markers go first.
 set markers [[ord::get_db_block] findMarkerCategory "Global route"]
 if {$markers ne "NULL"} {
     odb::dbMarkerCategory_destroy $markers
 }
 file delete -force $build_dir/grt_congestion.rpt
-global_route -end_incremental -congestion_iterations 100 -congestion_report_file $build_dir/grt_congestion.rpt -allow_congestion
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/grt_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 
 # --------------------------------------------------------------------------
@@ -43,6 +45,7 @@ estimate_parasitics -global_routing
 repair_antennas $diode_cell -ratio_margin $antenna_margin
 detailed_placement
 check_placement -verbose
+check_diodes grt
 check_antennas -report_file $build_dir/grt_antennas.rpt
 
 run_hook grt

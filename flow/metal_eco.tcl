@@ -560,6 +560,9 @@ set antennas [check_antennas -report_file $build_dir/final_antennas.rpt]
 if {$antennas != 0} {
     error "$antennas antenna violations in the changed layout, see final_antennas.rpt"
 }
+# A change that gives a block or SRAM input a new net must bring a spare
+# diode beside its pin or gate too (flow/diodes.tcl).
+check_diodes final
 
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/final.spef

@@ -115,6 +115,16 @@ set diode_cell       sg13g2_antennanp
 set antenna_margin   30
 set antenna_rounds   3
 
+# Each input of the block has a diode beside its pin and beside each gate
+# that the pin drives, and each SRAM input one in the rows of its pin halo
+# beyond the cut rows, at most diode_shift along x from the pin
+# (flow/diodes.tcl). A diode serves a target within these distances, in
+# um. The link fences at the bus pins are full: with a reach of 10 um,
+# eight of the diodes there stood 10.6 to 14.8 um from their pins or gates.
+set diode_reach       20.0
+set diode_shift       10.0
+set macro_diode_reach [expr {$pin_halo + $diode_shift}]
+
 # --------------------------------------------------------------------------
 # Spare cells
 # --------------------------------------------------------------------------

@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/row/settings.tcl
+source flow/diodes.tcl
 
 set build_dir $::env(ROW_BUILD)
 set_thread_count $thread_count
@@ -28,6 +29,15 @@ proc read_physical {} {
     read_lef $::platform_dir/lef/sg13g2_tech.lef
     read_lef $::platform_dir/lef/sg13g2_stdcell.lef
     read_lef $::env(BLOCK_LEF)
+}
+
+# Stops the stage if a row input or a gate that it drives is left without
+# a diode in reach (flow/diodes.tcl).
+proc check_diodes {name} {
+    set missing [check_input_diodes $::diode_master $::diode_reach 0 0 $::build_dir/${name}_diodes.rpt]
+    if {$missing} {
+        error "$missing row inputs without a diode in reach, see ${name}_diodes.rpt"
+    }
 }
 
 proc open_stage {name} {

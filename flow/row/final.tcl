@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_constraints func
 
 check_placement -verbose
+check_diodes final
 
 # --------------------------------------------------------------------------
 # Extracted timing

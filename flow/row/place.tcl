@@ -140,9 +140,12 @@ foreach net $reset_nets {
 # Antenna diodes
 # --------------------------------------------------------------------------
 
-# The blocks' abstracts carry no antenna areas, so a diode goes beside
-# every block input that a row wire reaches and beside every gate that a
-# block output drives over a row wire. Abutted nets have no row wire.
+# The router judges a block's pins from its abstract alone, so a diode
+# goes beside every block input that a row wire reaches and beside every
+# gate that a block output drives over a row wire. Abutted nets have no row
+# wire: the block that receives one has its own diodes beside the pin and
+# beside the gates behind it. The row's own inputs get a diode beside each
+# pin and each gate that the pin drives (flow/diodes.tcl).
 proc add_diode {net x y} {
     set block [ord::get_db_block]
     set diode [odb::dbInst_create $block [[ord::get_db] findMaster $::diode_master] "antenna_[$net getId]_[llength [$net getITerms]]"]
@@ -182,10 +185,12 @@ foreach net [$block getNets] {
     }
 }
 puts "antenna diodes: $diodes"
+add_input_diodes $diode_master $diode_reach 0 0
 
 global_connect
 detailed_placement
 check_placement -verbose
+check_diodes place
 
 estimate_parasitics -placement
 report_stage place

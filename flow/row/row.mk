@@ -6,7 +6,7 @@ ROW        := build/row
 ROW_LOGS   := $(ROW)/logs
 ROW_RTL    := rtl/omp_row.sv
 ROW_SDC    := constraints/omp_row_func.sdc constraints/omp_row_shift.sdc
-ROW_COMMON := flow/row/common.tcl flow/row/settings.tcl tools/tools.mk
+ROW_COMMON := flow/row/common.tcl flow/row/settings.tcl flow/diodes.tcl tools/tools.mk
 
 # The block's hand-off views, one Liberty file per corner.
 ROW_BLOCK      ?= $(HANDOFF)

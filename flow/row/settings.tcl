@@ -42,6 +42,13 @@ set soc_pitch      80.0
 set place_density  0.5
 set diode_master   sg13g2_antennanp
 set port_buffer    sg13g2_buf_4
+
+# Each row input has a diode beside its pin and beside each gate that the
+# pin drives (flow/diodes.tcl), within this distance in um. The strips at
+# the ends of the row are full of port buffers: with a reach of 10 um, 50
+# of the diodes there stood 10.0 to 14.3 um from their pins or gates.
+set diode_reach    20.0
+
 set setup_margin   0.0
 set clock_buffers  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root     sg13g2_buf_16
