@@ -218,6 +218,18 @@ power-breakdown:
 	$(POWER_BREAKDOWN) 2>&1 | tee $(CHECK_DIR)/power_breakdown.log
 
 # --------------------------------------------------------------------------
+# Antennas on the merged GDS
+# --------------------------------------------------------------------------
+
+# The router and the sign-off judge the SRAMs and the abutted blocks by
+# their abstracts. A strict copy of the kit's antenna deck judges the
+# merged GDS with their metal and gates (scripts/antenna_gds.py). It took
+# 14 minutes on the block and 17 on the row on 6 threads.
+ANTENNA_THREADS ?= 6
+ANTENNA_BLOCK_CHECK = python3 scripts/antenna_gds.py --gds $(LAYOUT_DIR)/final.gds --top omp \
+    --threads $(ANTENNA_THREADS) --work $(CHECK_DIR)/antenna_gds
+
+# --------------------------------------------------------------------------
 # Block target
 # --------------------------------------------------------------------------
 
@@ -235,6 +247,7 @@ check-block:
 	$(call run_check,$(CHECK_DIR),abutment,$(ABUTMENT_CHECK))
 	$(call run_check,$(CHECK_DIR),pin_compare,$(PIN_COMPARE_CHECK))
 	$(call run_check,$(CHECK_DIR),spare_map,$(SPARE_MAP_CHECK))
+	$(call run_check,$(CHECK_DIR),antenna_gds,$(ANTENNA_BLOCK_CHECK))
 	$(if $(ECO_CHECKS),$(call run_check,$(CHECK_DIR),mask_diff,$(MASK_DIFF_CHECK)))
 	$(call run_check,$(CHECK_DIR),scan_shift,$(SCAN_SHIFT_CHECK))
 	$(call run_check,$(CHECK_DIR),reset_check,$(RESET_CHECK))
@@ -302,6 +315,9 @@ JOIN_DRC_CHECK = python3 scripts/join_drc.py --gds $(ROW)/final.gds --top omp_ro
     --block omp --deck $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
     --mp 4 --work $(ROW_CHECK_DIR)/join_drc
 
+ANTENNA_ROW_CHECK = python3 scripts/antenna_gds.py --gds $(ROW)/final.gds --top omp_row \
+    --threads $(ANTENNA_THREADS) --work $(ROW_CHECK_DIR)/antenna_gds
+
 # The survivors of the row's latest draw, read from the sign-off report, are
 # proved on one block, each against the RTL revision that its file names.
 # The check fails on a survivor without a file in the set, on a file that
@@ -321,6 +337,7 @@ check-row:
 	$(call run_check,$(ROW_CHECK_DIR),liberty_vs_routed,$(LIBERTY_VS_ROUTED_CHECK))
 	$(call run_check,$(ROW_CHECK_DIR),abutment,$(ROW_ABUTMENT_CHECK))
 	$(call run_check,$(ROW_CHECK_DIR),join_drc,$(JOIN_DRC_CHECK))
+	$(call run_check,$(ROW_CHECK_DIR),antenna_gds,$(ANTENNA_ROW_CHECK))
 	$(call run_check,$(ROW_CHECK_DIR),mutant_proof,$(MUTANT_PROOF_CHECK))
 	@grep -q '^pass mutant_proof' $(ROW_CHECK_DIR)/results && tail -n 1 $(ROW_CHECK_DIR)/mutant_proof.log || true
 	$(call tally,$(ROW_CHECK_DIR))

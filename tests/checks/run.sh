@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 
 groups=("$@")
 if [ ${#groups[@]} -eq 0 ]; then
-    groups=(floorplan abutment join_drc pass_latency clock_tree reset_timing
+    groups=(floorplan abutment join_drc antenna_gds pass_latency clock_tree reset_timing
             liberty_vs_routed flat_timing scan_shift reset_check idle_power
             power_breakdown pin_compare spare_map mask_diff mutant_proof listed_misses)
 fi
@@ -228,6 +228,51 @@ if wants join_drc; then
         broken_deck silent
     expect_fail join_no_report "left 0 reports" broken_deck no_report
     expect_fail join_garbled_report "cannot read .*joins.lyrdb" broken_deck garbled
+fi
+
+# --------------------------------------------------------------------------
+# Antennas on the merged GDS
+# --------------------------------------------------------------------------
+
+if wants antenna_gds; then
+    for variant in short long stand diode late; do
+        python3 $cases/antenna_cell.py $variant $work/antenna_$variant.gds
+    done
+    kit_deck=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+    mkdir -p $work/antenna_deck
+    cp $kit_deck $(dirname $kit_deck)/sg13g2_tech_default.json $work/antenna_deck/
+    sed -i 's/area(d) > 0.16 ? 1 : 0/area(d) > 0.2 ? 1 : 0/' $work/antenna_deck/antenna.drc
+    antenna() {
+        local name=$1 variant=$2
+        shift 2
+        python3 $scripts/antenna_gds.py --gds $work/antenna_$variant.gds --top antenna_cell \
+            --threads 2 --work $work/$name "$@"
+    }
+    expect_pass antenna_short antenna antenna_short short
+    expect_pass antenna_stand antenna antenna_stand stand
+    expect_pass antenna_diode antenna antenna_diode diode
+    expect_fail antenna_long "top level +Metal1 +300.0 +300.0 +- +fails|1 gates over 220" \
+        antenna antenna_long long
+    expect_fail antenna_late "top level +Metal1 +300.0 +300.0 +- +fails|1 gates over 220" \
+        antenna antenna_late late
+    expect_fail antenna_strict_stand "1 gates over 205" \
+        antenna antenna_strict_stand stand --stand 205
+    expect_fail antenna_no_top "klayout exited" \
+        antenna antenna_no_top short --top other_cell
+    expect_fail antenna_no_deck "antenna deck not found" \
+        antenna antenna_no_deck short --deck $work/absent_antenna.drc
+    expect_fail antenna_other_deck "has 0 matches of .*not the deck that this check edits" \
+        antenna antenna_other_deck short --deck $work/antenna_deck/antenna.drc
+    expect_fail antenna_other_limit "the deck's Ant.b limit is 200, not the 180 given" \
+        antenna antenna_other_limit short --limit 180
+    expect_fail antenna_silent "the deck ended without its last rule" \
+        antenna antenna_silent short --klayout true
+    expect_fail antenna_garbled "cannot read .*antenna.lyrdb" \
+        env BROKEN_KLAYOUT=garbled python3 $scripts/antenna_gds.py --gds $work/antenna_short.gds \
+        --top antenna_cell --klayout $cases/broken_klayout.sh --work $work/antenna_garbled
+    expect_fail antenna_shapeless "a Ant.b_Metal3 marker without a shape" \
+        env BROKEN_KLAYOUT=shapeless python3 $scripts/antenna_gds.py --gds $work/antenna_short.gds \
+        --top antenna_cell --klayout $cases/broken_klayout.sh --work $work/antenna_shapeless
 fi
 
 # --------------------------------------------------------------------------
