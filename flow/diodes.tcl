@@ -164,7 +164,7 @@ proc point_group {x y} {
 # Puts the diode on the free site nearest the point (x, y) among the given
 # rows, with its span inside x_lo to x_hi and its centre within reach
 # (DBU). Returns 1 where it found one.
-proc firm_site {diode x y rows x_lo x_hi reach} {
+proc free_site {diode x y rows x_lo x_hi reach} {
     set master [$diode getMaster]
     set width [$master getWidth]
     set height [$master getHeight]
@@ -327,7 +327,7 @@ proc add_input_diodes {diode_master cell_reach macro_reach with_macros} {
     }
     index_sites
     set added 0
-    set firm 0
+    set on_site 0
     set serial 0
     foreach target [input_diode_targets $diode_master $cell_reach $macro_reach $with_macros] {
         lassign $target kind name net x y reach macro
@@ -347,14 +347,14 @@ proc add_input_diodes {diode_master cell_reach macro_reach with_macros} {
         if {$kind eq "macro"} {
             set box [$macro getBBox]
             set shift [expr {round($::diode_shift * $dbu)}]
-            set placed [firm_site $diode $x $y [band_rows $macro] \
+            set placed [free_site $diode $x $y [band_rows $macro] \
                 [expr {max([$box xMin], $x - $shift)}] [expr {min([$box xMax], $x + $shift)}] $reach_dbu]
         } else {
-            set placed [firm_site $diode $x $y [rows_near $y $reach_dbu] \
+            set placed [free_site $diode $x $y [rows_near $y $reach_dbu] \
                 [expr {$x - $reach_dbu}] [expr {$x + $reach_dbu}] $reach_dbu]
         }
         if {$placed} {
-            incr firm
+            incr on_site
         } else {
             $diode setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
             $diode setPlacementStatus PLACED
@@ -365,7 +365,11 @@ proc add_input_diodes {diode_master cell_reach macro_reach with_macros} {
         }
         incr added
     }
-    puts "diodes: $added added at block and macro inputs, $firm of them on a free site in reach"
+    # The new cells' supply pins join the grid by its connection rules.
+    if {$added} {
+        global_connect
+    }
+    puts "diodes: $added added at block and macro inputs, $on_site of them on a free site in reach"
     return $added
 }
 
