@@ -14,7 +14,8 @@ The scripts in ``scripts/`` measure the targets of :doc:`spec` that it does
 not measure: the floorplan and pin plan, the compute clock tree with its
 SRAM clock pins, the assertion of the compute reset at the SRAM pins, the
 abutment of east and west pins, the DRC of the joins between abutted
-blocks, the block models against routed timing of the row, flat timing
+blocks, the antenna ratios of the merged GDS with the metal inside the
+SRAMs and the abutted blocks, the block models against routed timing of the row, flat timing
 across the row, scan shift, the reset state of the control outputs, idle
 power, the pass-through latency, the abstract's pins against an earlier
 release, the equivalence of the row's surviving mutants, the spare cells
@@ -80,6 +81,15 @@ only on a pass.
        across each join and each end strip
      - No marker
      - ``join_drc.py --gds GDS --top omp_row --block omp``
+   * - ``antenna_gds``
+     - Cumulative metal and via area over gate area of every gate in a
+       merged GDS, the SRAMs' and abutted blocks' metal included, by a copy
+       of the kit's ``antenna.drc`` that counts a diode or driver on a layer
+       only where the metal up to that layer joins it (``make check-block``
+       on the block, ``make check-row`` on the row)
+     - 200, the limit of the technology LEF and the deck; a ratio up to
+       220 stands and is listed. No via or other antenna marker
+     - ``antenna_gds.py --gds GDS --top CELL [--threads N]``
    * - ``liberty_vs_routed``
      - Worst slack through every port of the row's instances, with the
        blocks as Liberty models and as routed netlists with their SPEF,
@@ -198,6 +208,20 @@ are counted but left out, as are markers inside the kit's SRAM layouts
 boxes. The deck reports a marker once in the cell that holds it, so the
 check places it at every instance of that cell in the windows.
 
+The antenna check writes its copy of the kit's deck into its work folder
+at every run, with three edits: the net-wide diode flag is held at 0, so
+that every gate meets the unprotected limit, and each layer's ratio is 0
+where the net, as far as the metal up to that layer joins it, holds more
+than 0.16 um2 of diffusion. The kit's own deck counts a net as protected
+when a diffusion joins it on any layer, and so passes a gate whose lower
+layers carry a long wire that a driver joins only through a higher metal,
+as at the inputs of an abutted block whose neighbour drives them. Each edit
+must match exactly once, or the check stops. A gate is reported with the
+first metal whose cumulative ratio passes the limit, the ratio there and
+its highest cumulative ratio, and with the direct instance of the top cell
+that holds it. The deck took 15 minutes on the block and 19 on the row on
+six threads.
+
 The timing checks write a short Tcl driver into their work folder and run
 the timer given by ``--timer`` on ``scripts/*.tcl``, which use OpenROAD's
 commands. The clock check reads the arrival of the rising edge at each sink,
@@ -287,7 +311,11 @@ their flops' clock pins are tied. It stops when the map names a cell that
 the layout lacks or gives a cell another master.
 The join DRC fails when the deck ends without its verdict line, when one
 of its tables fails, and when its report is missing, unreadable or lists no
-rule.
+rule. The antenna check fails when the kit's deck or its rule values are
+missing or differ from those it edits, when its limit differs from the
+deck's, when KLayout exits non-zero or without the deck's last rule, and
+when the report is missing, unreadable or holds a marker without its shape
+or ratio.
 
 5 Row timing
 ============
@@ -369,7 +397,11 @@ and short-period cases run again in the project's timer when ``CHECK_TIMER``
 holds its command. Group names as arguments run part of the set, for example
 ``tests/checks/run.sh floorplan abutment pass_latency``. CI runs the whole
 set. The join DRC tests run the kit's deck twice on a
-small row and take about two minutes.
+small row and take about two minutes. The antenna tests run the strict
+copy on one-gate cells (``tests/cases/checks/antenna_cell.py``): a short
+wire, a wire at ratio 210 that stands, and a diode on Metal1 pass; a wire
+at ratio 300 fails, and so does the same wire with a diode that only
+Metal2 joins, which the kit's deck passes.
 
 A test of a bad input passes only when the check fails with the messages
 that name the input's faults. The clock tests include a small SRAM read

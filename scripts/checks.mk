@@ -224,7 +224,7 @@ power-breakdown:
 # The router and the sign-off judge the SRAMs and the abutted blocks by
 # their abstracts. A strict copy of the kit's antenna deck judges the
 # merged GDS with their metal and gates (scripts/antenna_gds.py). It took
-# 14 minutes on the block and 17 on the row on 6 threads.
+# 15 minutes on the block and 19 on the row on 6 threads.
 ANTENNA_THREADS ?= 6
 ANTENNA_BLOCK_CHECK = python3 scripts/antenna_gds.py --gds $(LAYOUT_DIR)/final.gds --top omp \
     --threads $(ANTENNA_THREADS) --work $(CHECK_DIR)/antenna_gds
