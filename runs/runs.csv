@@ -66,3 +66,7 @@ S37-row-signoff,2026-12-22,2816556,sign-off OPEN,-1.294 (ideal edge; flat +0.253
 S39-block-signoff,2026-12-22,9583ad6,sign-off PASS,+0.254,0,+0.100,0,0,1124594,0.597
 S40-row-signoff,2026-12-22,9583ad6,sign-off OPEN,-1.294 (ideal edge; flat +0.253),,-2.066 (ideal edge; flat +0.113),0,0,14737,
 S42-block-release,2026-12-22,9583ad6,sign-off PASS (release),+0.254,0,+0.100,0,0,1124594,0.597
+024-input-diodes,2026-12-22,3ef9602,final,+0.258,0.000,+0.105,0,0,1129930,0.599
+S43-block-signoff,2026-12-22,d82e1dd,stopped (pins: 2350 diode supply pins on no net),,,,,,,
+S44-block-signoff,2026-12-22,b36f5b8,sign-off PASS (lock not compared),+0.260,0,+0.083,0,0,1129930,
+S45-row-signoff,2026-12-22,b36f5b8,sign-off OPEN (lock not compared),-1.156 (ideal edge),,-2.128 (ideal edge),0,0,16905,
