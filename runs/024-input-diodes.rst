@@ -64,8 +64,8 @@ Calls of ``make signoff SIGNOFF_ARGS="--record -j 8"`` in fresh clones:
   2,350 supply pins of the new diodes on no net (mended in 3ef9602).
 - S44 to S46, commit b36f5b8, 50 minutes, exit 2. The clone stood outside
   the folder that holds the locked limits, so the ``lock`` check was not
-  applicable (``there is no ../shared/lock``) and nothing was compared
-  with the lock.
+  applicable (the command found no lock folder beside the clone) and
+  nothing was compared with the lock.
 
   - S44 block: SIGNOFF PASS, 29 passed; not applicable lock, frozen,
     levels, faults, record. Setup +0.260 ns, hold +0.083 ns, power
