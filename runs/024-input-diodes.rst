@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. 024-input-diodes.rst   Flow run 024 and calls S43 to S46: input diodes
+.. 024-input-diodes.rst   Flow run 024 and calls S43 to S49: input diodes
 .. ==========================================================================
 
 ================================================
-Run 024 and S43 to S46: antenna diodes at inputs
+Run 024 and S43 to S49: antenna diodes at inputs
 ================================================
 
 1 Fault
@@ -78,11 +78,75 @@ Calls of ``make signoff SIGNOFF_ARGS="--record -j 8"`` in fresh clones:
     over 200 (15.8 minutes), ``mutant_proof`` failing as listed
     (mutants 3, 13 and 104 undecided, 23 proved).
 
-4 Not run
+4 Call with the lock compared
+=============================
+
+S47 to S49 are one call of ``make signoff SIGNOFF_ARGS="--record -j 8"``
+in a fresh clone of commit b8a2590 beside the working tree, so that the
+command found and compared the locked limits (``lock`` 2 of 2 at both
+levels). The design, constraint and flow files of b8a2590 are those of
+3ef9602, and the clone rebuilt flow run 024 from them: the block's cell
+area, setup and hold are those of S44 to the last digit. The call took
+60 minutes and ended with exit 2.
+
+- S47 block: SIGNOFF PASS, 30 passed; not applicable frozen, levels,
+  faults and record (``--record`` writes the figures in place of comparing
+  them). Setup +0.260 ns (slow, func), hold +0.083 ns (fast, func and
+  shift, ``g_lane[2].u_lane.bank_wdata[10]`` to ``u_bank2.u_mem/A_DIN[10]``),
+  shift output setup +16.914 ns, power 24.87 mW at typical (standard cells
+  17.83 mW, SRAMs 7.04 mW, from the command's instance table), static drop
+  0.078% on ``VDD`` and 0.120% on ``VSS``, mutants 28 of 30 and 20 of 20,
+  lines 99.0% and branches 97.2%.
+- S48 row: SIGNOFF OPEN, 27 passed; open parasitics and slack, the two
+  'tool:' rows of ``signoff/pending``, tried again with signoff 1.6d:
+  411 of 1,827 loaded nets without parasitics (1,823 before the row's
+  diodes), port setup -1.156 ns and hold -2.128 ns at slow from the bare
+  clock edge. Mutants 27 of 30 and 19 of 20, static drop 0.041%, estimate.
+- S49: ``make check-block`` 16 of 16 and ``make check-row`` 5 of 6, as in
+  S46. Block: ``clk`` insertion 1.752 to 2.320 ns and skew 0.567 ns at
+  slow, ``hclk`` 0.904 to 0.940 ns; SRAM clock lead 0.089 to 0.149 ns at
+  slow and 0.039 to 0.067 ns at fast; compute reset at the SRAM pins
+  +0.940 ns setup and +2.100 ns hold at slow, +4.567 ns and +0.861 ns at
+  fast; idle 13.02% of load; spares within 92.3 um, kept bands 161.6 um;
+  ``antenna_gds`` no gate over 200 (1,005 s). Row: flat setup +0.258 ns
+  (func, slow) and hold +0.105 ns (fast), release of ``rst_n`` +0.271 ns
+  at slow (recovery at ``u_omp0/u_link.s3_cell_valid``; +0.451 ns in run
+  023, see below); models against flat timing 34, 21 and 11 ps, worst
+  at ``u_omp0/credit_in[0]``;
+  ``antenna_gds`` no gate over 200 (1,135 s); mutant proofs 3, 13 and 104
+  undecided at 60 s as listed, 23 proved.
+
+The release of ``rst_n`` lost 0.180 ns against run 023 and still keeps
+its bar of +0.106 ns. A path report of the flat row at slow (run A2 below)
+shows the row's two ``sg13g2_buf_16`` taking 0.57 ns to the pin of
+``u_omp0``, and the block's input buffer, 13 repair buffers and one gate
+taking 2.76 ns from that pin to the register. The layout of run 023 was not
+timed again, so which part of the path changed is not known.
+
+The cell area of the row's own cells rose from 14,737 to 16,905 um2 and
+its wire length from 68,053 to 69,904 um with the 389 diodes at its
+inputs. With ``runs/signoff.csv`` of release 2.2, a call without
+``--record`` fails the row's record check on these two figures (20 of 22
+items); the file of this call is committed with these records.
+
+Run A2, in the clone after the call, reported the ``rst_n`` path above
+(the driver script of the flat check's func session at slow with the
+report added) and timed the closest ``hclk`` to ``clk`` path in shift
+apart from the checks, at fast, from ``u_ahb.hs_dict`` to
+``u_seq.hs_ack``: +0.186 ns of hold in the block alone (the router's timer
+on ``build/omp/final.odb`` with ``final_shift.sdc`` less its driving
+cells and ``final_fast.spef``), and +0.179 ns in the flat row, at
+``u_omp3`` (the driver script of the flat check's shift session at fast
+with that report added). Run 023 gave +0.186 and +0.160 ns.
+``make power-breakdown`` in the same clone: 23.21 mW under load and
+2.03 mW idle at typical, as for run 023.
+
+CI (``.ci/run`` with ``env -i`` and an empty ``HOME``, fresh clone of
+b8a2590) passed 11 of 11 in 757 s; its floorplan check gives 54.53%, the
+listed miss.
+
+5 Not run
 =========
 
-A call with the lock compared was started in a clone beside the working
-tree and stopped when the session ran out, before any verdict. CI was not
-run on these commits. The integration datasheet and the release notes
-still give the figures of flow run 023 and S39 to S42; no release was
-made of run 024.
+No release was made of run 024. The release notes keep release 2.2 as it
+was handed off, with the figures of flow run 023 and S39 to S42.

@@ -70,3 +70,5 @@ S42-block-release,2026-12-22,9583ad6,sign-off PASS (release),+0.254,0,+0.100,0,0
 S43-block-signoff,2026-12-22,d82e1dd,stopped (pins: 2350 diode supply pins on no net),,,,,,,
 S44-block-signoff,2026-12-22,b36f5b8,sign-off PASS (lock not compared),+0.260,0,+0.083,0,0,1129930,
 S45-row-signoff,2026-12-22,b36f5b8,sign-off OPEN (lock not compared),-1.156 (ideal edge),,-2.128 (ideal edge),0,0,16905,
+S47-block-signoff,2026-12-22,b8a2590,sign-off PASS,+0.260,0,+0.083,0,0,1129930,
+S48-row-signoff,2026-12-22,b8a2590,sign-off OPEN,-1.156 (ideal edge; flat +0.258),,-2.128 (ideal edge; flat +0.105),0,0,16905,
