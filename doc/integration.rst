@@ -17,21 +17,25 @@ east and the credit chain east to west, by pins that touch across each join.
 The ports and transfers are specified in :doc:`interface`, and the
 structure, clocking and floorplan in :doc:`spec`.
 
-Release 2.2 runs ``clk`` at 133.3 MHz (7.5 ns), the speed grade of
-:doc:`spec` section 11 that release 2.0 introduced, where releases 1.0 to
-1.2 ran it at 120 MHz. Its block keeps the power under the grade's bound,
-every unit clears from any power-up state (:doc:`spec` section 12), and a
-``STATUS`` read shows no queue count while ``compute_reset`` is set
-(:doc:`interface` section 5.3).
+This datasheet describes the layout of flow run 024, which this commit
+builds: the design of release 2.2 with an antenna diode beside every input
+of the block, beside each gate that such an input drives and beside every
+SRAM input. It has not been released; release 2.2 was handed off with the
+layout of flow run 023 (:doc:`release_notes`). The design runs ``clk`` at
+133.3 MHz (7.5 ns), the speed grade of :doc:`spec` section 11 that release
+2.0 introduced, where releases 1.0 to 1.2 ran it at 120 MHz. The block
+keeps the power under the grade's bound, every unit clears from any
+power-up state (:doc:`spec` section 12), and a ``STATUS`` read shows no
+queue count while ``compute_reset`` is set (:doc:`interface` section 5.3).
 The outline, every pin and the pin order are those of release 1.0, so the
-block is a drop-in replacement for release 2.1 in the row and in the SoC,
+block is a drop-in replacement for release 2.2 in the row and in the SoC,
 and the SoC's clock and reset timing must meet the same budgets of sections
-4 to 6. The hand-off views come from flow run 023, which holds the spare
+4 to 6. The hand-off views come from flow run 024, which holds the spare
 cells of section 11. Each figure below names the run that made it. The
-figures of the project's checks come from ``make check-block`` and ``make
-check-row`` on that layout (together S41), in the call of ``make signoff``
-that ran S39 on the block and S40 on the row. The block's release run is
-S42, and no figure here is taken from it.
+sign-off figures come from one call of ``make signoff`` on a fresh clone
+of commit b8a2590, which ran S47 on the block and S48 on the row, and the
+figures of the project's checks from ``make check-block`` and ``make
+check-row`` in the same call (together S49).
 
 2 Views
 =======
@@ -39,7 +43,7 @@ S42, and no figure here is taken from it.
 ``make views`` builds the hand-off views and copies them under the
 integrator's names into ``build/omp/release/``, with their SHA-256 sums
 in ``SHA256SUMS``. The views are listed in the following table. The
-abstract, the three models, the pin order and the spare map of run 023 are
+abstract, the three models, the pin order and the spare map of run 024 are
 also committed in ``views/`` by ``make handoff``, and the block's sign-off
 compares them with each build. The Liberty models are written at the
 grade's 7.5 ns ``clk``, so a timer that reads them times the block at
@@ -57,19 +61,19 @@ grade's 7.5 ns ``clk``, so a timer that reads them times the block at
      - ``flow/merge_gds.py``, from the final DEF with the kit's cell and
        SRAM layouts
      - None
-     - Routed layout of flow run 023
+     - Routed layout of flow run 024
    * - ``omp.lef``
      - ``flow/abstract.tcl``, a plain abstract without bloated obstructions
      - None
-     - Routed layout of flow run 023
+     - Routed layout of flow run 024
    * - ``omp.v``
      - ``flow/finish.tcl``, with the scan chains stitched
      - None
-     - Routed layout of flow run 023
+     - Routed layout of flow run 024
    * - ``omp_slow.lib``
      - ``flow/views.tcl``
      - 1.08 V, 125 C
-     - Routed layout of flow run 023 and its SPEF, the kit's slow cell and
+     - Routed layout of flow run 024 and its SPEF, the kit's slow cell and
        SRAM models
    * - ``omp_typ.lib``
      - ``flow/views.tcl``
@@ -99,7 +103,7 @@ grade's 7.5 ns ``clk``, so a timer that reads them times the block at
    * - ``omp_spares.csv``
      - ``scripts/spare_map.py``
      - None
-     - Final DEF of flow run 023
+     - Final DEF of flow run 024
 
 Each Liberty model is written in a separate session with only its
 corner's libraries loaded. Its constraints are the functional ones without
@@ -108,15 +112,21 @@ model writer leaves out path exceptions that name an end point (``-to``),
 among them the bounds between ``clk`` and ``hclk``. Where such a bound
 applies, the models may be tighter than the block. The model writer times
 the inputs of each gate one by one, as path timing does. Against flat routed
-timing of the row's four abutted instances the models were within 39 ps at
-slow, 21 ps at typical and 15 ps at fast, each time worst at
+timing of the row's four abutted instances the models were within 34 ps at
+slow, 21 ps at typical and 11 ps at fast, each time worst at
 ``u_omp0/credit_in[0]`` (input, hold), where the model is pessimistic
-(``make check-row`` on the views of flow run 023, in the call of ``make
-signoff`` that ran S39 and S40).
+(``make check-row`` on the views of flow run 024, S49).
+Each of the 206 input pins of the abstract carries the diffusion area of
+the block's diodes on its net (``ANTENNADIFFAREA``), so a tool that reads
+the abstract can count them against the SoC's wire. The row gives each of
+its own inputs a diode beside the pin and beside each gate that the pin
+drives (``flow/row/place.tcl``), and no gate of its merged GDS is over 200
+in the strict copy of the kit's antenna deck (S49).
 
 The kit has one extraction rule set, nominal only. The three SPEF files are
 extracted with it, each in its corner's session, and differ only in the last
-digits of a few values (7 and 11 of 67,490 nets against the slow file). The sign-off
+digits of a few values (5 of 67,408 nets in each against the slow file,
+flow run 024). The sign-off
 command derives its slow and fast RC from it as 1.12 and 0.88 times the
 capacitance. The kit provides each SRAM model at all three corners, and no
 figure here rests on a typical-only SRAM model. Its fast SRAM models are
@@ -157,10 +167,10 @@ Each west pin and its east counterpart have the same y offset, layer
 (Metal3) and width, with ``credit_out[i]`` opposite ``credit_in[i]``. The
 west and east edges carry no supply ring. ``scripts/abutment.py`` checks
 the abstract, the GDS with its pin labels, and the ports of the three
-models. It passed on the views of flow run 023 (137 of 137 pairs), and
-``scripts/pin_compare.py`` found the outline and all 387 pins of the abstract
-equal to those of release 1.0, so release 2.2 takes the place of 1.0 to 2.1
-in the row unchanged.
+models. It passed on the views of flow run 024 (137 of 137 pairs, S49),
+and ``scripts/pin_compare.py`` found the outline and all 387 pins of the
+abstract equal to those of release 1.0, so this layout takes the place of
+releases 1.0 to 2.2 in the row unchanged.
 The wells of two abutted blocks stand 1.36 um apart at a join, and both are
 ``VDD``. ``make check-row`` runs the kit's DRC deck across each join and
 each end of the row.
@@ -182,20 +192,19 @@ for ``clk``, at the six SRAM ``A_CLK`` pins, with propagated clocks and the
 extracted SPEF. The slow corner uses the final SDC with its
 ``sg13g2_buf_4`` port driver, and typical and fast use an ideal edge at the
 pin. The cells and nets of the trees carry the late derate of 1.05, and
-without it the figures are the given ones divided by 1.05 (2.158 ns for the
+without it the figures are the given ones divided by 1.05 (2.210 ns for the
 latest ``clk`` sink at slow). All figures come from the ``clock_tree*``
-entries of ``make check-block`` on the layout of flow run 023, in the call
-that ran S39 and S40. Each SRAM clock pin arrives 0.092 to 0.152 ns ahead of
-its capture registers at slow, 0.064 to 0.101 ns at typical and 0.039 to
-0.068 ns at fast.
+entries of ``make check-block`` on the layout of flow run 024 (S49). Each
+SRAM clock pin arrives 0.089 to 0.149 ns ahead of its capture registers at
+slow, 0.062 to 0.100 ns at typical and 0.039 to 0.067 ns at fast.
 
 =======  ========================  ==========  ========================  ==========
 Corner   ``clk`` insertion (ns),   ``clk``     ``hclk`` insertion (ns),  ``hclk``
          earliest to latest        skew (ns)   earliest to latest        skew (ns)
 =======  ========================  ==========  ========================  ==========
-slow     1.730 to 2.266            0.537       0.881 to 0.917            0.036
-typ      1.056 to 1.395            0.339       0.461 to 0.490            0.029
-fast     0.722 to 0.922            0.200       0.322 to 0.338            0.016
+slow     1.752 to 2.320            0.567       0.904 to 0.940            0.036
+typ      1.066 to 1.423            0.357       0.463 to 0.492            0.029
+fast     0.728 to 0.940            0.212       0.324 to 0.340            0.016
 =======  ========================  ==========  ========================  ==========
 
 ``clk`` reaches 8,322 sinks, most of them behind two clock gates in
@@ -217,9 +226,10 @@ path, from the bus slave's ``hs_dict`` (``hclk``) to the sequencer's
 ``hs_ack`` (``clk``), keeps +0.186 ns of hold at fast in the block alone,
 and a ``clk`` edge that reaches the block later than its ``hclk`` edge
 takes from that margin one for one. In the row, whose two clock trees reach
-the blocks separately, the same path keeps +0.160 ns in flat timing at fast
-(both timed on the views of flow run 023, ``runs/s35-release-2.2.rst``
-section 3), so a SoC's trees must not let ``clk`` lag ``hclk`` at a
+the blocks separately, the same path keeps +0.179 ns in flat timing at fast
+(both timed on the layout of flow run 024, run A2 of
+``runs/024-input-diodes.rst`` section 4), so a SoC's trees must not let
+``clk`` lag ``hclk`` at a
 block's pins in shift by more than the row's trees do.
 
 5 Port timing
@@ -288,7 +298,7 @@ registers, also when ``rst_n`` and ``hresetn`` are low from the first cycle
 passes the clock while their clear is low, so every clear meets a clock
 edge while the clocks run in reset, as required below. The gate-level runs
 of the block and the row pass from the start states ``seed1`` to ``seed3``
-and ``ones`` (S39 and S40). The requirements on the SoC are those of
+and ``ones`` (S47 and S48). The requirements on the SoC are those of
 release 2.0.
 
 The SoC must provide the following.
@@ -310,14 +320,17 @@ and ``THRESHOLD`` read as their reset values (3 and 0) from the first
 ``hclk`` cycle and take them on the second ``hclk`` edge, unless a write
 lands on that edge. The dictionary survives a reset of ``rst_n`` alone,
 because no SRAM pin moves between ``clk`` edges when it falls. The
-assertion of the compute reset at the SRAM pins keeps 0.906 ns of setup and
-2.099 ns of hold slack at slow, and 4.557 ns and 0.867 ns at fast
-(``reset_timing`` of ``make check-block`` on the layout of flow run 023).
+assertion of the compute reset at the SRAM pins keeps 0.940 ns of setup and
+2.100 ns of hold slack at slow, and 4.567 ns and 0.861 ns at fast
+(``reset_timing`` of ``make check-block`` on the layout of flow run 024,
+S49).
 
 In the row, ``rst_n`` and ``hresetn`` each reach the four blocks through a
 balanced tree of ``sg13g2_buf_16`` from a port buffer of the same size.
-Each of these ports loads the SoC's reset driver with about 0.018 pF (run
-record of the row's reset distribution).
+Each of these ports loads the SoC's reset driver with 0.019 pF, the port
+buffer, its input diode and the wire (flat row timing at slow on the layout
+of flow run 024, run A2 of ``runs/024-input-diodes.rst`` section 4; the
+distribution is recorded in ``runs/row-reset.rst``).
 
 7 Supply
 ========
@@ -356,11 +369,11 @@ table.
 ==================  ======  ===================  ================================
 Level               Share   Measured             Run
 ==================  ======  ===================  ================================
-Block, ``VDD``      2.0%    0.077% (0.93 mV)     Sign-off run S39 on the layout
-                                                 of flow run 023
-Block, ``VSS``      2.0%    0.120% (1.44 mV)     As above
-Row                 1.0%    0.044%, estimate     Sign-off run S40 on the views of
-                                                 flow run 023
+Block, ``VDD``      2.0%    0.078% (0.93 mV)     Sign-off run S47 on the layout
+                                                 of flow run 024
+Block, ``VSS``      2.0%    0.120% (1.45 mV)     As above
+Row                 1.0%    0.041%, estimate     Sign-off run S48 on the views of
+                                                 flow run 024
 ==================  ======  ===================  ================================
 
 The block's drop is static, at the typical corner and the sign-off power of
@@ -391,22 +404,22 @@ are given in the following table.
      - typical
      - Standard cells and the six SRAMs, no glitch power
      - 24.87 mW at 133.3 MHz, under the grade's bound of 25.33 mW
-     - Sign-off run S39 on the layout of flow run 023
+     - Sign-off run S47 on the layout of flow run 024
    * - Of which standard cells
      - typical
      - Standard cells
-     - 17.84 mW
+     - 17.83 mW
      - As above
    * - Of which SRAMs
      - typical
      - Six SRAMs
-     - 7.03 mW
+     - 7.04 mW
      - As above
    * - Four-target load, standard cells
      - slow
      - Standard cells
      - 11.53 mW
-     - ``make check-block`` on the layout of flow run 023
+     - ``make check-block`` on the layout of flow run 024 (S49)
    * - Idle, standard cells
      - slow
      - Standard cells
@@ -415,14 +428,14 @@ are given in the following table.
    * - Idle over load
      - slow
      - Standard cells
-     - 12.99% (limit 15%)
+     - 13.02% (limit 15%)
      - As above
    * - Four-target load, breakdown
      - typical
      - Standard cells and the six SRAMs
      - 23.21 mW
-     - ``make power-breakdown`` on the layout of flow run 023, in the clone
-       of S39 to S42
+     - ``make power-breakdown`` on the layout of flow run 024, in the clone
+       of S47 to S49
    * - Idle, breakdown
      - typical
      - Standard cells and the six SRAMs
@@ -437,9 +450,9 @@ breakdown's 23.21 mW, 8.4 mW are in the lanes, 7.8 mW in the banks with
 their SRAMs and 2.8 mW in the clock buffers and inverters. The power of
 release 1.1 was cut from that of 1.0 by the changes recorded in
 ``runs/power-recovery.rst``, and that of release 2.1 from 2.0's by those of
-``runs/014-grade-power.rst``. The layout of release 2.2 and the clock tree
-settings that keep it under the bound are recorded in
-``runs/019-status-relayout.rst``.
+``runs/014-grade-power.rst``. The clock tree settings that keep the layout
+under the bound are recorded in ``runs/019-status-relayout.rst``, and the
+input diodes in ``runs/024-input-diodes.rst``.
 
 9 Scan
 ======
@@ -450,7 +463,7 @@ be high throughout scan test, so that every unit takes its clear from
 ``rst_n`` rather than from a release register in a chain. Shift runs at 25 MHz with
 ``clk`` and ``hclk`` from one source (``constraints/omp_shift.sdc``). The
 chains and their lengths are given in the following table (``scan_shift``
-of ``make check-block`` on the layout of flow run 023). No spare flop is in
+of ``make check-block`` on the layout of flow run 024, S49). No spare flop is in
 a chain.
 
 =======  =======  ==========================================================
@@ -559,12 +572,13 @@ um), the 70 um band beside each SRAM's pins and the SRAMs' capture regions.
 A group joins the fence at its site, and its row stays inside that fence.
 They are legalized in their own stage and held there. Every standard cell
 outside these bands lies within 92.3 um of a group, cells in a kept band
-within 159.8 um, and every cell within 160.8 um of a spare flop and clock
-gate (``spare_map`` of ``make check-block`` on flow run 023).
+within 161.6 um, and every cell within 160.8 um of a spare flop and clock
+gate (``spare_map`` of ``make check-block`` on flow run 024, S49).
 
 The spare map ``views/omp_spares.csv`` lists every spare of the hand-off
 layout with its group, place, region and state (free, or used by a fix),
-and is written by ``scripts/spare_map.py``. Release 2.2 uses none. Release
+and is written by ``scripts/spare_map.py``. The layout of run 024 uses
+none. Release
 1.2 used 24 spares on its own base layout, and its change has been in the
 RTL since release 2.0.
 
@@ -648,7 +662,7 @@ table. The row's open items stand in ``signoff/pending``.
    * - Item
      - State and reason
    * - Power bound of the grade
-     - Met. The sustained workload draws 24.87 mW at typical (S39) against
+     - Met. The sustained workload draws 24.87 mW at typical (S47) against
        25.33 mW, release 1.2's 22.80 mW at the grade's clock. The margin is
        0.46 mW. The clock tree builder's sizing moved the total by 0.44 mW
        between two placements of the same netlist
@@ -661,32 +675,32 @@ table. The row's open items stand in ``signoff/pending``.
    * - Row gate-level runs from random starts (sign-off)
      - Closed. Every unit clears from any power-up state (section 6), and
        the row's gate-level runs on the synthesized and the final netlist
-       pass from ``seed1`` to ``seed3`` and ``ones`` (S40).
+       pass from ``seed1`` to ``seed3`` and ``ones`` (S48).
    * - Hang after a pick of atom 127
      - Closed. Releases 1.0 to 2.0 hung a cell when a pass ended on an atom
        127 picked earlier (``doc/design_review.rst``, X1). The row bench's
        ``last127`` run, which fails on the RTL of those releases, passes
-       (S40).
+       (S48).
    * - Row port slack (sign-off)
      - Open as a fault of the command. The row has no registers, so its
        port budgets count from the bare clock edge while the blocks' models
-       carry their own clock insertion (setup -1.294 ns, hold -2.066 ns,
-       run S40). The flat row check passes in both modes at all corners
-       (+0.253 ns setup at slow, +0.113 ns hold at fast, S41).
+       carry their own clock insertion (setup -1.156 ns, hold -2.128 ns,
+       run S48). The flat row check passes in both modes at all corners
+       (+0.258 ns setup at slow, +0.105 ns hold at fast, S49).
    * - Row parasitics (sign-off)
      - Open as a fault of the command. The 411 bus nets between abutted
        blocks join by touching pins and carry no wire to extract (411 of
-       1,823 loaded nets, run S40). Routing finds no open, and LVS passes on
+       1,827 loaded nets, run S48). Routing finds no open, and LVS passes on
        them.
    * - Row mutants (sign-off)
      - Met. The row bench catches 27 of 30 mutants over all modules
-       (bar 26) and 19 of 20 in control logic (bar 14, run S40). The
-       block's bench catches 28 of 30 and 20 of 20 (S39), and directed
+       (bar 26) and 19 of 20 in control logic (bar 14, run S48). The
+       block's bench catches 28 of 30 and 20 of 20 (S47), and directed
        tests catch the other two.
    * - Proof of the row's survivors (``make check-row``)
-     - Open. Of the four survivors of S40, mutant 23 is proved equivalent
-       and 3, 13 and 104 stay undecided, so ``make check-row`` passes 4 of
-       its 5 checks (S41). Their equivalence rests on reading of the RTL
+     - Open. Of the four survivors of S48, mutant 23 is proved equivalent
+       and 3, 13 and 104 stay undecided, so ``make check-row`` passes 5 of
+       its 6 checks (S49). Their equivalence rests on reading of the RTL
        (``runs/row-bench-mutants.rst``, section 9).
    * - ``scan_en`` at a change of mode
      - Not timed. In the row it reaches the four blocks over one net from

@@ -130,8 +130,9 @@ inputs. With ``runs/signoff.csv`` of release 2.2, a call without
 items); the file of this call is committed with these records.
 
 Run A2, in the clone after the call, reported the ``rst_n`` path above
-(the driver script of the flat check's func session at slow with the
-report added) and timed the closest ``hclk`` to ``clk`` path in shift
+and the load of the row's ports ``rst_n`` and ``hresetn`` (0.0193 and
+0.0192 pF; the driver script of the flat check's func session at slow with
+the reports added) and timed the closest ``hclk`` to ``clk`` path in shift
 apart from the checks, at fast, from ``u_ahb.hs_dict`` to
 ``u_seq.hs_ack``: +0.186 ns of hold in the block alone (the router's timer
 on ``build/omp/final.odb`` with ``final_shift.sdc`` less its driving
