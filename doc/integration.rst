@@ -125,13 +125,13 @@ in the strict copy of the kit's antenna deck (S49).
 
 The kit has one extraction rule set, nominal only. The three SPEF files are
 extracted with it, each in its corner's session, and differ only in the last
-digits of a few values (5 of 67,408 nets in each against the slow file,
-flow run 024). The sign-off
-command derives its slow and fast RC from it as 1.12 and 0.88 times the
-capacitance. The kit provides each SRAM model at all three corners, and no
-figure here rests on a typical-only SRAM model. Its fast SRAM models are
-characterized at -55 C against -40 C for the cells. Figures of the row that
-rest on the block's abstract are marked as estimates.
+digits of a few values (5 of 67,408 nets in each against the slow file, flow
+run 024). The sign-off command derives its slow and fast RC from it as 1.12
+and 0.88 times the capacitance. The kit provides each SRAM model at all
+three corners, and no figure here rests on a typical-only SRAM model. Its
+fast SRAM models are characterized at -55 C against -40 C for the cells.
+Figures of the row that rest on the block's abstract are marked as
+estimates.
 
 When the kit's DRC deck is run on the merged GDS it reports 1,792
 ``metal1_pin_Offgrid`` markers, all inside the kit's SRAM layouts (1,024 in
@@ -224,13 +224,13 @@ The block's shift constraints time the two clocks against each other with
 their pin edges aligned and 0.05 ns of hold uncertainty. The closest such
 path, from the bus slave's ``hs_dict`` (``hclk``) to the sequencer's
 ``hs_ack`` (``clk``), keeps +0.186 ns of hold at fast in the block alone,
-and a ``clk`` edge that reaches the block later than its ``hclk`` edge
-takes from that margin one for one. In the row, whose two clock trees reach
-the blocks separately, the same path keeps +0.179 ns in flat timing at fast
+and a ``clk`` edge that reaches the block later than its ``hclk`` edge takes
+from that margin one for one. In the row, whose two clock trees reach the
+blocks separately, the same path keeps +0.179 ns in flat timing at fast
 (both timed on the layout of flow run 024, run A2 of
 ``runs/024-input-diodes.rst`` section 4), so a SoC's trees must not let
-``clk`` lag ``hclk`` at a
-block's pins in shift by more than the row's trees do.
+``clk`` lag ``hclk`` at a block's pins in shift by more than the row's trees
+do.
 
 5 Port timing
 =============
@@ -460,11 +460,11 @@ input diodes in ``runs/024-input-diodes.rst``.
 The block has eight scan chains between ``scan_in[i]`` and ``scan_out[i]``.
 ``scan_en`` high selects shift and opens the clock gates. ``test_mode`` must
 be high throughout scan test, so that every unit takes its clear from
-``rst_n`` rather than from a release register in a chain. Shift runs at 25 MHz with
-``clk`` and ``hclk`` from one source (``constraints/omp_shift.sdc``). The
-chains and their lengths are given in the following table (``scan_shift``
-of ``make check-block`` on the layout of flow run 024, S49). No spare flop is in
-a chain.
+``rst_n`` rather than from a release register in a chain. Shift runs at
+25 MHz with ``clk`` and ``hclk`` from one source
+(``constraints/omp_shift.sdc``). The chains and their lengths are given in
+the following table (``scan_shift`` of ``make check-block`` on the layout of
+flow run 024, S49). No spare flop is in a chain.
 
 =======  =======  ==========================================================
 Chain    Flops    Content
@@ -576,11 +576,10 @@ within 161.6 um, and every cell within 160.8 um of a spare flop and clock
 gate (``spare_map`` of ``make check-block`` on flow run 024, S49).
 
 The spare map ``views/omp_spares.csv`` lists every spare of the hand-off
-layout with its group, place, region and state (free, or used by a fix),
-and is written by ``scripts/spare_map.py``. The layout of run 024 uses
-none. Release
-1.2 used 24 spares on its own base layout, and its change has been in the
-RTL since release 2.0.
+layout with its group, place, region and state (free, or used by a fix), and
+is written by ``scripts/spare_map.py``. The layout of run 024 uses none.
+Release 1.2 used 24 spares on its own base layout, and its change has been
+in the RTL since release 2.0.
 
 A later metal-only fix follows the procedure of release 1.2.
 
