@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. 024-input-diodes.rst   Flow run 024 and calls S43 to S49: input diodes
+.. 024-input-diodes.rst   Flow run 024 and calls S43 to S52: input diodes
 .. ==========================================================================
 
 ================================================
-Run 024 and S43 to S49: antenna diodes at inputs
+Run 024 and S43 to S52: antenna diodes at inputs
 ================================================
 
 1 Fault
@@ -141,6 +141,15 @@ cells and ``final_fast.spef``), and +0.179 ns in the flat row, at
 with that report added). Run 023 gave +0.186 and +0.160 ns.
 ``make power-breakdown`` in the same clone: 23.21 mW under load and
 2.03 mW idle at typical, as for run 023.
+
+S50 to S52 are a call of ``make signoff`` with its default arguments
+(no ``--record``) in a fresh clone of commit 2606598, which holds the
+records of S47 and otherwise the files of b8a2590; 55 minutes, exit 2.
+S50 block: SIGNOFF PASS, 31 passed, ``record`` 23 of 23. S51 row: SIGNOFF
+OPEN, 28 passed, ``record`` 22 of 22, open parasitics and slack alone.
+S52: ``make check-block`` 16 of 16 and ``make check-row`` 5 of 6 with the
+listed mutant proofs. Every figure of the two levels equals S47's and
+S48's, and ``clk`` insertion, skew and the flat row's slack equal S49's.
 
 CI (``.ci/run`` with ``env -i`` and an empty ``HOME``, fresh clone of
 b8a2590) passed 11 of 11 in 757 s; its floorplan check gives 54.53%, the

@@ -72,3 +72,5 @@ S44-block-signoff,2026-12-22,b36f5b8,sign-off PASS (lock not compared),+0.260,0,
 S45-row-signoff,2026-12-22,b36f5b8,sign-off OPEN (lock not compared),-1.156 (ideal edge),,-2.128 (ideal edge),0,0,16905,
 S47-block-signoff,2026-12-22,b8a2590,sign-off PASS,+0.260,0,+0.083,0,0,1129930,
 S48-row-signoff,2026-12-22,b8a2590,sign-off OPEN,-1.156 (ideal edge; flat +0.258),,-2.128 (ideal edge; flat +0.105),0,0,16905,
+S50-block-signoff,2026-12-22,2606598,sign-off PASS (record compared),+0.260,0,+0.083,0,0,1129930,
+S51-row-signoff,2026-12-22,2606598,sign-off OPEN (record compared),-1.156 (ideal edge; flat +0.258),,-2.128 (ideal edge; flat +0.105),0,0,16905,
