@@ -153,10 +153,19 @@ S48's, and ``clk`` insertion, skew and the flat row's slack equal S49's.
 
 CI (``.ci/run`` with ``env -i`` and an empty ``HOME``, fresh clone of
 b8a2590) passed 11 of 11 in 757 s; its floorplan check gives 54.53%, the
-listed miss.
+listed miss. The same on a fresh clone of f5deccd, which adds the records
+of S50 to S52, passed 11 of 11 in 749 s.
+
+Decided on these results: the two 'tool:' rows of the row stay pending
+with S48 named in their reasons, since the command gave the same result
+again; the README and ``doc/integration.rst`` describe run 024 with the
+figures of S47 to S49 and run A2, and say where a figure is older; the
+release notes are left as release 2.2 was handed off.
 
 5 Not run
 =========
 
-No release was made of run 024. The release notes keep release 2.2 as it
-was handed off, with the figures of flow run 023 and S39 to S42.
+No release was made of run 024, and its views carry no release number.
+The release notes keep release 2.2 as it was handed off, with the figures
+of flow run 023 and S39 to S42. The layout of run 023 was not timed again
+for the release of ``rst_n``.
